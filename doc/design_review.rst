@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan's review worked concrete cases through the plan before design work began and found the 13 faults
+below, each with a case that fails. The plan was fixed for all of them, and the specification carries
+every fix. A serious fault breaks the function or misses a target in normal operation, and a minor one
+affects a corner case, a margin or the layout. The last column says whether the covering test or run
+exists yet. A later change to the architecture gets the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 25 25 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - In revision A, updates for lanes 0 to 3 queue during a second half and are granted in 4 consecutive
+       cycles. Their 16 gradient rows then need the one 128-bit gradient bus within 7 cycles, and lanes
+       get wrong or late rows.
+     - serious
+     - At most one update is outstanding. Its gradient goes to a 512-bit staging register in the target
+       lane with the request, before the grant.
+     - RTL assertions in the lane and update modules that beats never overlap and that at most one update
+       is outstanding. ``test=adapt`` at the highest update rate.
+     - open
+   * - 2
+     - With the gradient sent after the grant, an update writes word 1 three cycles after its 4 busy
+       cycles, so a filter of the same pair granted 4 cycles later reads that word in the cycle it is
+       written.
+     - serious
+     - The staged gradient of finding 1. The lane's read, add and write end inside its busy window
+       (writes in g+7 and g+8, the next reads from g+9).
+     - ``test=update_then_filter``. The assertion in the RAM wrapper modules that no word is read in the
+       cycle it is written.
+     - open
+   * - 3
+     - The latency table summed to 16 cycles with 2 to spare. The restructured design must reproduce the
+       trial RTL's port trace, so the trial fixes the latency and the dispatcher has no spare stage.
+     - serious
+     - An 18-cycle pipeline with channel registers on the pair and result crossings, no spare cycle, and
+       no stage added after the trial RTL.
+     - tests/trace (restructured against trial RTL). ``test=latency`` for the uncontended latency.
+     - open
+   * - 4
+     - The power memory is read, modified and written for the first dispatched pair after a reset before
+       anything wrote it. Unknown values spread to the gradient, the taps and the outputs, and in silicon
+       a near-zero power gives a huge step.
+     - serious
+     - After a core reset the update partition writes NOMINAL_POWER into all 128 entries before the
+       first pair can be dispatched.
+     - ``test=core_reset`` with no unknown output. The four-state simulation from power-on.
+     - open
+   * - 5
+     - Error blocks were matched to captures by counting from reset. A core reset with two blocks in
+       flight, or one lost error block, shifts the count for good and the taps wander.
+     - serious
+     - A 4-bit block tag on ``eq_`` and ``err_``. The capture keeps its tag, other tags are dropped and
+       counted, and a capture without errors after 16 blocks is abandoned, counted and re-armed.
+     - ``test=errors`` (lost, extra, mistagged and cut-short error blocks). ``test=core_reset`` with
+       error blocks in flight. Convergence in ``test=adapt``.
+     - open
+   * - 6
+     - In revision B with every update for one lane, that lane needs 145 cycles per 136.5-cycle block. The
+       backlog grows without bound and park entries are overwritten.
+     - serious
+     - Gradients in ascending pair order, so any four consecutive updates go to four lanes. One update
+       outstanding, and the spacing counted from the previous grant.
+     - ``python3 -m model.run schedule`` over every framing phase, both revisions, highest update rate.
+       RTL assertion on the request order in the update modules. ``test=workload`` on revision B at the
+       highest update rate.
+     - open, the revision B run until revision B exists
+   * - 7
+     - With no AXI transfer while either domain is in reset, software that configures the cluster before
+       it releases ``rst_n`` hangs on its first write.
+     - serious
+     - Configuration registers stay accessible while the core is in reset or initializing. Only core
+       status accesses are held off.
+     - ``test=config_in_reset``. ``test=first_access`` and ``test=axi_reset`` for the accesses at the
+       reset edges.
+     - open
+   * - 8
+     - The update partition saw no block boundary on ``pair_``, so a capture could not start on a
+       block's first dispatched pair, which revision B may reorder.
+     - minor
+     - Block start and tag on ``pair_``.
+     - A revision B bench case with a lane masked at a block start. No run is named for it yet.
+     - open
+   * - 9
+     - Mirror rows were saturated to 12 bits and then conjugated. A Q of -2100 saturates to -2048, and its
+       12-bit negation wraps to -2048 instead of giving +2047.
+     - minor
+     - Negate at accumulator width, then round and saturate.
+     - ``test=fullscale`` at full scale on the mirror rows.
+     - open
+   * - 10
+     - Mirrored lane copies put their M5 pins 24 nm off the top's tracks under MY, and their M4 pins under
+       MX. No single origin puts two pin layers of one copy on track.
+     - minor
+     - Lane signal pins on M4 on one edge only, and each copy's origin snapped for its orientation.
+     - scripts/check_floorplan.py, which tests every pin of every lane copy against the top's tracks.
+     - open
+   * - 11
+     - A 40% partition budget on the error inputs leaves the top 46 ps for its port buffer and wire, which
+       derating and skew make negative.
+     - minor
+     - The update partition's budget on ``err_`` is derived from the die's 520 ps (630 ps of external
+       delay in the specification).
+     - Flat timing of the error paths.
+     - open, comes with the first flat timing run
+   * - 12
+     - Revision B's mask adds a gate to the one-cycle grant path, which a frozen clock tree and 150 cells
+       cannot repair if revision A's slack there is under about 40 ps.
+     - minor
+     - Revision A already holds the mask as a 4-bit register, ANDed into the arbiter through the kept
+       cells ``u_mask_gate0`` to ``u_mask_gate3``. Revision B changes only the register's input.
+     - Revision A's routed slack on the grant paths. Sign-off of revision B.
+     - open, comes with the first routed top
+   * - 13
+     - The plan justified the park buffer's reuse for one half of its address space only. In the other
+       half the next block overwrites entries of pairs still in the backlog unless it has drained, and
+       the margin is a few cycles, less in revision B.
+     - minor
+     - The margin is derived in the specification from the reference model, and overruns set a sticky
+       status bit and count.
+     - ``python3 -m model.run schedule`` for the least margin over every framing phase. A bench case that
+       forces an overrun and reads STATUS.park_overrun. No run is named for it yet.
+     - open

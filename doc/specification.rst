@@ -1,0 +1,684 @@
+WLEQ cluster specification
+==========================
+
+The WLEQ cluster equalizes 128 bin pairs of one digital subcarrier slice in an 800G coherent receiver.
+Receiver IQ imbalance and skew leak each subcarrier into its mirror image, so every frequency bin is
+equalized together with its mirror bin. The cluster is built in ASAP7 and runs at 1.06 GHz at the slow
+corner (SS, 0.63 V, 100 C). The receiver's DSP holds 64 of these clusters.
+
+The RTL, the reference model, the testbench and the layout are checked against this specification. You
+will find the ports and registers, and what you see at them when two requests meet, in the interface
+document (``doc/interface.rst``), and the chip integrator's view in ``doc/integration.rst``.
+
+
+Function
+--------
+
+A pair consists of the bin at position p and its mirror at position 255-p. For each pair the cluster
+forms the augmented input vector
+
+   v = [x\ :sub:`p`, y\ :sub:`p`, conj(x\ :sub:`m`), conj(y\ :sub:`m`)]
+
+from both polarizations (x, y) of the lower bin p and of the mirror bin m = 255-p, and multiplies it by
+the pair's own 4x4 complex tap matrix H. Rows 0 and 1 of the product are the equalized lower bin. Rows 2
+and 3, conjugated, are the equalized mirror bin. This is the widely linear structure of "Widely Linear
+Equalization for IQ Imbalance and Skew Compensation in Optical Coherent Receivers" (section IV), applied
+per frequency bin with a single tap per matrix element.
+
+The taps adapt by LMS, with the step normalized by the pair's smoothed input power. The error bins that
+return from carrier recovery are paired in the same way as the input bins, and the gradient of a pair is
+the outer product of its augmented error and the conjugate of its augmented input.
+
+The cluster is hardened as three levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Planned cells
+     - Cell limit
+     - Macros
+     - Contents
+   * - ``wleq_cluster`` (top)
+     - 1
+     - 12,000 of its own
+     - 24,000
+     - 2 x fakeregfile_128x64
+     - bin input, park buffer, dispatcher, output merge, AXI4-Lite registers, clock divider, reset
+       synchronizers
+   * - ``wleq_lane``
+     - 4 (``u_lane0`` to ``u_lane3``)
+     - 20,000 each
+     - 40,000
+     - 4 x fakeregfile_64x64 each
+     - tap banks, tap update, 4x4 complex filter
+   * - ``wleq_update``
+     - 1 (``u_update``)
+     - 19,000
+     - 38,000
+     - 5 x fakeregfile_128x64
+     - error pairing, input capture, power tracking, gradient, update requests
+
+The cluster holds about 111,000 cells and 23 macros. The number of real multipliers per complex product
+(``COMPLEX_MULTS`` in ``wleq_pkg``) is 3 as planned, or 4. It is set once, from the first synthesis,
+to come nearest to 111,000 cells. Both values give identical results, and the rate and latency do not
+depend on it.
+
+
+Data formats
+------------
+
+A bin is 48 bits and holds two complex samples in 12-bit two's complement. Error bins and equalized bins
+use the same format.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [47:36]
+     - X polarization, I
+   * - [35:24]
+     - X polarization, Q
+   * - [23:12]
+     - Y polarization, I
+   * - [11:0]
+     - Y polarization, Q
+
+A block holds 256 bins at positions j = 0 to 255 in ascending frequency. Valid cycle t (0 to 127) of a
+block carries position 2t on stream A (``bin_a_data``) and position 2t+1 on stream B (``bin_b_data``).
+Error blocks are framed the same way on ``err_a_data`` and ``err_b_data``.
+
+Taps are 16-bit two's complement I and Q in Q2.14, so 1.0 is 16384. H[r][b] is the tap of output row r
+and input column b. After a core reset the taps are the identity (H[r][r] = 1.0 for r = 0 to 3, every
+other tap 0).
+
+
+Pair numbering and completion order
+-----------------------------------
+
+Pair p (0 to 127) is named by its lower position p. Its mirror position 255-p is always on the other
+stream. The lower bin arrives in valid cycle floor(p/2) of the first half of the block, and the mirror
+bin in valid cycle 127 - floor(p/2) of the second half. Pair p belongs to lane p mod 4, slot p div 4
+(0 to 31).
+
+No pair completes in the first half of a block. In every valid cycle t of the second half (t = 64 to
+127), pairs 254-2t and 255-2t complete, and the lower-numbered one counts as the older. A block
+therefore completes pairs in the order 126, 127, 124, 125, and so on down to 0, 1, and its completions
+visit the lanes in the order 2, 3, 0, 1. The position of pair p in this order is
+s(p) = 2 (63 - floor(p/2)) + (p mod 2).
+
+The input framing is 15 valid cycles in 16, so a block lasts 128 x 16/15 = 136.5 cycles. The dispatcher
+grants at most one pair or tap update per cycle, and a grant occupies a lane for 4 cycles. Each lane
+filters its 32 pairs in 128 of the 136.5 cycles, which leaves 8.5 lane cycles per block for tap updates.
+The 128 completions of a second half arrive within about 68 cycles, during which about 68 pairs are
+granted, so a backlog of about 60 pairs builds up by the end of the block. It drains during the next
+block's first half, shortly before that block completes its first pair.
+
+
+Pipeline and latency
+--------------------
+
+When you measure latency, count from the cycle in which a pair's second bin is on the input pins
+(cycle 0) to the cycle in which both equalized bins are on the output pins. A pair is uncontended when it
+is the older pair of its completion cycle, no older pair is waiting, and its lane is free, so that it is
+granted in cycle 1. Its latency is then exactly 18 cycles, the specification's limit. In general, a pair
+granted in cycle g is on the outputs in cycle g + 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Level
+   * - 1
+     - input register, park write of every accepted bin, completion, grant decision
+     - top
+   * - 2
+     - grant register, park read address
+     - top
+   * - 3
+     - park read data
+     - top
+   * - 4
+     - top output register of the pair bus (``pair_``)
+     - top
+   * - 5
+     - channel register of the pair bus, one copy for each destination partition
+     - top (channel)
+   * - 6
+     - partition input register
+     - lane, update
+   * - 7 to 10
+     - tap read (bank addresses in cycles 6 and 7, data in 7 and 8) and rows sent to the multipliers,
+       row r in cycle 7+r
+     - lane
+   * - 11 to 14
+     - complex multiply and accumulate
+     - lane
+   * - 15
+     - conjugation, rounding and saturation, lane output register (``result_``)
+     - lane
+   * - 16
+     - result channel register
+     - top (channel)
+   * - 17
+     - merge register
+     - top
+   * - 18
+     - output register (``eq_``)
+     - top
+
+The pipeline uses all 18 cycles and has no spare stage. The restructured dispatcher must give the trial
+RTL's port trace, so the latency was fixed by the trial RTL and no stage can be added later. The lane
+can divide cycles 7 to 15 among its stages as it needs, but the total is fixed.
+
+
+Dispatcher
+----------
+
+The dispatcher's state is a busy counter for each lane, the queue of completed pairs that have not been
+granted (in completion order), a 4-bit pair mask register, and at most one pending tap update. A lane
+granted in cycle g can be granted again in cycle g+4. In each cycle, over the pairs completed up to and
+including those in this cycle's input register, the dispatcher grants:
+
+1. the oldest completed pair whose lane is neither busy nor masked, or else
+2. the pending tap update, if its lane (q mod 4 for pair q) is not busy, or else
+3. nothing.
+
+Filtering therefore has priority. After a core reset every lane is busy until its tap initialization
+ends, which is before the first block can complete a pair.
+
+A tap update is requested by the update partition with a one-cycle pulse on ``upd_req_valid`` and the
+pair index on ``upd_req_pair``. The top registers the request at its input and holds it pending from that
+cycle until it is granted. It is eligible in that first cycle. On the grant the top returns a one-cycle
+``upd_grant`` pulse from a register. The update partition never raises a second request before it has
+seen the grant.
+
+**Revision A** is the design at netlist freeze. Its mask register exists, is reset to 0, is kept through
+synthesis and sits on a scan chain, but its next state is constant 0. The mask enters the pair
+eligibility of each lane through the kit cells ``u_mask_gate0`` to ``u_mask_gate3`` (eligible = pending
+and not masked), which are kept by name.
+
+**Revision B** is the later functional change, made as an ECO on the routed top. A counter counts the
+cycles in which the pending update has waited without a grant. Once it has waited 12 cycles, the mask bit
+of its lane is set, so pairs of that lane are masked from the update's 13th pending cycle up to and
+including the cycle of its grant. The mask register is therefore loaded at the end of the 12th pending
+cycle, and it clears at the end of the grant cycle. Revision B changes only the mask register's input
+logic (the counter, a compare and a lane decode), which is off the one-cycle grant path. Filtering can
+otherwise starve updates in fast polarization-tracking traffic, because during a backlog every lane is
+granted again as soon as it is free. Both revisions are delivered.
+
+In the trial RTL each lane keeps its own busy counter, reports it on ``lane_busy`` from a register and
+takes the grant combinationally from the top's arbiter. That path crosses two partition boundaries in one
+cycle. The restructured RTL keeps an exact copy of every lane's busy counter in the top, updated from its
+own grants and from the fixed initialization time. Grants leave the top from the grant register (cycle 2)
+and are registered at the lane input (cycle 3), and the lane has no ``lane_busy`` port. Both versions
+must give identical port traces on the sustained workload, and the trial RTL's trace is kept as a
+generated test case together with its generator.
+
+
+Park buffer
+-----------
+
+The park buffer holds one block of each stream in two fakeregfile_128x64 macros (park A for stream A,
+park B for stream B). Each entry holds one bin in bits [47:0], and bits [63:48] are written 0. Block k has
+a half bit h\ :sub:`k`, which is 0 for the first block after a core reset and toggles with every accepted
+block. The bin of valid cycle t of block k is written at address {h\ :sub:`k`, t[5:0]} for t < 64 and
+{not h\ :sub:`k`, t[5:0]} for t >= 64. A granted pair reads both of its bins at once, one from each
+macro, in the cycle after its grant.
+
+The two halves of the address space thus swap roles from block to block. Block k+1's first bins are
+written over block k's second bins, in the order in which those were written, and block k+1's second bins
+are written over block k's first bins. A pair's own second bin is never read in the cycle it is written,
+because the read of a pair granted in cycle g comes in cycle g+1 and the bin was written in its
+completion cycle, at the latest g.
+
+The overwrite margin is the least time between a pair's read and the write that replaces one of its
+bins. The tightest pairs are 0 and 1, the last of each block's backlog. Their second bins (valid cycle
+127) are overwritten in the next block's valid cycle 63, and their first bins (valid cycle 0) in the next
+block's valid cycle 64. Revision B lowers the margin, because each update that it forces in during a
+backlog delays every later pair by one cycle. **Placeholder:** The reference model's schedule run gives
+the least margin over every framing phase, in cycles, for revision A and for revision B at the highest
+update rate. The figures from ``python3 -m model.run schedule`` are entered here when that run exists.
+
+An entry is held from the write of its bin until the read of its pair, the cycle after the grant. A
+write to a held entry, including a write in the cycle of the read, is an overrun. It sets the sticky
+STATUS.park_overrun bit and counts in PARK_OVERRUNS. Bins of pairs that can no longer complete, such as
+those of a block cut short, are not held.
+
+
+Tap layout and update timing
+----------------------------
+
+A lane holds the taps of its 32 pairs in four fakeregfile_64x64 banks. Bank b holds column b of every
+pair's matrix. The pair in slot s uses addresses 2s (word 0, rows 0 and 1) and 2s+1 (word 1, rows 2 and
+3) of each bank. Word w of bank b is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word bits
+     - Tap
+   * - [63:48]
+     - H[2w][b], I
+   * - [47:32]
+     - H[2w][b], Q
+   * - [31:16]
+     - H[2w+1][b], I
+   * - [15:0]
+     - H[2w+1][b], Q
+
+After a core reset every bank writes its 64 addresses with the identity taps in 64 cycles, during which
+no grant arrives.
+
+The gradient of an update reaches the target lane before the grant. It comes on the gradient bus as four
+beats, one matrix row each, and the lane whose id equals ``grad_lane`` loads beat ``grad_row`` into its
+512-bit staging register together with ``grad_slot``. For an operation granted in cycle g (top view), the
+lane reads word 0 of the four banks in cycle g+5 and word 1 in cycle g+6, for filters and updates alike.
+An update adds the staged gradient to the words it read and writes word 0 back in cycle g+7 and word 1 in
+cycle g+8. The next operation in that lane is granted at g+4 at the earliest and reads in cycles g+9 and
+g+10, so a filter of the same pair sees the new taps and no address is ever read in the cycle it is
+written. The lane asserts that the granted slot equals the staged slot and that all four rows arrived.
+
+
+Arithmetic
+----------
+
+Conjugation of an input or error sample negates Q at 13 bits, without saturation, so -2048 becomes
++2048.
+
+The filter computes z\ :sub:`r` = sum over b of H[r][b] v\ :sub:`b` exactly (16 x 13-bit products,
+sums at 32 bits or more). Rows 0 and 1 give I = sat12((acc\ :sub:`I` + 2\ :sup:`13`) >>> 14) and the
+same for Q. Rows 2 and 3 are conjugated at accumulator width before rounding, so Q =
+sat12((-acc\ :sub:`Q` + 2\ :sup:`13`) >>> 14). sat12 clamps to [-2048, 2047], and >>> is an arithmetic
+shift. The equalized lower bin is {z0.I, z0.Q, z1.I, z1.Q} and the equalized mirror bin is the conjugated
+rows 2 and 3 in the same order.
+
+With 3 real multipliers the complex product (a + jb)(c + jd) uses the Gauss form (k1 = c(a+b), k2 =
+a(d-c), k3 = b(c+d), real part k1 - k3, imaginary part k1 + k2). Every term is exact, so the result
+equals that of 4 multipliers bit for bit.
+
+The power of a pair is tracked for every dispatched pair:
+
+- inst(p) is the sum of the squares of the 8 components of the pair's two raw bins (at most 26 bits),
+- q = min(inst >> 10, 65535),
+- P\ :sub:`new` = P\ :sub:`old` + ((q - P\ :sub:`old`) >>> POWER_SHIFT), signed, with the shift
+  rounding toward minus infinity.
+
+P is 16 bits unsigned, one entry per pair. After a core reset all 128 entries are set to NOMINAL_POWER
+before the first pair can be dispatched. msb(P) is the index of the leading one of P, and 0 when P is 0
+or 1.
+
+The augmented error of pair p is e = [ex\ :sub:`p`, ey\ :sub:`p`, conj(ex\ :sub:`m`),
+conj(ey\ :sub:`m`)], from the error bins at the pair's two positions. Its gradient is
+
+- G[r][b] = e\ :sub:`r` conj(v\ :sub:`b`), exact and complex, with 27-bit components,
+- g[r][b] = sat16((G <<< 4) >>> (MU_SHIFT + msb(P\ :sub:`c`))) for each component,
+
+where P\ :sub:`c` is the power stored with the pair's capture, the value after that dispatch's power
+update. The shift by msb(P\ :sub:`c`) stands for the division by the input power of normalized LMS. The
+tap update is H[r][b] = sat16(H[r][b] + g[r][b]) for each component. Beat r of the gradient bus carries
+{g[r][0], g[r][1], g[r][2], g[r][3]}, each as {I[15:0], Q[15:0]}, with g[r][0] in bits [127:96].
+
+
+Adaptation
+----------
+
+The update partition captures one input block at a time. Once armed, and while CONTROL.adapt_enable is
+1, it starts a capture on the next pair that arrives with ``pair_block_start`` set, keeps that block's
+tag, and stores every pair of the block by index (the lower bin with P\ :sub:`new` in one macro, the
+mirror bin in the other). The capture is complete when all 128 pairs are stored. A new block start on
+``pair_`` before that abandons the capture, which re-arms without being counted.
+
+Errors are then paired with the captured block by tag. How error blocks are taken, dropped, timed out or
+cut short is specified with the error ports in the interface document.
+
+Once both the capture and its error block are complete, the update partition computes gradients for pairs
+0 to 127 in ascending order. For each pair it sends the four beats in four consecutive cycles, raises
+``upd_req_valid`` in the cycle after the last beat, and waits for ``upd_grant``. The next request is
+raised no earlier than UPDATE_SPACING cycles after the cycle in which ``upd_grant`` is in the update
+partition's input register. The next beats may go out earlier, but only after that cycle. After the
+grant of pair 127 the capture counts as done, and the partition re-arms.
+
+Ascending order means that any four consecutive updates go to four different lanes. UPDATE_SPACING is at
+least 32, so there are at most 136.5 / 32 = 4.3 updates per block, and a lane takes at most about 1.1
+updates (4.3 lane cycles) of its 8.5 spare lane cycles per block.
+
+
+Memories
+--------
+
+Every macro sits behind a wrapper (``wleq_ram_128x64``, ``wleq_ram_64x64``) with one read and one write
+port on one clock. Read data come one cycle after the address, and every write writes all 64 bits. The
+wrapper asserts in simulation that no address is read in the cycle it is written, because the macro's
+result is undefined then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Content
+   * - park A and B (top)
+     - 128x64
+     - 2
+     - one block of each stream, addressed by half bit and valid cycle
+   * - tap banks (each lane)
+     - 64x64
+     - 4 per lane, 16 in all
+     - one tap column of 32 pairs, two words per pair
+   * - error park (update)
+     - 128x64
+     - 2
+     - the error block of the capture, streams A and B by valid cycle
+   * - capture (update)
+     - 128x64
+     - 2
+     - the captured block by pair, lower bin and power in one, mirror bin in the other
+   * - power (update)
+     - 128x64
+     - 1
+     - smoothed power per pair, read and written back for every dispatched pair
+
+
+Clocks, resets and modes
+------------------------
+
+The cluster has two functional clocks and a scan clock, and all of them come from the ``clk`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Source
+     - Period
+     - Mode
+   * - ``clk``
+     - port ``clk``
+     - 0.943 ns
+     - func
+   * - ``axi_clk``
+     - ``clk`` divided by 2, defined on the buffer ``u_axi_clk_buf`` after the divider register
+     - 1.886 ns
+     - func
+   * - ``axi_clk_out``
+     - ``axi_clk`` forwarded on port ``axi_clk_out``
+     - 1.886 ns
+     - func
+   * - ``scan_clk``
+     - port ``clk``
+     - 10 ns
+     - shift
+
+The two functional clocks come from one source with a fixed phase, so configuration registers feed the
+core logic and core status feeds the AXI read path as ordinary timed paths, without synchronizers. The
+AXI clock keeps running while either domain is in reset, so the AXI domain's synchronous resets take
+effect and the configuration stays accessible while the core is held in reset. In
+scan mode a clock mux in ``wleq_clocks`` replaces ``axi_clk`` by ``clk``, so every flop shifts on
+``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Use
+   * - func
+     - 0
+     - 0
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - scan shift at 100 MHz
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are active low. Each is asserted
+asynchronously and released through its own two-stage synchronizer, in its own clock domain. Every other
+flop has a synchronous reset from the synchronized reset, because the ASAP7 scan flops have no
+asynchronous reset. The core reset reaches each partition on its ``reset`` port from a top register, and
+the partition registers it once more, so a partition leaves reset 2 cycles after the top.
+
+After the core reset is released the lanes write their initial taps (64 cycles) and the update partition
+writes NOMINAL_POWER into all 128 power entries (128 cycles). The top takes no bins for 160 cycles
+(INIT_CYCLES), which covers the partitions' 2-cycle delay and the 128-cycle sweep with 30 cycles to
+spare. The exact rule at the ports is in the interface document. A core reset alone keeps the AXI
+registers, and an AXI reset alone leaves traffic running.
+
+Every flop except the reset synchronizers is a scan flop. The top has 16 chains. Each partition declares
+3 chains on its ports (``scan_in[2:0]``, ``scan_out[2:0]``) and its chains are stitched in layout. Clock
+gates are only instantiated through ``wleq_clock_gate``, and their test enable follows ``scan_en``.
+
+
+Floorplan
+---------
+
+The sizes below are planning estimates from the planned cell counts, and you should replace them with the
+outlines derived from the first synthesis. The ASAP7 figures used are a 0.054 x 0.27 um site (7.5-track
+rows), an average placed cell of 0.15 um\ :sup:`2` (between a NAND2xp5 at 0.058 um\ :sup:`2` and a scan
+flop SDFHx1 at 0.36 um\ :sup:`2`), 234 um\ :sup:`2` for a fakeregfile_64x64 (8.36 x 28.0 um) and 281 um\
+:sup:`2` for a fakeregfile_128x64 (8.36 x 33.6 um). Partitions start at 52% utilization of the area
+outside their macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Cell area (um\ :sup:`2`)
+     - Rows at 52% (um\ :sup:`2`)
+     - Macros and keep-out (um\ :sup:`2`)
+     - Needed (um\ :sup:`2`)
+     - Outline (um)
+   * - lane
+     - 20,000
+     - 3,000
+     - 5,769
+     - 936
+     - 6,705
+     - 84 x 80 (6,720)
+   * - update partition
+     - 19,000
+     - 2,850
+     - 5,481
+     - 1,404
+     - 6,885
+     - 88 x 80 (7,040)
+   * - top region
+     - 12,000
+     - 1,800
+     - 3,462
+     - 562 + 900
+     - 4,924
+     - 88 x 80 (7,040)
+
+The die is a grid of three columns and two rows with 12 um channels and a 2 um margin at each edge. Its
+width is 84 + 88 + 84 + 2 x 12 + 2 x 2 = 284 um and its height 80 + 80 + 12 + 2 x 2 = 176 um, a ratio of
+1.61. The cluster's 16,650 um\ :sup:`2` of cells fill 33% of the 49,984 um\ :sup:`2` die, and the top
+region runs at 32%, which leaves room for the channel registers and the buffers of the long buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_lane0``
+     - south-west
+     - R0
+     - (2, 2)
+   * - top region
+     - south-center
+     -
+     - (98, 2)
+   * - ``u_lane1``
+     - south-east
+     - MY
+     - (198, 2)
+   * - ``u_lane2``
+     - north-west
+     - MX
+     - (2, 94)
+   * - ``u_update``
+     - north-center
+     - R0
+     - (98, 94)
+   * - ``u_lane3``
+     - north-east
+     - R180
+     - (198, 94)
+
+One lane is hardened and placed four times, mirrored so that every copy's pins face the center column.
+A lane's signal pins are on M4 (horizontal, 48 nm pitch) on its east edge in R0. Its 374 signal pins
+take 36 um of the 80 um edge at one pin every second track. Each copy's origin is snapped so that its
+mirrored pins land on the top's M4 tracks. The update partition sits against the error pins on the north
+edge, and the top region against the AXI pins on the south edge. The top region holds the park macros at
+its north-west, where the bin bus arrives along the middle channel from the west edge, the dispatcher at
+its north-center, and the output merge at its north-east, from which the output bus leaves along the
+middle channel to the east edge.
+
+The process monitor keep-out is 30 x 30 um with its lower-left corner at (152, 40), which is die width / 2
++ 10 um. It lies inside the top region, between the dispatcher and ``u_lane1``, and holds no cells and no
+routing on M1 to M5. The pair and grant buses to ``u_lane1`` pass north of it or over it on M6 and M7.
+Spare cells (flops, NAND, NOR, XOR and inverters) are placed next to the dispatcher from the first
+placement, for the revision B change.
+
+Partitions route on M1 to M6 and have their supply pins on M6 straps. The top routes on M1 to M7, and its
+M7 straps connect to the partitions' M6 pins.
+
+
+Budgets
+-------
+
+Timing holds at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Clock uncertainty is 30 ps for setup
+and 8 ps for hold. At the die's ports the external delays are the specification's, and the time left
+inside the die is the period less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - External delay
+     - Left inside the die
+   * - ``bin_`` inputs
+     - west
+     - ``clk``
+     - 425 ps
+     - 488 ps
+   * - ``err_`` inputs
+     - north
+     - ``clk``
+     - 520 ps
+     - 393 ps
+   * - ``eq_`` outputs
+     - east
+     - ``clk``
+     - 380 ps
+     - 533 ps
+   * - ``s_axi_`` inputs and outputs
+     - south
+     - ``axi_clk_out`` at its pin
+     - 945 ps
+     - 911 ps
+
+Every partition port is registered at both ends. Each side of a partition boundary gets 40% of the
+943 ps period, 377 ps, so a partition's SDC sets 566 ps of external delay on every registered port. The
+two sides together use 754 ps, and the remaining 189 ps covers the clock skew between the levels (at most
+100 ps) and leaves 89 ps for variation between the two levels' clock paths.
+
+The error inputs are the exception, because their die pins lead straight to the update partition's input
+registers. A 40% budget there would leave the top 943 - 520 - 377 = 46 ps for its port buffer and wire,
+which derating and skew make negative. The update partition's budget on ``err_`` is therefore derived
+from the die's: 520 ps outside, plus 60 ps for the top's port buffer and the wire to the partition edge,
+plus a skew allowance of 50 ps, gives 630 ps of external delay. That leaves the partition 283 ps for its
+pin-to-register path. Flat timing of the error paths checks both allowances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation or measure
+   * - partition ports
+     - 377 ps each side, 566 ps external delay
+     - 40% of 943 ps
+   * - update partition ``err_`` inputs
+     - 630 ps external delay
+     - 520 + 60 + 50 ps
+   * - core skew
+     - 100 ps over all levels, flat
+     - own flat timing script
+   * - static IR drop
+     - 1.5% in the top plus 1.5% in a partition (10.5 mV each at the typical 0.70 V)
+     - 3% per rail in all, split because the levels' drops add
+   * - macro power for IR analysis
+     - 2.5 mW per 64x64, 3 mW per 128x64
+     - 61 mW for the 23 macros (16 x 2.5 + 7 x 3)
+   * - SLVT share
+     - 32% of all cells, at most 35,520 of 111,000
+     - own script over all levels, each lane counted four times
+   * - cells, lane
+     - 20,000 planned, limit 40,000
+     - twice the estimate
+   * - cells, update partition
+     - 19,000 planned, limit 38,000
+     - twice the estimate
+   * - cells, top
+     - 12,000 planned, limit 24,000
+     - twice the estimate
+   * - throughput
+     - 15 pairs per 16 cycles, sustained
+     - testbench, sustained workload
+   * - latency
+     - 18 cycles, uncontended
+     - testbench
+   * - revision B change
+     - at most 150 cells added or moved, partitions untouched, clock tree frozen
+     - sign-off of revision B
+
+At 1.06 GHz a cycle holds about 12 to 15 simple gate levels at the slow corner, so a 16 x 13-bit
+multiplier takes two pipeline stages and a four-input adder tree one.
+
+
+Results
+-------
+
+No synthesis, layout or testbench run has measured the design yet. Each figure below is entered from the
+run named when that run exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - sustained throughput
+     - 15 pairs per 16 cycles
+     - not run yet
+   * - uncontended latency
+     - 18 cycles
+     - not run yet
+   * - setup and hold, all modes and corners
+     - met
+     - not run yet
+   * - core skew, flat
+     - 100 ps
+     - not run yet
+   * - static IR drop, top and partition
+     - 1.5% each
+     - not run yet
+   * - SLVT share
+     - 32%
+     - not run yet
+   * - cells (cluster)
+     - 111,000 planned
+     - not run yet
+   * - park overwrite margin
+     - greater than 0 cycles
+     - not run yet
