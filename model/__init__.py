@@ -1,0 +1,1 @@
+"""WLEQ cluster reference model."""
