@@ -1,0 +1,236 @@
+// Equalizer lane
+
+module wleq_lane (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic [1:0]   lane_id,
+  input  logic         grant_valid,
+  input  logic         grant_kind,
+  input  logic [4:0]   grant_slot,
+  input  logic         pair_valid,
+  input  logic [6:0]   pair_index,
+  input  logic         pair_block_start,
+  input  logic [3:0]   pair_block_tag,
+  input  logic [47:0]  pair_lower,
+  input  logic [47:0]  pair_upper,
+  input  logic         grad_valid,
+  input  logic [1:0]   grad_lane,
+  input  logic [4:0]   grad_slot,
+  input  logic [1:0]   grad_row,
+  input  logic [127:0] grad_data,
+  output logic         result_valid,
+  output logic [6:0]   result_pair,
+  output logic         result_block_start,
+  output logic [3:0]   result_block_tag,
+  output logic [47:0]  result_lower,
+  output logic [47:0]  result_upper,
+  output logic         lane_busy,
+  input  logic         scan_en,
+  input  logic [2:0]   scan_in,
+  output logic [2:0]   scan_out
+);
+
+  import wleq_pkg::*;
+
+  logic         lane_reset;
+  logic [1:0]   busy_count;
+  logic [1:0]   busy_next;
+  logic         grant_valid_1;
+  logic         grant_kind_1;
+  logic [4:0]   grant_slot_1;
+  logic         op_valid;
+  logic         op_kind;
+  logic [4:0]   op_slot;
+  logic         pair_valid_q;
+  logic [6:0]   pair_index_q;
+  logic         pair_block_start_q;
+  logic [3:0]   pair_block_tag_q;
+  logic [47:0]  pair_lower_q;
+  logic [47:0]  pair_upper_q;
+  logic         grad_valid_q;
+  logic [1:0]   grad_lane_q;
+  logic [4:0]   grad_slot_q;
+  logic [1:0]   grad_row_q;
+  logic [127:0] grad_data_q;
+  logic         init_active;
+  logic         init_write_valid;
+  logic [5:0]   init_write_address;
+  logic         read_enable;
+  logic [5:0]   read_address;
+  logic         filter_load;
+  logic [4:0]   filter_slot;
+  logic         update_word0;
+  logic         update_word1;
+  logic [5:0]   update_address;
+  logic         write_enable;
+  logic [5:0]   write_address;
+  logic [63:0]  write_data [4];
+  logic [63:0]  read_data [4];
+
+  assign scan_out = '0;
+
+  // Register reset
+  always_ff @(posedge clk) begin
+    lane_reset <= reset;
+  end
+
+  // Count busy cycles from the grant
+  always_comb begin
+    if (grant_valid) begin
+      busy_next = 2'd3;
+    end
+    else if (busy_count != 2'd0) begin
+      busy_next = busy_count - 2'd1;
+    end
+    else begin
+      busy_next = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_reset) begin
+      busy_count <= 2'd0;
+      lane_busy <= 1'b1;
+    end
+    else begin
+      busy_count <= busy_next;
+      lane_busy <= busy_next != 2'd0 || init_active;
+    end
+  end
+
+  // Register the grant twice
+  always_ff @(posedge clk) begin
+    if (lane_reset) begin
+      grant_valid_1 <= 1'b0;
+      op_valid <= 1'b0;
+    end
+    else begin
+      grant_valid_1 <= grant_valid;
+      op_valid <= grant_valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_kind_1 <= grant_kind;
+    grant_slot_1 <= grant_slot;
+    op_kind <= grant_kind_1;
+    op_slot <= grant_slot_1;
+  end
+
+  // Register pair and gradient inputs
+  always_ff @(posedge clk) begin
+    if (lane_reset) begin
+      pair_valid_q <= 1'b0;
+      grad_valid_q <= 1'b0;
+    end
+    else begin
+      pair_valid_q <= pair_valid;
+      grad_valid_q <= grad_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_index_q <= pair_index;
+    pair_block_start_q <= pair_block_start;
+    pair_block_tag_q <= pair_block_tag;
+    pair_lower_q <= pair_lower;
+    pair_upper_q <= pair_upper;
+    grad_lane_q <= grad_lane;
+    grad_slot_q <= grad_slot;
+    grad_row_q <= grad_row;
+    grad_data_q <= grad_data;
+  end
+
+  // Sequence operations
+  wleq_lane_ctrl u_ctrl (
+    .clk                (clk),
+    .reset              (lane_reset),
+    .op_valid           (op_valid),
+    .op_kind            (op_kind),
+    .op_slot            (op_slot),
+    .init_active        (init_active),
+    .init_write_valid   (init_write_valid),
+    .init_write_address (init_write_address),
+    .read_enable        (read_enable),
+    .read_address       (read_address),
+    .filter_load        (filter_load),
+    .filter_slot        (filter_slot),
+    .update_word0       (update_word0),
+    .update_word1       (update_word1),
+    .update_address     (update_address)
+  );
+
+  // Hold taps in four banks
+  for (genvar b = 0; b < 4; b++) begin : gen_bank
+    wleq_ram_64x64 u_bank (
+      .clk           (clk),
+      .read_enable   (read_enable),
+      .read_address  (read_address),
+      .read_data     (read_data[b]),
+      .write_enable  (write_enable),
+      .write_address (write_address),
+      .write_data    (write_data[b])
+    );
+  end
+
+  // Stage and apply gradients
+  wleq_tap_update u_tap_update (
+    .clk                (clk),
+    .reset              (lane_reset),
+    .scan_en            (scan_en),
+    .lane_id            (lane_id),
+    .grad_valid         (grad_valid_q),
+    .grad_lane          (grad_lane_q),
+    .grad_slot          (grad_slot_q),
+    .grad_row           (grad_row_q),
+    .grad_data          (grad_data_q),
+    .grant_update       (op_valid && op_kind == GRANT_UPDATE),
+    .grant_slot         (op_slot),
+    .update_word0       (update_word0),
+    .update_word1       (update_word1),
+    .update_address     (update_address),
+    .init_write_valid   (init_write_valid),
+    .init_write_address (init_write_address),
+    .read_data          (read_data),
+    .write_enable       (write_enable),
+    .write_address      (write_address),
+    .write_data         (write_data)
+  );
+
+  // Filter pairs
+  wleq_filter u_filter (
+    .clk                (clk),
+    .reset              (lane_reset),
+    .scan_en            (scan_en),
+    .load               (filter_load),
+    .pair_index         (pair_index_q),
+    .pair_block_start   (pair_block_start_q),
+    .pair_block_tag     (pair_block_tag_q),
+    .pair_lower         (pair_lower_q),
+    .pair_upper         (pair_upper_q),
+    .read_data          (read_data),
+    .result_valid       (result_valid),
+    .result_pair        (result_pair),
+    .result_block_start (result_block_start),
+    .result_block_tag   (result_block_tag),
+    .result_lower       (result_lower),
+    .result_upper       (result_upper)
+  );
+
+  // Check the lane
+  filter_pair_present: assert property (
+    @(posedge clk) disable iff (lane_reset !== 1'b0)
+    !filter_load || (pair_valid_q && pair_index_q == {filter_slot, lane_id})
+  ) else $error("filter of slot %0d without its pair on the bus", $sampled(filter_slot));
+
+  bank_read_during_write: assert property (
+    @(posedge clk) disable iff (lane_reset !== 1'b0)
+    !(read_enable && write_enable) || read_address != write_address
+  ) else $error("bank address %0d read in the cycle it is written", $sampled(read_address));
+
+  grant_while_busy: assert property (
+    @(posedge clk) disable iff (lane_reset !== 1'b0)
+    !grant_valid || !lane_busy
+  ) else $error("grant while lane_busy is set");
+
+endmodule
