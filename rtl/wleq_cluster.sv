@@ -57,7 +57,7 @@ module wleq_cluster
   logic axi_clk_high;
   logic core_reset;
   logic axi_reset;
-  logic partition_reset_q;
+  logic [LANES:0] partition_reset_q;
 
   // Input and park
   logic                 accept;
@@ -78,10 +78,9 @@ module wleq_cluster
   logic [BIN_WIDTH-1:0] park_data_b;
 
   // Dispatch
-  logic [LANES-1:0]      lane_busy;
-  logic [LANES-1:0]      grant_valid;
-  logic                  grant_kind;
-  logic [SLOT_WIDTH-1:0] grant_slot;
+  logic [LANES-1:0]                 grant_valid;
+  logic [LANES-1:0]                 grant_kind;
+  logic [LANES-1:0][SLOT_WIDTH-1:0] grant_slot;
   logic                  read_enable;
   logic [6:0]            read_address_a;
   logic [6:0]            read_address_b;
@@ -162,8 +161,9 @@ module wleq_cluster
     .reset      (axi_reset)
   );
 
+  // Register the reset once per partition
   always_ff @(posedge clk) begin
-    partition_reset_q <= core_reset;
+    partition_reset_q <= {(LANES + 1){core_reset}};
   end
 
   // Frame the input bins
@@ -219,7 +219,7 @@ module wleq_cluster
     .block_tag        (block_tag),
     .block_first      (block_first),
     .block_close      (block_close),
-    .lane_busy        (lane_busy),
+    .init_done        (init_done),
     .upd_req_valid    (upd_req_valid),
     .upd_req_pair     (upd_req_pair),
     .upd_grant        (upd_grant),
@@ -301,11 +301,11 @@ module wleq_cluster
   // Lanes
   wleq_lane u_lane0 (
     .clk                (clk),
-    .reset              (partition_reset_q),
+    .reset              (partition_reset_q[0]),
     .lane_id            (2'd0),
     .grant_valid        (grant_valid[0]),
-    .grant_kind         (grant_kind),
-    .grant_slot         (grant_slot),
+    .grant_kind         (grant_kind[0]),
+    .grant_slot         (grant_slot[0]),
     .pair_valid         (lane_pair_valid[0]),
     .pair_index         (lane_pair_index[0]),
     .pair_block_start   (lane_pair_block_start[0]),
@@ -323,7 +323,6 @@ module wleq_cluster
     .result_block_tag   (result_block_tag[0]),
     .result_lower       (result_lower[0]),
     .result_upper       (result_upper[0]),
-    .lane_busy          (lane_busy[0]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[2:0]),
     .scan_out           ()
@@ -331,11 +330,11 @@ module wleq_cluster
 
   wleq_lane u_lane1 (
     .clk                (clk),
-    .reset              (partition_reset_q),
+    .reset              (partition_reset_q[1]),
     .lane_id            (2'd1),
     .grant_valid        (grant_valid[1]),
-    .grant_kind         (grant_kind),
-    .grant_slot         (grant_slot),
+    .grant_kind         (grant_kind[1]),
+    .grant_slot         (grant_slot[1]),
     .pair_valid         (lane_pair_valid[1]),
     .pair_index         (lane_pair_index[1]),
     .pair_block_start   (lane_pair_block_start[1]),
@@ -353,7 +352,6 @@ module wleq_cluster
     .result_block_tag   (result_block_tag[1]),
     .result_lower       (result_lower[1]),
     .result_upper       (result_upper[1]),
-    .lane_busy          (lane_busy[1]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[5:3]),
     .scan_out           ()
@@ -361,11 +359,11 @@ module wleq_cluster
 
   wleq_lane u_lane2 (
     .clk                (clk),
-    .reset              (partition_reset_q),
+    .reset              (partition_reset_q[2]),
     .lane_id            (2'd2),
     .grant_valid        (grant_valid[2]),
-    .grant_kind         (grant_kind),
-    .grant_slot         (grant_slot),
+    .grant_kind         (grant_kind[2]),
+    .grant_slot         (grant_slot[2]),
     .pair_valid         (lane_pair_valid[2]),
     .pair_index         (lane_pair_index[2]),
     .pair_block_start   (lane_pair_block_start[2]),
@@ -383,7 +381,6 @@ module wleq_cluster
     .result_block_tag   (result_block_tag[2]),
     .result_lower       (result_lower[2]),
     .result_upper       (result_upper[2]),
-    .lane_busy          (lane_busy[2]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[8:6]),
     .scan_out           ()
@@ -391,11 +388,11 @@ module wleq_cluster
 
   wleq_lane u_lane3 (
     .clk                (clk),
-    .reset              (partition_reset_q),
+    .reset              (partition_reset_q[3]),
     .lane_id            (2'd3),
     .grant_valid        (grant_valid[3]),
-    .grant_kind         (grant_kind),
-    .grant_slot         (grant_slot),
+    .grant_kind         (grant_kind[3]),
+    .grant_slot         (grant_slot[3]),
     .pair_valid         (lane_pair_valid[3]),
     .pair_index         (lane_pair_index[3]),
     .pair_block_start   (lane_pair_block_start[3]),
@@ -413,7 +410,6 @@ module wleq_cluster
     .result_block_tag   (result_block_tag[3]),
     .result_lower       (result_lower[3]),
     .result_upper       (result_upper[3]),
-    .lane_busy          (lane_busy[3]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[11:9]),
     .scan_out           ()
@@ -422,7 +418,7 @@ module wleq_cluster
   // Update partition
   wleq_update u_update (
     .clk                  (clk),
-    .reset                (partition_reset_q),
+    .reset                (partition_reset_q[LANES]),
     .pair_valid           (update_pair_valid),
     .pair_index           (update_pair_index),
     .pair_block_start     (update_pair_block_start),

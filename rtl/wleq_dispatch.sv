@@ -13,15 +13,15 @@ module wleq_dispatch
   input  logic                  block_first,
   input  logic                  block_close,
 
-  input  logic [LANES-1:0]      lane_busy,
+  input  logic                  init_done,
 
   input  logic                  upd_req_valid,
   input  logic [PAIR_WIDTH-1:0] upd_req_pair,
   output logic                  upd_grant,
 
-  output logic [LANES-1:0]      grant_valid,
-  output logic                  grant_kind,
-  output logic [SLOT_WIDTH-1:0] grant_slot,
+  output logic [LANES-1:0]                  grant_valid,
+  output logic [LANES-1:0]                  grant_kind,
+  output logic [LANES-1:0][SLOT_WIDTH-1:0]  grant_slot,
 
   output logic                  read_enable,
   output logic [6:0]            read_address_a,
@@ -73,12 +73,16 @@ module wleq_dispatch
   logic [6:0]           lane_address_b [LANES];
 
   // Arbitration
+  logic [1:0]           busy_count_q [LANES];
+  logic [LANES-1:0]     lane_busy;
+  logic [LANES-1:0]     grant_lane;
   logic [LANES-1:0]     pair_free;
   logic [LANES-1:0]     mask_n;
   logic [LANES-1:0]     eligible;
   logic [LANES-1:0]     older [LANES];
   logic [LANES-1:0]     winner;
   logic                 grant_pair;
+  logic [SLOT_WIDTH-1:0] grant_next_slot;
   logic                 grant_update;
   logic [LANES-1:0]     pop;
   (* keep = "true" *) logic [LANES-1:0] pair_mask_q;
@@ -165,6 +169,25 @@ module wleq_dispatch
     end
   end
 
+  // Copy the lane busy counters
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (reset) begin
+        busy_count_q[lane] <= '0;
+      end
+      else if (grant_lane[lane]) begin
+        busy_count_q[lane] <= 2'(BUSY_CYCLES - 1);
+      end
+      else if (busy_count_q[lane] != 2'd0) begin
+        busy_count_q[lane] <= busy_count_q[lane] - 2'd1;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_busy
+    assign lane_busy[lane] = (busy_count_q[lane] != 2'd0) | ~init_done;
+  end
+
   // Gate eligibility with the mask
   assign pair_free = (pending_q | completing) & ~lane_busy;
 
@@ -188,22 +211,45 @@ module wleq_dispatch
   assign grant_update = ~grant_pair & update_pending_q & ~lane_busy[update_lane];
   assign pop = grant_pair ? winner : '0;
 
-  // Drive the lane grant buses
+  // Select the granted lane and slot
   always_comb begin
-    grant_valid = '0;
-    grant_slot = update_pair_q[6:2];
+    grant_lane = '0;
+    grant_next_slot = update_pair_q[6:2];
     for (int lane = 0; lane < LANES; lane++) begin
       if (winner[lane]) begin
-        grant_valid[lane] = 1'b1;
-        grant_slot = ~head_index_q[lane][4:0];
+        grant_lane[lane] = 1'b1;
+        grant_next_slot = ~head_index_q[lane][4:0];
       end
     end
     if (grant_update) begin
-      grant_valid[update_lane] = 1'b1;
+      grant_lane[update_lane] = 1'b1;
     end
   end
 
-  assign grant_kind = grant_update ? GRANT_UPDATE : GRANT_FILTER;
+  // Register one grant bus per lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
+    logic                  valid_q;
+    logic                  kind_q;
+    logic [SLOT_WIDTH-1:0] slot_q;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid_q <= 1'b0;
+      end
+      else begin
+        valid_q <= grant_lane[lane];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      kind_q <= grant_update ? GRANT_UPDATE : GRANT_FILTER;
+      slot_q <= grant_next_slot;
+    end
+
+    assign grant_valid[lane] = valid_q;
+    assign grant_kind[lane] = kind_q;
+    assign grant_slot[lane] = slot_q;
+  end
 
   // Hold the update request until granted
   always_ff @(posedge clk) begin

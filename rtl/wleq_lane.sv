@@ -24,7 +24,6 @@ module wleq_lane (
   output logic [3:0]   result_block_tag,
   output logic [47:0]  result_lower,
   output logic [47:0]  result_upper,
-  output logic         lane_busy,
   input  logic         scan_en,
   input  logic [2:0]   scan_in,
   output logic [2:0]   scan_out
@@ -33,11 +32,6 @@ module wleq_lane (
   import wleq_pkg::*;
 
   logic         lane_reset;
-  logic [1:0]   busy_count;
-  logic [1:0]   busy_next;
-  logic         grant_valid_1;
-  logic         grant_kind_1;
-  logic [4:0]   grant_slot_1;
   logic         op_valid;
   logic         op_kind;
   logic [4:0]   op_slot;
@@ -52,7 +46,6 @@ module wleq_lane (
   logic [4:0]   grad_slot_q;
   logic [1:0]   grad_row_q;
   logic [127:0] grad_data_q;
-  logic         init_active;
   logic         init_write_valid;
   logic [5:0]   init_write_address;
   logic         read_enable;
@@ -74,47 +67,19 @@ module wleq_lane (
     lane_reset <= reset;
   end
 
-  // Count busy cycles from the grant
-  always_comb begin
-    if (grant_valid) begin
-      busy_next = 2'd3;
-    end
-    else if (busy_count != 2'd0) begin
-      busy_next = busy_count - 2'd1;
-    end
-    else begin
-      busy_next = 2'd0;
-    end
-  end
-
+  // Register the grant
   always_ff @(posedge clk) begin
     if (lane_reset) begin
-      busy_count <= 2'd0;
-      lane_busy <= 1'b1;
-    end
-    else begin
-      busy_count <= busy_next;
-      lane_busy <= busy_next != 2'd0 || init_active;
-    end
-  end
-
-  // Register the grant twice
-  always_ff @(posedge clk) begin
-    if (lane_reset) begin
-      grant_valid_1 <= 1'b0;
       op_valid <= 1'b0;
     end
     else begin
-      grant_valid_1 <= grant_valid;
-      op_valid <= grant_valid_1;
+      op_valid <= grant_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    grant_kind_1 <= grant_kind;
-    grant_slot_1 <= grant_slot;
-    op_kind <= grant_kind_1;
-    op_slot <= grant_slot_1;
+    op_kind <= grant_kind;
+    op_slot <= grant_slot;
   end
 
   // Register pair and gradient inputs
@@ -148,7 +113,7 @@ module wleq_lane (
     .op_valid           (op_valid),
     .op_kind            (op_kind),
     .op_slot            (op_slot),
-    .init_active        (init_active),
+    .init_active        (),
     .init_write_valid   (init_write_valid),
     .init_write_address (init_write_address),
     .read_enable        (read_enable),
@@ -227,10 +192,5 @@ module wleq_lane (
     @(posedge clk) disable iff (lane_reset !== 1'b0)
     !(read_enable && write_enable) || read_address != write_address
   ) else $error("bank address %0d read in the cycle it is written", $sampled(read_address));
-
-  grant_while_busy: assert property (
-    @(posedge clk) disable iff (lane_reset !== 1'b0)
-    !grant_valid || !lane_busy
-  ) else $error("grant while lane_busy is set");
 
 endmodule
