@@ -63,6 +63,7 @@ module wleq_axi_regs
   logic [15:0] write_mask;
   logic [31:0] read_value;
   logic [31:0] rdata_q;
+  logic [11:0] read_address_q;
   logic [15:0] spacing_written;
   logic        clear_overrun_q;
   logic        clear_frame_error_q;
@@ -200,9 +201,19 @@ module wleq_axi_regs
   assign cfg_nominal_power = nominal_power_q;
   assign cfg_update_spacing = update_spacing_q;
 
+  // Hold the read address from acceptance on
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      read_address_q <= '0;
+    end
+    else if (state_q == IDLE && !write_allowed && read_allowed) begin
+      read_address_q <= s_axi_araddr;
+    end
+  end
+
   // Select the core read data
   always_comb begin
-    case (s_axi_araddr)
+    case (read_address_q)
       ADDR_STATUS: core_value = {29'd0, init_done, frame_error_q, overrun_q};
       ADDR_BLOCKS: core_value = {16'd0, counter_q[0]};
       ADDR_UPDATES: core_value = {16'd0, counter_q[1]};
@@ -217,7 +228,7 @@ module wleq_axi_regs
 
   // Select the read data
   always_comb begin
-    case (s_axi_araddr)
+    case (read_address_q)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CONTROL: read_value = {31'd0, control_q};
       ADDR_MU_SHIFT: read_value = {27'd0, mu_shift_q};

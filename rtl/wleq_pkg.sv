@@ -3,7 +3,7 @@
 package wleq_pkg;
 
   // Sizing
-  localparam int COMPLEX_MULTS = 3;
+  localparam int COMPLEX_MULTS = 4;
 
   // Data widths
   localparam int BIN_WIDTH = 48;
