@@ -5,7 +5,8 @@ The plan's review worked concrete cases through the plan before design work bega
 below, each with a case that fails. The plan was fixed for all of them, and the specification carries
 every fix. A serious fault breaks the function or misses a target in normal operation, and a minor one
 affects a corner case, a margin or the layout. The last column says whether the covering test or run
-exists yet. A later change to the architecture gets the same review.
+exists yet, not whether it passes. Bench runs are named by their ``test=`` argument, and RTL assertions
+by the module that holds them. A later change to the architecture gets the same review.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +25,11 @@ exists yet. A later change to the architecture gets the same review.
      - serious
      - At most one update is outstanding. Its gradient goes to a 512-bit staging register in the target
        lane with the request, before the grant.
-     - RTL assertions in the lane and update modules that beats never overlap and that at most one update
-       is outstanding. ``test=adapt`` at the highest update rate.
-     - open
+     - Assertions in ``wleq_tap_update`` (beats of one update only, all rows staged for the granted
+       slot, no beat while an update is applied), ``wleq_update_req`` (one request outstanding, beats only
+       after the grant) and ``wleq_gradient`` (rows in order, beats apart). ``test=workload`` at the
+       highest update rate, and ``test=adapt``.
+     - exists
    * - 2
      - With the gradient sent after the grant, an update writes word 1 three cycles after its 4 busy
        cycles, so a filter of the same pair granted 4 cycles later reads that word in the cycle it is
@@ -34,17 +37,18 @@ exists yet. A later change to the architecture gets the same review.
      - serious
      - The staged gradient of finding 1. The lane's read, add and write end inside its busy window
        (writes in g+7 and g+8, the next reads from g+9).
-     - ``test=update_then_filter``. The assertion in the RAM wrapper modules that no word is read in the
-       cycle it is written.
-     - open
+     - ``test=update_then_filter``. Assertions in ``wleq_ram_64x64``, ``wleq_ram_128x64`` and
+       ``wleq_lane`` that no word is read in the cycle it is written.
+     - exists
    * - 3
      - The latency table summed to 16 cycles with 2 to spare. The restructured design must reproduce the
        trial RTL's port trace, so the trial fixes the latency and the dispatcher has no spare stage.
      - serious
      - An 18-cycle pipeline with channel registers on the pair and result crossings, no spare cycle, and
        no stage added after the trial RTL.
-     - tests/trace (restructured against trial RTL). ``test=latency`` for the uncontended latency.
-     - open
+     - ``tests/trace`` (restructured RTL against the trial RTL's port trace). ``test=latency`` for the
+       uncontended latency. The reference model's schedule run for the latency of every pair.
+     - open until the trial RTL's trace is recorded in ``tests/cases``
    * - 4
      - The power memory is read, modified and written for the first dispatched pair after a reset before
        anything wrote it. Unknown values spread to the gradient, the taps and the outputs, and in silicon
@@ -52,8 +56,10 @@ exists yet. A later change to the architecture gets the same review.
      - serious
      - After a core reset the update partition writes NOMINAL_POWER into all 128 entries before the
        first pair can be dispatched.
-     - ``test=core_reset`` with no unknown output. The four-state simulation from power-on.
-     - open
+     - ``test=core_reset`` with no unknown output. Assertions in ``wleq_power`` (sweep restarts and
+       runs 128 cycles) and ``wleq_update`` (no pair before the sweep ends). The four-state simulation
+       from power-on.
+     - open for the four-state simulation, which does not exist yet
    * - 5
      - Error blocks were matched to captures by counting from reset. A core reset with two blocks in
        flight, or one lost error block, shifts the count for good and the taps wander.
@@ -61,8 +67,9 @@ exists yet. A later change to the architecture gets the same review.
      - A 4-bit block tag on ``eq_`` and ``err_``. The capture keeps its tag, other tags are dropped and
        counted, and a capture without errors after 16 blocks is abandoned, counted and re-armed.
      - ``test=errors`` (lost, extra, mistagged and cut-short error blocks). ``test=core_reset`` with
-       error blocks in flight. Convergence in ``test=adapt``.
-     - open
+       error blocks in flight. Convergence in ``test=adapt`` and in the reference model's convergence run
+       (``python3 -m model.run converge``).
+     - exists
    * - 6
      - In revision B with every update for one lane, that lane needs 145 cycles per 136.5-cycle block. The
        backlog grows without bound and park entries are overwritten.
@@ -70,9 +77,9 @@ exists yet. A later change to the architecture gets the same review.
      - Gradients in ascending pair order, so any four consecutive updates go to four lanes. One update
        outstanding, and the spacing counted from the previous grant.
      - ``python3 -m model.run schedule`` over every framing phase, both revisions, highest update rate.
-       RTL assertion on the request order in the update modules. ``test=workload`` on revision B at the
-       highest update rate.
-     - open, the revision B run until revision B exists
+       Assertions in ``wleq_update_req`` (ascending request order, spacing from the grant).
+       ``test=workload`` on revision B at the highest update rate.
+     - exists for revision A, open for the revision B bench run until revision B exists
    * - 7
      - With no AXI transfer while either domain is in reset, software that configures the cluster before
        it releases ``rst_n`` hangs on its first write.
@@ -81,7 +88,7 @@ exists yet. A later change to the architecture gets the same review.
        status accesses are held off.
      - ``test=config_in_reset``. ``test=first_access`` and ``test=axi_reset`` for the accesses at the
        reset edges.
-     - open
+     - exists
    * - 8
      - The update partition saw no block boundary on ``pair_``, so a capture could not start on a
        block's first dispatched pair, which revision B may reorder.
@@ -94,15 +101,17 @@ exists yet. A later change to the architecture gets the same review.
        12-bit negation wraps to -2048 instead of giving +2047.
      - minor
      - Negate at accumulator width, then round and saturate.
-     - ``test=fullscale`` at full scale on the mirror rows.
-     - open
+     - ``test=fullscale`` at full scale on the mirror rows. The reference model's ``filter_cases.hex``,
+       which holds mirror rows beyond full scale and accumulators on half an LSB.
+     - exists
    * - 10
      - Mirrored lane copies put their M5 pins 24 nm off the top's tracks under MY, and their M4 pins under
        MX. No single origin puts two pin layers of one copy on track.
      - minor
      - Lane signal pins on M4 on one edge only, and each copy's origin snapped for its orientation.
-     - scripts/check_floorplan.py, which tests every pin of every lane copy against the top's tracks.
-     - open
+     - ``scripts/check_floorplan.tcl``, which tests every pin of every lane copy against the top's
+       tracks.
+     - exists
    * - 11
      - A 40% partition budget on the error inputs leaves the top 46 ps for its port buffer and wire, which
        derating and skew make negative.
@@ -126,6 +135,7 @@ exists yet. A later change to the architecture gets the same review.
      - minor
      - The margin is derived in the specification from the reference model, and overruns set a sticky
        status bit and count.
-     - ``python3 -m model.run schedule`` for the least margin over every framing phase. A bench case that
-       forces an overrun and reads STATUS.park_overrun. No run is named for it yet.
-     - open
+     - ``python3 -m model.run schedule`` for the least margin over every framing phase (7 cycles in
+       revision A, 4 in revision B). ``test=malformed``, which forces an overrun with an early block
+       start and reads STATUS.park_overrun.
+     - exists

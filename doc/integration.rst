@@ -90,8 +90,10 @@ The cluster takes one clock and forwards a divided copy of it to your AXI4-Lite 
      - 100 MHz
      - your tester's shift clock, with ``scan_mode`` and ``scan_en`` at 1
 
-``axi_clk_out`` runs whenever ``clk`` runs, in reset too. Its phase relative to ``clk`` is not
-defined for you, which is why the master must take its clock from ``axi_clk_out``.
+``axi_clk_out`` runs whenever ``clk`` runs and either reset is high. While ``rst_n`` and ``axi_rst_n``
+are both low it stops high, and it starts again within 4 ``clk`` cycles of the release of either. Its
+phase relative to ``clk`` is not defined for you, which is why the master must take its clock from
+``axi_clk_out``.
 
 
 Reset sequencing
@@ -103,20 +105,26 @@ at least 4 cycles of its clock with ``clk`` running.
 
 A typical start is:
 
-1. Start ``clk`` with both resets low.
+1. Start ``clk`` with both resets low. ``axi_clk_out`` stays high until a reset is released.
 2. Release ``axi_rst_n``, and write the configuration registers while ``rst_n`` is still low.
-3. Release ``rst_n``.
-4. Read STATUS. The read is held off until initialization ends, 160 cycles after the release, and
-   then returns init_done = 1.
-5. Start the bin streams with a block start.
+3. Release ``rst_n``, at least 2 ``clk`` cycles after ``axi_rst_n``.
+4. Read STATUS. The read is held off until initialization ends, 160 ``clk`` cycles after the release,
+   and then returns init_done = 1.
+5. Start the bin streams with a block start. From the end of initialization on, bin input outside a
+   block counts as a frame error.
 
-The two resets can be released in either order. A core reset alone keeps the configuration, and an AXI
-reset alone leaves the traffic running with the default configuration. Reset your AXI4-Lite master with
-``axi_rst_n``, because a transfer in flight is abandoned without a response.
+If both resets were low and ``rst_n`` is released with ``axi_rst_n`` or before it, power entry 0
+starts from the NOMINAL_POWER value written before the reset. A core reset alone keeps the
+configuration, and an AXI reset alone leaves the traffic running with the default configuration. Reset
+your AXI4-Lite master with ``axi_rst_n``, because a transfer in flight is abandoned without a response.
 
-After a core reset, the error source must not return error blocks of output from before the reset later
-than about 230 cycles after the release, because such a block can be taken for the errors of the first
-new block.
+Your error source closes the adaptation loop, and the cluster bounds its delay. Each error block must
+start on the ``err_`` pins at least 14 cycles before the ``eq_block_start`` of the 16th output block
+after its own, or the capture that waits for it times out, and a later start can be paired with the
+wrong block. That leaves about 15 blocks (2,000 cycles) from the last output pair of a block to the
+start of its error block. After a core reset, the error source must not return error blocks of output
+from before the reset later than cycle 229 after the release, because such a block can be taken for the
+errors of the first new block.
 
 
 Process monitor keep-out

@@ -313,39 +313,61 @@ For every output block, the error bins hold desired minus equalized at each of i
 like the bins on ``err_a_data`` (even positions) and ``err_b_data`` (odd positions). A valid error cycle
 has both ``err_a_valid`` and ``err_b_valid`` high. An error block starts on a valid error cycle with
 ``err_block_start`` high, carries on ``err_block_tag`` the ``eq_block_tag`` of the block it belongs to,
-and has 128 valid cycles.
+and has 128 valid cycles. The update partition registers the error ports one cycle after the pins, and it
+sees a block start on its pair input 12 cycles before that block's ``eq_block_start`` is on the output
+pins.
 
-The cluster uses one error block at a time, that of the block it has captured. A capture starts when the
-update partition sees a block start on its pair input (while CONTROL.adapt_enable is 1 and no other
-capture is in progress) and waits for the error block with its tag. While it waits, every error block
-that starts with another tag is dropped and counted in ERR_DROPPED. Error blocks that start while no
-capture waits are ignored and not counted, which is the common case, because one capture with its 128
-updates takes at least 128 x 32 cycles, about 30 blocks.
+The cluster takes one error block at a time, that of the block it has captured. A capture starts at a
+block start on the update partition's pair input while CONTROL.adapt_enable is 1, unless a complete
+capture is still waiting for its errors or working through its updates. A capture that is still filling
+is abandoned without a count by the next block start, which then starts a new one. From the start of a
+capture until its error block is complete, an error block that starts with the capture's tag is taken,
+and its 128 valid cycles are stored. Every other error block start is dropped and counts once in
+ERR_DROPPED. That includes error blocks that start while no capture is in progress, which is the common
+case, because one capture with its 128 updates takes at least 128 x 35 cycles, about 33 blocks.
+ERR_DROPPED therefore counts nearly every error block in normal operation.
 
-A capture that has not seen its error block start before the update partition sees the 16th block start
-after its own is abandoned, counted in CAPTURE_TIMEOUTS and re-armed. The update partition sees a block
-start 12 cycles before the block's ``eq_block_start`` is on the output pins, and an error block start one
-cycle after it is on the ``err_`` pins. The time-out keeps the 4-bit tags unique, because the next block
-with the same tag is the 16th. It also bounds the loop. An error block can start only after the last pair
-of its block is output, so the delay from that pair to the error block start must stay below about 15
-blocks (2,000 cycles), or every capture times out.
+A taken error block is also dropped and counted when another ``err_block_start`` cuts it short before its
+128th valid cycle, or when its capture is abandoned or times out before the block is complete. The start
+that cuts a block short is judged by its own tag. The capture keeps waiting after its error block is
+cut short. When two drops fall in one cycle, the second counts one cycle later.
+
+A capture times out at the 16th block start that the update partition sees after the capture's own, or
+at any later one, unless its error block is complete or being taken at that block start. An error block
+that was cut short does not hold the time-out off. The timed-out capture is abandoned and counts once in
+CAPTURE_TIMEOUTS, and while adapt_enable is 1 a new capture starts on that block start. The 16th block
+has the same tag as the captured one, so the time-out is also the limit for the error source. The start
+of each error block must be on the ``err_`` pins at least 14 cycles before the ``eq_block_start`` of the
+16th block after its own. An error block that starts 13 cycles before it is taken for one cycle and then
+dropped, and one that starts later can be taken as the errors of the new capture. An error block can
+start only after the last pair of its block is output, so the loop delay from that pair to the error
+block start must stay below about 15 blocks (2,000 cycles).
 
 
 AXI4-Lite slave and registers
 -----------------------------
 
-The slave takes one transfer at a time. A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid``
-are both high, and then ``s_axi_awready`` and ``s_axi_wready`` are high together for one cycle.
-``s_axi_bvalid`` follows in the next cycle and stays high until ``s_axi_bready``. A read is accepted with
-``s_axi_arready`` high for one cycle while ``s_axi_arvalid`` is high, and ``s_axi_rvalid`` follows in the
-next cycle with the data and stays high, with the data held, until ``s_axi_rready``. The next transfer is
-accepted at the earliest in the cycle after the response is taken. Read data are the register's value at
-the clock edge that accepts the read.
+The slave takes one transfer at a time, and its cycles below are ``axi_clk`` cycles. A write is waiting
+when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and a read when ``s_axi_arvalid`` is high.
+When the slave is idle in cycle n and sees a waiting transfer that it may take, it accepts it as follows.
+
+- A write raises ``s_axi_awready`` and ``s_axi_wready`` together for cycle n+1 only. The register takes
+  the address, data and strobes of cycle n+1 at the end of that cycle. ``s_axi_bvalid`` is high from
+  cycle n+2 until the cycle in which ``s_axi_bready`` is high.
+- A read registers ``s_axi_araddr`` at the end of cycle n and raises ``s_axi_arready`` for cycle n+1
+  only. ``s_axi_rvalid`` is high from cycle n+2, with the data held, until the cycle in which
+  ``s_axi_rready`` is high.
+
+The slave is idle again in the cycle after the response is taken, so the next transfer gets its READY
+two cycles after the response cycle at the earliest. When a write and a read are both waiting in an idle
+cycle, the write is taken first. A configuration register reads as its value at the end of cycle n+1. A
+core status register (0x080 and above) reads as the value that it holds in the first core cycle of
+cycle n+1, because it is sampled at the core clock edge in the middle of that AXI cycle.
 
 ``s_axi_wstrb`` selects the bytes written, and the other bytes keep their value. Addresses are byte
-addresses, and the two low bits are ignored. Bits that the table does not list read 0 and ignore writes.
-A write to a read-only register or to an unmapped address is ignored, and an unmapped address reads 0.
-Every response is OKAY.
+addresses and are decoded in full. An address that the table does not list, including one whose two low
+bits are not 0, is unmapped. It reads 0, and a write to it is ignored. Bits that the table does not list
+read 0 and ignore writes, and a write to a read-only register is ignored. Every response is OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -368,9 +390,10 @@ Every response is OKAY.
      - [0] adapt_enable. While 0, no capture starts and no tap update is requested.
    * - 0x008
      - MU_SHIFT
-     - 0x00000006
+     - 0x00000001
      - RW
-     - [4:0] step size shift of the gradient
+     - [4:0] step size shift of the gradient. The specification's adaptation section derives the reset
+       value.
    * - 0x00C
      - POWER_SHIFT
      - 0x00000004
@@ -407,7 +430,8 @@ Every response is OKAY.
      - ERR_DROPPED
      - 0x00000000
      - RO
-     - [15:0] error blocks dropped while a capture waited, cut-short ones included
+     - [15:0] error block starts that were not taken, and taken error blocks that were cut short or
+       left by their capture, as the error input section lists
    * - 0x090
      - CAPTURE_TIMEOUTS
      - 0x00000000
@@ -431,7 +455,8 @@ Every response is OKAY.
 
 Every counter saturates at 0xFFFF. STATUS.frame_error is set whenever FRAME_ERRORS counts, and
 STATUS.park_overrun whenever PARK_OVERRUNS counts. A core event reaches its counter or status bit within
-8 core cycles.
+8 core cycles. A write of 1 to STATUS bit 0 or 1 clears that bit in the first core cycle after the
+write's handshake, and an event that counts in that cycle or later leaves the bit at 1.
 
 The registers from 0x000 to 0x07F are the configuration, which the AXI reset alone resets. The registers
 from 0x080 up hold core status, which the core reset alone resets. The core takes configuration as
@@ -446,26 +471,39 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer, so the logic of a
 domain leaves reset in the cycle that begins at the second rising edge of its clock at which the reset
-pin is sampled high. Keep each reset low for at least 4 cycles of its own clock, with the clock running.
-``axi_clk`` runs whenever ``clk`` runs, whatever the state of either reset.
+pin is sampled high. Keep each reset low for at least 4 cycles of its own clock. The AXI clock runs
+whenever ``clk`` runs and either reset is high. While both resets are low it stops with ``axi_clk_out``
+high, and its first rising edge afterwards falls on the fourth rising edge of ``clk`` at which either
+reset pin is sampled high. The AXI domain is then reset at its first edges, before its own synchronizer
+releases.
 
-While the AXI reset is asserted, the slave accepts no transfer and all its READY and VALID outputs are
-low. Configuration registers return to their reset values, and the core goes on with them while traffic
-continues. A transfer that the master presents in the first ``axi_clk`` cycle after the AXI reset is
-released is accepted and completes normally, and a read of a configuration register then returns its
-reset value.
+While the AXI reset is asserted, the slave accepts no transfer. Its READY and VALID outputs are gated by
+the asynchronously asserted reset, so they go low as soon as ``axi_rst_n`` falls. Configuration registers
+return to their reset values at the next rising edge of ``axi_clk``, and the core goes on with them
+while traffic continues. A transfer that the master presents in the first ``axi_clk`` cycle after the
+AXI reset is released is accepted and completes normally, and a read of a configuration register then
+returns its reset value.
 
 While the core reset is asserted, and during the initialization that follows it, the configuration
-registers stay readable and writable. Core status registers are held off: a transfer to 0x080 or above is
-not accepted (its READY stays low) until STATUS.init_done is 1. A transfer that is held off does not hold
-off a transfer on the other channel that is allowed. This lets you configure the cluster with
-``rst_n`` held low and then release it.
+registers stay readable and writable. A transfer to 0x080 or above is held off, which means that its
+READY stays low until the slave has seen STATUS.init_done at 1. A transfer that is held off does not
+hold off an allowed transfer on the other channel. This lets you configure the cluster with ``rst_n``
+held low and then release it.
 
-Count core cycles from the first cycle after the core reset is released (cycle 0). The lanes write their
-initial taps and the update partition writes NOMINAL_POWER into every power entry. From cycle 160 on,
-STATUS.init_done reads 1, core status accesses are accepted, and bins are taken. A ``bin_block_start``
-on the pins in a valid cycle at cycle 160 or later starts the first block, and valid cycles before it are
-ignored without being counted. The first read of STATUS gives 0x00000004, and every counter reads 0.
+Count core cycles from the first cycle after the core reset is released (cycle 0, which begins at the
+second rising edge of ``clk`` at which ``rst_n`` is sampled high). The lanes write their initial taps and
+the update partition writes NOMINAL_POWER into every power entry. STATUS.init_done is 1 from cycle 160
+on. A held-off transfer that is waiting then gets its READY in core cycle 162 or 163, depending on the
+phase of ``axi_clk``, and a read of STATUS returns init_done = 1. Bins are taken from cycle 160 on, and a
+``bin_block_start`` on the pins in a valid cycle at cycle 160 or later starts the first block. Bin inputs
+before cycle 160 are ignored and not counted. From cycle 160 on, bin input outside a block is malformed
+and counts as the next section lists, so the first read of STATUS gives 0x00000004 with every counter at
+0 only when the bin inputs from cycle 160 on begin with a block start.
+
+When both resets were low together, release ``axi_rst_n`` at least 2 ``clk`` cycles before ``rst_n``.
+The configuration returns to its defaults only once the AXI clock runs again, and a release of ``rst_n``
+with or before ``axi_rst_n`` has power entry 0 written with the NOMINAL_POWER value from before the
+reset.
 
 
 Where requests meet
@@ -496,30 +534,36 @@ Where requests meet
      - In normal operation every entry has been read before it is written again. The least margin is
        given in the specification.
    * - a park entry written while still held
-     - The write takes place. PARK_OVERRUNS counts the cycle and STATUS.park_overrun is set. The pair is
-       still granted in its turn and output with its own index and tag, but its data are undefined. When
-       the write falls in the cycle of the pair's read, the RAM wrapper's assertion also fails in
-       simulation, so a test that forces an overrun must overwrite the entry before that cycle.
+     - The write takes place. In the next cycle PARK_OVERRUNS counts once and STATUS.park_overrun is
+       set. The pair is still granted in its turn and output with its own index and tag, but its data are
+       undefined. When the write falls in the cycle of the pair's read, that read of the macro is skipped,
+       so the RAM wrapper's assertion does not fail, and the data are undefined all the same.
    * - an AXI write and read of one register in the same cycle
      - The write is accepted first. The read is accepted after the write's response and returns the
-       written value.
-   * - a W1C write and a new event on one STATUS bit in the same cycle
-     - The event wins, and the bit stays 1.
-   * - an AXI read and a counter increment in the same cycle
-     - The read returns the count at the edge that accepts it, and whether that includes this increment
-       is free.
+       written value. A write waits only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, so a
+       read that waits while only one of them is high is taken first.
+   * - a W1C write and a new event on one STATUS bit
+     - The bit is cleared in the first core cycle after the write's handshake. An event that counts in
+       that cycle or later wins, and the bit stays 1.
+   * - an AXI read and a counter increment
+     - The read returns the count held in the first core cycle of the ARREADY cycle. An increment at the
+       end of that core cycle or later is not included.
    * - an AXI reset in the middle of a transfer
-     - The transfer is abandoned without a response, READY and VALID outputs go low at the next
-       ``axi_clk`` edge, and configuration returns to its reset values. Reset the AXI master with the
+     - The transfer is abandoned without a response, READY and VALID outputs go low as soon as
+       ``axi_rst_n`` falls, and configuration returns to its reset values. Reset the AXI master with the
        same reset. Core traffic is not interrupted.
    * - a core reset in the middle of a transfer
      - Bins, pairs in flight, queued pairs, the pending update, the capture and the error park are
        cleared. ``eq_valid`` is low from the first ``clk`` edge after ``rst_n`` falls. An accepted AXI
-       transfer completes normally, and a core status read returns the value sampled when it was
-       accepted. Configuration is kept. After the initialization the cluster waits for the next
+       transfer completes normally. A core status read returns the value sampled in the middle of its
+       ARREADY cycle, which is the reset value if the core reset has reached the register by then.
+       Configuration is kept. After the initialization the cluster waits for the next
        ``bin_block_start``, and the first block again gets tag 0.
-   * - a capture's time-out and the start of its error block in the same cycle
-     - Which wins is free. Keep error block starts more than 2 cycles away from the time-out.
+   * - a capture's time-out and the start of its error block
+     - The time-out falls in the cycle in which the 16th later block start is in the update partition's
+       input register, 12 cycles before that block's ``eq_block_start`` is on the pins. An error block
+       start on the pins 14 or more cycles before that ``eq_block_start`` holds the time-out off. One 13
+       cycles before is taken for a cycle and then dropped and counted, and the capture times out.
    * - a configuration write while the core uses the value
      - Which pair or update first uses the new value is free.
 
@@ -547,10 +591,15 @@ otherwise.
        block before it, which then count as overruns.
    * - valid cycles without ``bin_block_start`` after a block's 128 valid cycles (missing start)
      - Each such valid cycle is ignored and counts once, until the next ``bin_block_start``.
-   * - any bin input before the first block after a core reset
+   * - any bin input before cycle 160 after a core reset
      - Ignored and not counted, whatever the valids and the block start.
+   * - bin input from cycle 160 on, before the first block
+     - Counted as in the rows above. Each valid cycle without ``bin_block_start`` counts as a missing
+       start.
    * - more than 15 valid cycles in 16
-     - Accepted. The backlog grows beyond the park buffer's margin, and overruns follow.
+     - Accepted. The backlog grows beyond the park buffer's margin, and overruns follow. The dispatcher
+       queues hold the completed pairs of 4 blocks for each lane, and the grant order is not defined once
+       a fifth would be needed.
    * - ``err_a_valid`` and ``err_b_valid`` differ
      - The error cycle is ignored, with its block start. Not counted.
    * - ``err_block_start`` in a cycle that is not a valid error cycle
@@ -572,16 +621,124 @@ Error block faults
      - Taken. Gradients and tap updates follow, and CAPTURES_DONE counts once the update of pair 127 is
        granted.
    * - error block lost
-     - The capture times out, counts in CAPTURE_TIMEOUTS and re-arms on the next block start.
+     - The capture times out at the 16th block start after its own and counts in CAPTURE_TIMEOUTS. A new
+       capture starts on that block start while adapt_enable is 1.
    * - extra or mistagged error block while a capture waits
      - Dropped and counted in ERR_DROPPED. The capture keeps waiting.
    * - error block with the capture's tag cut short by another ``err_block_start``
      - Dropped and counted in ERR_DROPPED. The capture keeps waiting, and the start that cut it is judged
        by its own tag.
    * - second error block with the capture's tag after the first was taken
-     - Ignored and not counted.
+     - Dropped and counted in ERR_DROPPED.
+   * - error block while no capture is in progress
+     - Dropped and counted in ERR_DROPPED.
+   * - error block being taken when its capture is abandoned or times out
+     - Dropped and counted in ERR_DROPPED. Its remaining valid cycles are ignored.
    * - error blocks in flight at a core reset
-     - No capture waits until block 0 after the reset is dispatched, at the earliest about 230 cycles
-       after the release, so an older error block that starts before then is ignored. One that starts
+     - No capture is in progress until the first pair of block 0 after the reset reaches the update
+       partition. With a block start in cycle 160 and 64 valid cycles in a row, that is cycle 230. An
+       older error block that starts on the pins before cycle 230 is dropped and counted. One that starts
        later with tag 0 would be taken as block 0's errors, so the error source must not return blocks
        from before the reset after that point.
+
+
+Partition ports
+---------------
+
+The lane and update partitions are verified at their own ports as well. Every partition output comes
+from a register, and every input is registered at the partition boundary. Count cycles from the grant
+cycle g in the top, as the specification does. Data fields of an input are meaningful only with their
+valid and may hold any value otherwise. Every output field other than a valid is 0 while its valid is 0.
+
+.. list-table:: ``wleq_lane``
+   :header-rows: 1
+   :widths: 26 6 10 58
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``reset``
+     - in
+     - 1, 1
+     - core clock, and the core reset from a top register, active high and synchronous
+   * - ``lane_id``
+     - in
+     - 2
+     - tied at the top, 0 to 3 for ``u_lane0`` to ``u_lane3``
+   * - ``grant_valid``, ``grant_kind``, ``grant_slot``
+     - in
+     - 1, 1, 5
+     - grant of cycle g, on the port in cycle g+1. Kind 0 is a filter and kind 1 a tap update.
+   * - ``pair_valid``, ``pair_index``, ``pair_block_start``, ``pair_block_tag``
+     - in
+     - 1, 7, 1, 4
+     - a pair of this lane, on the port in cycle g+4 for a filter granted in cycle g
+   * - ``pair_lower``, ``pair_upper``
+     - in
+     - 48, 48
+     - raw bins at positions p and 255-p
+   * - ``grad_valid``, ``grad_lane``, ``grad_slot``, ``grad_row``, ``grad_data``
+     - in
+     - 1, 2, 5, 2, 128
+     - gradient beat addressed to this lane, one cycle after the update partition's port
+   * - ``result_valid``, ``result_pair``, ``result_block_start``, ``result_block_tag``
+     - out
+     - 1, 7, 1, 4
+     - result of a filter granted in cycle g, in cycle g+14
+   * - ``result_lower``, ``result_upper``
+     - out
+     - 48, 48
+     - equalized bins at positions p and 255-p
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 3, 3
+     - scan, with ``scan_out`` 0 in the RTL
+
+.. list-table:: ``wleq_update``
+   :header-rows: 1
+   :widths: 26 6 10 58
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``reset``
+     - in
+     - 1, 1
+     - as for the lane
+   * - ``pair_valid``, ``pair_index``, ``pair_block_start``, ``pair_block_tag``, ``pair_lower``,
+       ``pair_upper``
+     - in
+     - 1, 7, 1, 4, 48, 48
+     - every granted pair, on the port in cycle g+4
+   * - ``err_a_valid``, ``err_a_data``, ``err_b_valid``, ``err_b_data``, ``err_block_start``,
+       ``err_block_tag``
+     - in
+     - 1, 48, 1, 48, 1, 4
+     - the die's ``err_`` pins, with no register in the top
+   * - ``grad_valid``, ``grad_lane``, ``grad_slot``, ``grad_row``, ``grad_data``
+     - out
+     - 1, 2, 5, 2, 128
+     - four beats of one pair in four consecutive cycles, rows 0 to 3, to all lanes
+   * - ``upd_req_valid``, ``upd_req_pair``
+     - out
+     - 1, 7
+     - one-cycle request, raised as the specification's adaptation section gives
+   * - ``upd_grant``
+     - in
+     - 1
+     - one-cycle pulse in cycle g+1 for a tap update granted in cycle g
+   * - ``cfg_adapt_enable``, ``cfg_mu_shift``, ``cfg_power_shift``, ``cfg_nominal_power``,
+       ``cfg_update_spacing``
+     - in
+     - 1, 5, 4, 16, 16
+     - configuration registers, taken as static
+   * - ``stat_err_dropped``, ``stat_capture_timeout``, ``stat_capture_done``
+     - out
+     - 1, 1, 1
+     - one-cycle pulses, one for each event, counted in the top
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 3, 3
+     - scan, with ``scan_out`` 0 in the RTL

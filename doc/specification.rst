@@ -37,12 +37,14 @@ The cluster is hardened as three levels.
    * - Level
      - Instances
      - Planned cells
+     - First synthesis (cells)
      - Cell limit
      - Macros
      - Contents
    * - ``wleq_cluster`` (top)
      - 1
      - 12,000 of its own
+     - 8,889 of its own
      - 24,000
      - 2 x fakeregfile_128x64
      - bin input, park buffer, dispatcher, output merge, AXI4-Lite registers, clock divider, reset
@@ -50,20 +52,24 @@ The cluster is hardened as three levels.
    * - ``wleq_lane``
      - 4 (``u_lane0`` to ``u_lane3``)
      - 20,000 each
+     - 15,317 each
      - 40,000
      - 4 x fakeregfile_64x64 each
      - tap banks, tap update, 4x4 complex filter
    * - ``wleq_update``
      - 1 (``u_update``)
      - 19,000
+     - 15,544
      - 38,000
      - 5 x fakeregfile_128x64
      - error pairing, input capture, power tracking, gradient, update requests
 
-The cluster holds about 111,000 cells and 23 macros. The number of real multipliers per complex product
-(``COMPLEX_MULTS`` in ``wleq_pkg``) is 3 as planned, or 4. It is set once, from the first synthesis,
-to come nearest to 111,000 cells. Both values give identical results, and the rate and latency do not
-depend on it.
+The cluster was planned at about 111,000 cells and holds 23 macros. The number of real multipliers per
+complex product (``COMPLEX_MULTS`` in ``wleq_pkg``) could be 3 or 4 and was set once, from the first
+synthesis, to the value that comes nearest the plan. That synthesis counted 79,907 cells for the whole
+cluster with 3 and 85,701 with 4, so ``COMPLEX_MULTS`` is 4. The first synthesis column gives those
+synthesis counts with 4, before scan insertion and layout. The top does not depend on the parameter.
+Both values give identical results, and the rate and latency do not depend on it.
 
 
 Data formats
@@ -111,7 +117,9 @@ s(p) = 2 (63 - floor(p/2)) + (p mod 2).
 
 The input framing is 15 valid cycles in 16, so a block lasts 128 x 16/15 = 136.5 cycles. The dispatcher
 grants at most one pair or tap update per cycle, and a grant occupies a lane for 4 cycles. Each lane
-filters its 32 pairs in 128 of the 136.5 cycles, which leaves 8.5 lane cycles per block for tap updates.
+filters its 32 pairs in 128 of the 136.5 cycles, which leaves 8.5 cycles per lane and block, room for
+about 8 tap updates per block in all. That is spare capacity and not the rate at which updates are
+granted, which the dispatcher section gives.
 The 128 completions of a second half arrive within about 68 cycles, during which about 68 pairs are
 granted, so a backlog of about 60 pairs builds up by the end of the block. It drains during the next
 block's first half, shortly before that block completes its first pair.
@@ -155,10 +163,10 @@ granted in cycle g is on the outputs in cycle g + 17.
        row r in cycle 7+r
      - lane
    * - 11 to 14
-     - complex multiply and accumulate
+     - sum of the four products of row r in cycle 11+r, conjugated (rows 2 and 3), rounded and saturated
      - lane
    * - 15
-     - conjugation, rounding and saturation, lane output register (``result_``)
+     - lane output register (``result_``)
      - lane
    * - 16
      - result channel register
@@ -171,8 +179,10 @@ granted in cycle g is on the outputs in cycle g + 17.
      - top
 
 The pipeline uses all 18 cycles and has no spare stage. The restructured dispatcher must give the trial
-RTL's port trace, so the latency was fixed by the trial RTL and no stage can be added later. The lane
-can divide cycles 7 to 15 among its stages as it needs, but the total is fixed.
+RTL's port trace, so the latency was fixed by the trial RTL and no stage can be added later. Inside the
+lane, each complex multiplier registers its operands, its partial products and its result, so the
+products of row r are registered in cycle 10+r for either value of ``COMPLEX_MULTS``. The lane timing
+section gives the same stages counted from the grant.
 
 
 Dispatcher
@@ -187,14 +197,21 @@ including those in this cycle's input register, the dispatcher grants:
 2. the pending tap update, if its lane (q mod 4 for pair q) is not busy, or else
 3. nothing.
 
-Filtering therefore has priority. After a core reset every lane is busy until its tap initialization
-ends, which is before the first block can complete a pair.
+Filtering therefore has priority. After a core reset every lane counts as busy until initialization
+ends (cycle 160 after the release, as the interface document counts it), which is before the first
+block can complete a pair.
+
+Completed pairs wait in one queue per lane. Each queue holds the pairs of up to 4 blocks, and blocks are
+ordered by a 3-bit sequence number that advances only for a block that completes at least one pair.
+Within a block the completion order above decides. The queues cannot overflow at 15 valid cycles in 16,
+because the backlog stays below one block. A simulation assertion in ``wleq_dispatch`` fails if a queue
+would take a fifth block, and the grant order is not defined beyond that point.
 
 A tap update is requested by the update partition with a one-cycle pulse on ``upd_req_valid`` and the
 pair index on ``upd_req_pair``. The top registers the request at its input and holds it pending from that
-cycle until it is granted. It is eligible in that first cycle. On the grant the top returns a one-cycle
-``upd_grant`` pulse from a register. The update partition never raises a second request before it has
-seen the grant.
+cycle until it is granted. It is eligible in that first cycle. For an update granted in cycle g, the top
+drives a one-cycle ``upd_grant`` pulse from a register in cycle g+1. The update partition never raises a
+second request before it has seen the grant.
 
 **Revision A** is the design at netlist freeze. Its mask register exists, is reset to 0, is kept through
 synthesis and sits on a scan chain, but its next state is constant 0. The mask enters the pair
@@ -210,6 +227,10 @@ logic (the counter, a compare and a lane decode), which is off the one-cycle gra
 otherwise starve updates in fast polarization-tracking traffic, because during a backlog every lane is
 granted again as soon as it is free. Both revisions are delivered.
 
+The first pair of each block that is granted carries ``pair_block_start``, and every pair carries its
+block's tag on ``pair_block_tag``. Pairs are output in grant order, so the flag marks the first output
+pair of the block on ``eq_block_start``.
+
 In the trial RTL each lane keeps its own busy counter, reports it on ``lane_busy`` from a register and
 takes the grant combinationally from the top's arbiter. That path crosses two partition boundaries in one
 cycle. The restructured RTL keeps an exact copy of every lane's busy counter in the top, updated from its
@@ -217,6 +238,60 @@ own grants and from the fixed initialization time. Grants leave the top from the
 and are registered at the lane input (cycle 3), and the lane has no ``lane_busy`` port. Both versions
 must give identical port traces on the sustained workload, and the trial RTL's trace is kept as a
 generated test case together with its generator.
+
+
+Schedule figures
+----------------
+
+The reference model's schedule run (``python3 -m model.run schedule``) runs the dispatcher over 47
+back-to-back blocks at 15 valid cycles in 16, for each of the 16 positions of the idle cycle in the
+16-cycle frame and 8 offsets of the first update request. Update requests come at the highest rate. Each
+is eligible 32 cycles after the grant of the one before, and the sweep runs in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - sustained pairs per 16 cycles
+     - 15.000
+     - 14.997
+   * - largest backlog (pairs)
+     - 60
+     - 62
+   * - longest wait of a pending update (cycles)
+     - 128
+     - 15
+   * - tap updates granted per block, lowest
+     - 1.02
+     - 3.06
+   * - uncontended latency (cycles)
+     - 18
+     - 18
+   * - longest latency (cycles)
+     - 79
+     - 82
+   * - least park margin, first bins (cycles)
+     - 9
+     - 5
+   * - least park margin, second bins (cycles)
+     - 7
+     - 4
+   * - park entries overwritten before their read
+     - 0
+     - 0
+
+Revision A grants only about one tap update per block at the highest request rate. Filtering has
+priority, and the backlog keeps every lane busy from the start of each second half until it has
+drained, so a pending update can wait up to 128 cycles. Revision B grants about three per block. The
+figure of about 8 updates per block in the plan is the spare lane capacity, not a grant rate. The
+revision B rate is below 15 pairs in 16 cycles only because one more pair is queued at the end of the
+counting window than at its start, and the backlog stays bounded over 300 blocks in both revisions.
+
+The model requests a little faster than the RTL can. After a grant in cycle g, the next request reaches the
+top's input register in cycle g + UPDATE_SPACING + 3 at the earliest (the adaptation section gives the
+request timing), which is 35 cycles at the smallest spacing against the model's 32.
 
 
 Park buffer
@@ -235,22 +310,26 @@ are written over block k's first bins. A pair's own second bin is never read in 
 because the read of a pair granted in cycle g comes in cycle g+1 and the bin was written in its
 completion cycle, at the latest g.
 
-The overwrite margin is the least time between a pair's read and the write that replaces one of its
-bins. The tightest pairs are 0 and 1, the last of each block's backlog. Their second bins (valid cycle
+The overwrite margin is the least time from a pair's grant to the write that replaces one of its bins,
+counted as the cycle of the write minus the grant cycle. The tightest pairs are 0 and 1, the last of each block's backlog. Their second bins (valid cycle
 127) are overwritten in the next block's valid cycle 63, and their first bins (valid cycle 0) in the next
 block's valid cycle 64. Revision B lowers the margin, because each update that it forces in during a
-backlog delays every later pair by one cycle. **Placeholder:** The reference model's schedule run gives
-the least margin over every framing phase, in cycles, for revision A and for revision B at the highest
-update rate. The figures from ``python3 -m model.run schedule`` are entered here when that run exists.
+backlog delays every later pair by one cycle. The read comes in the cycle after the grant, so a margin
+of 2 is the least that works. The schedule run gives a least margin of 7 cycles in revision A and 4 cycles
+in revision B at the highest update rate, over every framing phase (the table above has the figures for
+first and second bins).
 
 An entry is held from the write of its bin until the read of its pair, the cycle after the grant. A
-write to a held entry, including a write in the cycle of the read, is an overrun. It sets the sticky
-STATUS.park_overrun bit and counts in PARK_OVERRUNS. Bins of pairs that can no longer complete, such as
-those of a block cut short, are not held.
+write to a held entry, including a write in the cycle of the read, is an overrun. The write takes place,
+and in the next cycle PARK_OVERRUNS counts once and the sticky STATUS.park_overrun bit is set, whether
+the held bin was in one macro or in both. When the write falls in the cycle of the read, the read of that
+macro is skipped to avoid reading an entry in the cycle it is written, and the pair goes out with
+undefined data. When a block is cut short, the first bins of its pairs that can no longer complete are
+released in the cycle of the cutting block start, so a later write over them is not an overrun.
 
 
-Tap layout and update timing
-----------------------------
+Lane timing and tap layout
+--------------------------
 
 A lane holds the taps of its 32 pairs in four fakeregfile_64x64 banks. Bank b holds column b of every
 pair's matrix. The pair in slot s uses addresses 2s (word 0, rows 0 and 1) and 2s+1 (word 1, rows 2 and
@@ -271,16 +350,59 @@ pair's matrix. The pair in slot s uses addresses 2s (word 0, rows 0 and 1) and 2
      - H[2w+1][b], Q
 
 After a core reset every bank writes its 64 addresses with the identity taps in 64 cycles, during which
-no grant arrives.
+no grant arrives. Counted as in the interface document, the writes fall in cycles 3 to 66 after the
+release of the core reset.
 
 The gradient of an update reaches the target lane before the grant. It comes on the gradient bus as four
-beats, one matrix row each, and the lane whose id equals ``grad_lane`` loads beat ``grad_row`` into its
-512-bit staging register together with ``grad_slot``. For an operation granted in cycle g (top view), the
-lane reads word 0 of the four banks in cycle g+5 and word 1 in cycle g+6, for filters and updates alike.
-An update adds the staged gradient to the words it read and writes word 0 back in cycle g+7 and word 1 in
-cycle g+8. The next operation in that lane is granted at g+4 at the earliest and reads in cycles g+9 and
-g+10, so a filter of the same pair sees the new taps and no address is ever read in the cycle it is
-written. The lane asserts that the granted slot equals the staged slot and that all four rows arrived.
+beats, one matrix row each. The top registers the bus once on its way to each lane and passes on only the
+beats whose ``grad_lane`` names that lane, so a beat on the update partition's port in cycle b is on the
+lane's port in cycle b+1 and in its input register in cycle b+2. The lane loads beat ``grad_row`` into
+its 512-bit staging register together with ``grad_slot``.
+
+The lane handles filters and tap updates in the same slots. For an operation granted in cycle g (top
+view), the lane sees the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Filter
+     - Tap update
+   * - g+1
+     - grant on the lane's ``grant_`` port, from the top's grant register
+     - same
+   * - g+2
+     - grant in the lane's input register
+     - same
+   * - g+4
+     - pair on the lane's ``pair_`` port
+     -
+   * - g+5
+     - bank read of word 0, pair in the lane's input register
+     - bank read of word 0
+   * - g+6
+     - bank read of word 1, row 0 issued from the word 0 data
+     - bank read of word 1, word 0 plus the staged rows 0 and 1
+   * - g+7
+     - row 1 issued
+     - write of word 0, word 1 plus the staged rows 2 and 3
+   * - g+8, g+9
+     - rows 2 and 3 issued
+     - write of word 1 in g+8
+   * - g+10 to g+13
+     - row sums, one row per cycle
+     -
+   * - g+14
+     - result on the lane's ``result_`` port
+     -
+
+The next operation in that lane is granted at g+4 at the earliest and reads in cycles g+9 and g+10, so a
+filter of the same pair sees the new taps and no address is ever read in the cycle it is written.
+
+The lane asserts in simulation that an update grant finds all four rows staged for the granted slot,
+that beats of one update do not interleave with another's, and that no beat arrives between an update
+grant in its input register and the write of word 1. Beats for a lane must therefore not reach its input
+register from cycle g+2 to g+7 of an update that it is applying.
 
 
 Arithmetic
@@ -307,7 +429,10 @@ The power of a pair is tracked for every dispatched pair:
 - P\ :sub:`new` = P\ :sub:`old` + ((q - P\ :sub:`old`) >>> POWER_SHIFT), signed, with the shift
   rounding toward minus infinity.
 
-P is 16 bits unsigned, one entry per pair. After a core reset all 128 entries are set to NOMINAL_POWER
+P is 16 bits unsigned, one entry per pair. For a pair granted in cycle g, the update partition reads
+P\ :sub:`old` in cycle g+8 and writes P\ :sub:`new` back in cycle g+11, the cycle in which the capture
+stores it with the lower bin. The same pair comes back a block later at the earliest. After a core reset
+the update partition writes NOMINAL_POWER into entries 0 to 127 in cycles 2 to 129 after the release,
 before the first pair can be dispatched. msb(P) is the index of the leading one of P, and 0 when P is 0
 or 1.
 
@@ -327,24 +452,67 @@ Adaptation
 ----------
 
 The update partition captures one input block at a time. Once armed, and while CONTROL.adapt_enable is
-1, it starts a capture on the next pair that arrives with ``pair_block_start`` set, keeps that block's
-tag, and stores every pair of the block by index (the lower bin with P\ :sub:`new` in one macro, the
-mirror bin in the other). The capture is complete when all 128 pairs are stored. A new block start on
-``pair_`` before that abandons the capture, which re-arms without being counted.
+1, it starts a capture on the next pair that arrives with ``pair_block_start`` set and keeps that block's
+tag. It stores that pair and every later pair with the same tag by index, the lower bin with
+P\ :sub:`new` in one macro and the mirror bin in the other. The capture is complete when 128 pairs are
+stored. A block start on ``pair_`` before that abandons the capture without a count, and while
+adapt_enable is 1 a new capture starts on that same pair.
 
 Errors are then paired with the captured block by tag. How error blocks are taken, dropped, timed out or
-cut short is specified with the error ports in the interface document.
+cut short is specified with the error ports in the interface document. A capture that times out is
+abandoned in the same way, and a new capture starts on the block start that timed it out.
 
 Once both the capture and its error block are complete, the update partition computes gradients for pairs
-0 to 127 in ascending order. For each pair it sends the four beats in four consecutive cycles, raises
-``upd_req_valid`` in the cycle after the last beat, and waits for ``upd_grant``. The next request is
-raised no earlier than UPDATE_SPACING cycles after the cycle in which ``upd_grant`` is in the update
-partition's input register. The next beats may go out earlier, but only after that cycle. After the
-grant of pair 127 the capture counts as done, and the partition re-arms.
+0 to 127 in ascending order. For each pair it sends the four beats (rows 0 to 3) on ``grad_`` in four
+consecutive cycles and raises ``upd_req_valid`` for one cycle, then waits for ``upd_grant``. Count cycles
+at the update partition's ports, and let G be the cycle in which ``upd_grant`` is on its port and B the
+cycle of the last beat of the next pair. The beats of the next pair are on the port in cycles G+11 to
+G+14, and its request is raised in cycle
 
-Ascending order means that any four consecutive updates go to four different lanes. UPDATE_SPACING is at
-least 32, so there are at most 136.5 / 32 = 4.3 updates per block, and a lane takes at most about 1.1
-updates (4.3 lane cycles) of its 8.5 spare lane cycles per block.
+   R = max(B + 1, G + 1 + UPDATE_SPACING).
+
+Between the updates of one capture the spacing term decides, because UPDATE_SPACING is at least 32. The
+first request of a capture follows the same rule, with B the last beat of pair 0 and G the grant of the
+previous capture's last update. After the grant of pair 127 the capture counts as done (one pulse on
+``stat_capture_done`` in cycle G+2), and the partition re-arms.
+
+While CONTROL.adapt_enable is 0, no capture starts, no gradient is started and no request is raised. A
+request already raised is still granted, beats already under way still go out, and a capture in progress
+goes on storing pairs and taking its error block. A capture whose error block is complete then waits,
+without a time-out, until adapt_enable is set again.
+
+Ascending order means that any four consecutive updates go to four different lanes. The next request
+reaches the top UPDATE_SPACING + 3 cycles after a grant at the earliest, so there are at most
+136.5 / 35 = 3.9 updates per block, and a lane takes at most about one of the two that its spare cycles
+could hold.
+
+MU_SHIFT resets to 1. The reference model's convergence run (``python3 -m model.run converge``) adapts
+the taps from identity on a channel with receiver IQ imbalance, IQ skew and a polarization rotation, with
+decision-directed errors, POWER_SHIFT 4 and NOMINAL_POWER 0x400. Its figures below give the error power
+of the equalized bins relative to the signal power, averaged over windows of blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One update per 32 cycles
+     - Revision A rate (one update per 131 cycles)
+   * - error power in the first window
+     - -11.2 dB
+     - -11.2 dB
+   * - error power floor (last 4 windows)
+     - -24.0 dB
+     - -24.5 dB
+   * - blocks to come within 1 dB of the floor
+     - 608
+     - 2,560
+   * - wrong decisions in the last window
+     - 0
+     - 0
+
+The optimum linear estimate on that channel gives -25.9 dB. With MU_SHIFT at 6, the normalized step is
+about 0.02, and the error power only moves from -11.2 dB to -12.0 dB in 1,024 blocks at one update per
+32 cycles, which is why the register resets to 1.
 
 
 Memories
@@ -413,12 +581,19 @@ The cluster has two functional clocks and a scan clock, and all of them come fro
      - 10 ns
      - shift
 
-The two functional clocks come from one source with a fixed phase, so configuration registers feed the
-core logic and core status feeds the AXI read path as ordinary timed paths, without synchronizers. The
-AXI clock keeps running while either domain is in reset, so the AXI domain's synchronous resets take
-effect and the configuration stays accessible while the core is held in reset. In
-scan mode a clock mux in ``wleq_clocks`` replaces ``axi_clk`` by ``clk``, so every flop shifts on
-``scan_clk``.
+The two functional clocks come from one source with a fixed phase, and every rising edge of
+``axi_clk`` falls on a rising edge of ``clk``. Configuration registers therefore feed the core logic as
+ordinary timed paths, without synchronizers. In the other direction, core status is sampled into
+registers on ``clk`` only at the core edge in the middle of an AXI cycle (the falling edge of
+``axi_clk``), so the AXI domain reads only values that are held for a whole core cycle before its edge.
+
+The divider has its own reset synchronizer, which is released while either ``rst_n`` or ``axi_rst_n``
+is high. The AXI clock therefore runs while either domain alone is in reset, so the AXI domain's
+synchronous resets take effect and the configuration stays accessible while the core is held in reset.
+While both resets are asserted the divider stops with ``axi_clk`` high. It starts again when either is
+released, and its first rising edge falls on the fourth rising edge of ``clk`` at which that reset pin
+is sampled high. In scan mode a clock mux in ``wleq_clocks`` replaces ``axi_clk`` by ``clk``, so every
+flop shifts on ``scan_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -438,8 +613,8 @@ scan mode a clock mux in ``wleq_clocks`` replaces ``axi_clk`` by ``clk``, so eve
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are active low. Each is asserted
 asynchronously and released through its own two-stage synchronizer, in its own clock domain. Every other
-flop has a synchronous reset from the synchronized reset, because the ASAP7 scan flops have no
-asynchronous reset. The core reset reaches each partition on its ``reset`` port from a top register, and
+flop that is reset at all takes a synchronous reset from the synchronized reset, because the ASAP7 scan
+flops have no asynchronous reset. The core reset reaches each partition on its ``reset`` port from a top register, and
 the partition registers it once more, so a partition leaves reset 2 cycles after the top.
 
 After the core reset is released the lanes write their initial taps (64 cycles) and the update partition
@@ -649,8 +824,8 @@ multiplier takes two pipeline stages and a four-input adder tree one.
 Results
 -------
 
-No synthesis, layout or testbench run has measured the design yet. Each figure below is entered from the
-run named when that run exists.
+The first synthesis and the reference model have given the figures below. The others are entered from
+the run named when that run exists.
 
 .. list-table::
    :header-rows: 1
@@ -660,25 +835,26 @@ run named when that run exists.
      - Measured
    * - sustained throughput
      - 15 pairs per 16 cycles
-     - not run yet
+     - 15.000 in revision A and 14.997 in revision B in the reference model's schedule run, testbench
+       not run yet
    * - uncontended latency
      - 18 cycles
-     - not run yet
+     - 18 in the reference model's schedule run, testbench not run yet
    * - setup and hold, all modes and corners
      - met
-     - not run yet
+     - no routed layout yet
    * - core skew, flat
      - 100 ps
-     - not run yet
+     - no routed layout yet
    * - static IR drop, top and partition
      - 1.5% each
-     - not run yet
+     - no routed layout yet
    * - SLVT share
      - 32%
-     - not run yet
+     - 12.3% after the first synthesis, final netlist not produced yet
    * - cells (cluster)
      - 111,000 planned
-     - not run yet
+     - 85,701 after the first synthesis (synthesis count, ``COMPLEX_MULTS`` = 4)
    * - park overwrite margin
-     - greater than 0 cycles
-     - not run yet
+     - at least 2 cycles
+     - 7 cycles in revision A and 4 in revision B in the reference model's schedule run

@@ -195,11 +195,14 @@ module wleq_axi_regs
     end
   end
 
-  assign cfg_adapt_enable = control_q;
-  assign cfg_mu_shift = mu_shift_q;
-  assign cfg_power_shift = power_shift_q;
-  assign cfg_nominal_power = nominal_power_q;
-  assign cfg_update_spacing = update_spacing_q;
+  // Present defaults while the AXI domain is in reset
+  // The AXI clock stops while both resets are asserted, so the registers may not have seen a reset edge
+  // yet when the core leaves reset; the core must still start from the defaults.
+  assign cfg_adapt_enable = axi_reset ? RESET_ADAPT_ENABLE : control_q;
+  assign cfg_mu_shift = axi_reset ? RESET_MU_SHIFT : mu_shift_q;
+  assign cfg_power_shift = axi_reset ? RESET_POWER_SHIFT : power_shift_q;
+  assign cfg_nominal_power = axi_reset ? RESET_NOMINAL_POWER : nominal_power_q;
+  assign cfg_update_spacing = axi_reset ? RESET_UPDATE_SPACING : update_spacing_q;
 
   // Hold the read address from acceptance on
   always_ff @(posedge axi_clk) begin
@@ -259,14 +262,15 @@ module wleq_axi_regs
   end
 
   // Keep sticky status, setting before clearing
+  // A clear lasts a whole AXI cycle, so it acts only on the first core edge to keep a later event.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       overrun_q <= 1'b0;
       frame_error_q <= 1'b0;
     end
     else begin
-      overrun_q <= park_overrun | (overrun_q & ~clear_overrun_q);
-      frame_error_q <= frame_error | (frame_error_q & ~clear_frame_error_q);
+      overrun_q <= park_overrun | (overrun_q & ~(clear_overrun_q & axi_clk_high));
+      frame_error_q <= frame_error | (frame_error_q & ~(clear_frame_error_q & axi_clk_high));
     end
   end
 

@@ -69,8 +69,10 @@ module wleq_capture (
 
   assign timed_out = full && block_start && !err_done && !err_busy && block_count >= 5'(TIMEOUT_BLOCKS - 1);
 
-  // A block start that ends a capture starts the next one in the same cycle when adaptation is on.
-  assign start = block_start && cfg_adapt_enable && (armed || abandon || timed_out);
+  // A block start that abandons a capture starts the next one in the same cycle when adaptation is on.
+  // A time-out falls on the block that carries the old capture's tag again, so the next capture waits
+  // for the block after it, and a late error block of the old capture is refused.
+  assign start = block_start && cfg_adapt_enable && (armed || abandon);
 
   assign store = start || (pair_valid && filling && !pair_block_start && tag_match);
 

@@ -53,7 +53,7 @@ package wleq_pkg;
   // Register reset values
   localparam logic [31:0] ID_VALUE = 32'h574C4551;
   localparam logic RESET_ADAPT_ENABLE = 1'b1;
-  localparam logic [4:0] RESET_MU_SHIFT = 5'd6;
+  localparam logic [4:0] RESET_MU_SHIFT = 5'd1;
   localparam logic [3:0] RESET_POWER_SHIFT = 4'd4;
   localparam logic [15:0] RESET_NOMINAL_POWER = 16'h0400;
   localparam logic [15:0] RESET_UPDATE_SPACING = 16'd32;
