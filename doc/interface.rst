@@ -322,10 +322,10 @@ block start on the update partition's pair input while CONTROL.adapt_enable is 1
 capture is still waiting for its errors or working through its updates. A capture that is still filling
 is abandoned without a count by the next block start, which then starts a new one. From the start of a
 capture until its error block is complete, an error block that starts with the capture's tag is taken,
-and its 128 valid cycles are stored. Every other error block start is dropped and counts once in
-ERR_DROPPED. That includes error blocks that start while no capture is in progress, which is the common
-case, because one capture with its 128 updates takes at least 128 x 35 cycles, about 33 blocks.
-ERR_DROPPED therefore counts nearly every error block in normal operation.
+and its 128 valid cycles are stored. An error block with another tag that starts while the capture waits
+for its errors is dropped and counts once in ERR_DROPPED. Error blocks that start while no capture waits
+for errors are ignored without a count. That is the common case, because one capture with its 128
+updates takes at least 128 x 35 cycles, about 33 blocks, so ERR_DROPPED counts only faults.
 
 A taken error block is also dropped and counted when another ``err_block_start`` cuts it short before its
 128th valid cycle, or when its capture is abandoned or times out before the block is complete. The start
@@ -335,11 +335,11 @@ cut short. When two drops fall in one cycle, the second counts one cycle later.
 A capture times out at the 16th block start that the update partition sees after the capture's own, or
 at any later one, unless its error block is complete or being taken at that block start. An error block
 that was cut short does not hold the time-out off. The timed-out capture is abandoned and counts once in
-CAPTURE_TIMEOUTS, and while adapt_enable is 1 a new capture starts on that block start. The 16th block
-has the same tag as the captured one, so the time-out is also the limit for the error source. The start
-of each error block must be on the ``err_`` pins at least 14 cycles before the ``eq_block_start`` of the
-16th block after its own. An error block that starts 13 cycles before it is taken for one cycle and then
-dropped, and one that starts later can be taken as the errors of the new capture. An error block can
+CAPTURE_TIMEOUTS. The 16th block has the same tag as the captured one, so the next capture starts at the
+block start after it (while adapt_enable is 1), and a late error block of the timed-out capture is
+ignored. The time-out is also the limit for the error source. The start of each error block must be on
+the ``err_`` pins at least 14 cycles before the ``eq_block_start`` of the 16th block after its own. An
+error block that starts 13 cycles before it is taken for one cycle and then dropped. An error block can
 start only after the last pair of its block is output, so the loop delay from that pair to the error
 block start must stay below about 15 blocks (2,000 cycles).
 
@@ -622,22 +622,22 @@ Error block faults
        granted.
    * - error block lost
      - The capture times out at the 16th block start after its own and counts in CAPTURE_TIMEOUTS. A new
-       capture starts on that block start while adapt_enable is 1.
+       capture starts on the next block start while adapt_enable is 1.
    * - extra or mistagged error block while a capture waits
      - Dropped and counted in ERR_DROPPED. The capture keeps waiting.
    * - error block with the capture's tag cut short by another ``err_block_start``
      - Dropped and counted in ERR_DROPPED. The capture keeps waiting, and the start that cut it is judged
        by its own tag.
    * - second error block with the capture's tag after the first was taken
-     - Dropped and counted in ERR_DROPPED.
-   * - error block while no capture is in progress
-     - Dropped and counted in ERR_DROPPED.
+     - Ignored, not counted.
+   * - error block while no capture waits for errors
+     - Ignored, not counted.
    * - error block being taken when its capture is abandoned or times out
      - Dropped and counted in ERR_DROPPED. Its remaining valid cycles are ignored.
    * - error blocks in flight at a core reset
      - No capture is in progress until the first pair of block 0 after the reset reaches the update
        partition. With a block start in cycle 160 and 64 valid cycles in a row, that is cycle 230. An
-       older error block that starts on the pins before cycle 230 is dropped and counted. One that starts
+       older error block that starts on the pins before cycle 230 is ignored without a count. One that starts
        later with tag 0 would be taken as block 0's errors, so the error source must not return blocks
        from before the reset after that point.
 

@@ -460,7 +460,8 @@ adapt_enable is 1 a new capture starts on that same pair.
 
 Errors are then paired with the captured block by tag. How error blocks are taken, dropped, timed out or
 cut short is specified with the error ports in the interface document. A capture that times out is
-abandoned in the same way, and a new capture starts on the block start that timed it out.
+abandoned in the same way. Its 16th block carries its tag again, so the next capture starts one block
+later.
 
 Once both the capture and its error block are complete, the update partition computes gradients for pairs
 0 to 127 in ascending order. For each pair it sends the four beats (rows 0 to 3) on ``grad_`` in four
