@@ -1,0 +1,74 @@
+include = "signoff/wleq_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/wleq_cluster/synth/wleq_cluster.v"
+def = "build/wleq_cluster/final/wleq_cluster.def"
+gds = "build/wleq_cluster/final/wleq_cluster.gds"
+
+# Scan chain ends, at the core clock in the functional mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.472]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.472]
+
+# Every port at 40% of the shift period in the shift mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wleq_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wleq_cluster.shift.sdc"]
+
+# Register files, with our own simulation models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# Hardened partitions
+[[macro]]
+name = "wleq_lane"
+lef = "build/wleq_lane/final/wleq_lane.lef"
+gds = "build/wleq_lane/final/wleq_lane.gds"
+lib = { slow = "build/wleq_lane/final/wleq_lane_slow.lib", fast = "build/wleq_lane/final/wleq_lane_fast.lib" }
+
+[[macro]]
+name = "wleq_update"
+lef = "build/wleq_update/final/wleq_update.lef"
+gds = "build/wleq_update/final/wleq_update.gds"
+lib = { slow = "build/wleq_update/final/wleq_update_slow.lib", fast = "build/wleq_update/final/wleq_update_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through two-stage synchronizers in their own clock domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "the synchronizers are not on the chains, so the reset reaches only them while shifting too"
