@@ -1,0 +1,170 @@
+# WLEQ cluster build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD := build
+STAGE := flow/run_stage.sh
+PARTITIONS := wleq_lane wleq_update
+LEVELS := $(PARTITIONS) wleq_cluster
+
+# Short names for the targets
+lane := wleq_lane
+update := wleq_update
+top := wleq_cluster
+
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+stamp = $(BUILD)/$(1)/stamps/$(2)
+
+FLOORPLAN_TCL := flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
+  flow/scan_swap.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_TCL := flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl
+
+# The top reads the partitions' placed abstracts when it loads its netlist
+import_deps_wleq_cluster := $(foreach p,$(PARTITIONS),$(call stamp,$(p),abstract))
+
+.PHONY: all FORCE
+all: $(foreach l,$(LEVELS),$(call stamp,$(l),place))
+FORCE:
+
+# Partition height shared by all partitions, from all netlists
+$(BUILD)/stamps/outline: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v) FORCE
+	$(STAGE) $@ $(filter-out FORCE,$^) flow/outline.tcl flow/geometry.tcl flow/common.mk -- \
+	  $(call orfs,wleq_lane) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=outline
+
+outline_deps_wleq_lane := $(BUILD)/stamps/outline
+outline_deps_wleq_update := $(BUILD)/stamps/outline
+
+define level_rules
+
+# Netlist and constraints into the flow's database
+$(call stamp,$(1),import): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).sdc $(import_deps_$(1)) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) flow/common.mk flow/$(1)/config.mk -- \
+	  bash -c 'mkdir -p $(call results,$(1)) && \
+	  cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v && \
+	  cp $(BUILD)/$(1)/synth/$(1).sdc $(call results,$(1))/1_2_yosys.sdc && \
+	  $(call orfs,$(1)) do-1_synth'
+
+# Outline, pins, scan flops, macros, taps and grid
+$(call stamp,$(1),floorplan): $(call stamp,$(1),import) $(outline_deps_$(1)) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(FLOORPLAN_TCL) -- \
+	  $(call orfs,$(1)) do-floorplan
+
+# Global placement, spare cells and scan stitching, then timing
+$(call stamp,$(1),gplace): $(call stamp,$(1),floorplan) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(PLACE_TCL) -- \
+	  bash -c '$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_3_report REPORT_STAGE=3_3_place_gp'
+
+# Repair and detailed placement, then timing
+$(call stamp,$(1),place): $(call stamp,$(1),gplace) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
+	  bash -c '$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_5_report REPORT_STAGE=3_place'
+
+# Abstract (LEF and Liberty for each corner) from the placed database, kept
+# apart from the final views that later overwrite the flow's own copies
+$(call stamp,$(1),abstract): $(call stamp,$(1),place) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
+	  bash -c '$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place && \
+	  mkdir -p $(BUILD)/$(1)/abstract && \
+	  cp $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib \
+	    $(call results,$(1))/scan_chains.txt $(BUILD)/$(1)/abstract/'
+
+# Later stages: clock tree, routing, final reports and GDS
+$(call stamp,$(1),cts): $(call stamp,$(1),place) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- $(call orfs,$(1)) do-cts
+
+$(call stamp,$(1),route): $(call stamp,$(1),cts) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- $(call orfs,$(1)) do-route
+
+$(call stamp,$(1),final): $(call stamp,$(1),route) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- $(call orfs,$(1)) do-finish
+
+$(call stamp,$(1),gds): $(call stamp,$(1),final) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- $(call orfs,$(1)) do-gds
+
+# Hand-off views next to the final database
+$(call stamp,$(1),views): $(call stamp,$(1),gds) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
+	  bash -c '$(call orfs,$(1)) do-generate_abstract && \
+	  mkdir -p $(BUILD)/$(1)/final && \
+	  cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds && \
+	  cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def && \
+	  cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v && \
+	  cp $(call results,$(1))/6_final.sdc $(BUILD)/$(1)/final/$(1).sdc && \
+	  cp $(call results,$(1))/6_final.spef $(BUILD)/$(1)/final/$(1).spef && \
+	  cp $(call results,$(1))/$(1).lef $(BUILD)/$(1)/final/$(1).lef && \
+	  cp $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib $(BUILD)/$(1)/final/'
+
+# Floorplan and scan check of the placed design
+.PHONY: check-$(1)
+check-$(1): $(call stamp,$(1),place)
+	DEF=$(call results,$(1))/3_place.def LEVEL=$(1) BUILD=$(BUILD) \
+	  $(PNR_EXE) -exit -no_splash -no_init scripts/check_floorplan.tcl
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
+
+# Targets by short name and stage
+STAGES := import floorplan gplace place abstract cts route final gds views
+$(foreach s,lane update top,$(foreach t,$(STAGES),$(eval .PHONY: $(s)-$(t))$(eval $(s)-$(t): $(call stamp,$($(s)),$(t)))))
+$(foreach s,lane update top,$(eval .PHONY: $(s)-check)$(eval $(s)-check: check-$($(s))))
+
+# Hand-off views of every level
+.PHONY: views
+views: $(foreach l,$(LEVELS),$(call stamp,$(l),views))
+
+# Continuous integration: the lane through global placement with its checks
+.PHONY: ci-place
+ci-place: $(call stamp,wleq_lane,gplace)
+	$(call orfs,wleq_lane) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+	  CHECK_STAGE=3_3_place_gp
+	DEF=$(call results,wleq_lane)/3_3_place_gp.def LEVEL=wleq_lane BUILD=$(BUILD) \
+	  $(PNR_EXE) -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+# Continuous integration: function, trace, model, placement, equivalence, early sign-off
+CI := $(BUILD)/ci
+.PHONY: ci ci-function ci-trace ci-model ci-eqcheck ci-early
+ci: ci-model ci-trace ci-function ci-place ci-eqcheck ci-early
+	@echo "CI PASS"
+
+ci-function:
+	signoff run signoff/wleq_cluster.toml --only lock,design,bench,mutants --out $(CI)/function
+
+ci-trace:
+	tests/trace/check_trace.sh
+
+ci-model:
+	mkdir -p $(CI)
+	python3 -m model.run check --out $(CI)/model
+
+ci-eqcheck: ci-place
+	$(MAKE) --no-print-directory eqcheck-wleq_lane NETLIST=$(call results,wleq_lane)/3_3_place_gp.v
+
+ci-early: ci-place synth-wleq_update synth-wleq_cluster
+	signoff run signoff/wleq_lane.toml --early $(call results,wleq_lane)/3_3_place_gp.def --out $(CI)/early_lane
+	signoff run signoff/wleq_update.toml --early $(BUILD)/wleq_update/synth/wleq_update.v --out $(CI)/early_update
+	signoff run signoff/wleq_cluster.toml --early $(BUILD)/wleq_cluster/synth/wleq_cluster.v --out $(CI)/early_cluster
+
+# Pictures of the placed levels
+.PHONY: images
+images: $(foreach l,$(LEVELS),$(call stamp,$(l),place))
+	mkdir -p doc/images
+	for level in $(LEVELS); do \
+	  DEF=$(BUILD)/$$level/results/asap7/$$level/base/3_place.def LEVEL=$$level BUILD=$(BUILD) IMAGE=doc/images/$$level.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl; \
+	done
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)/stamps $(BUILD)/$(l)/results $(BUILD)/$(l)/logs $(BUILD)/$(l)/reports $(BUILD)/$(l)/objects)

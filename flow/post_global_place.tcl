@@ -1,0 +1,7 @@
+# After the first global placement
+
+if {[info exists ::env(SPARE_CELLS)]} {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
+source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -1,0 +1,8 @@
+# Lane partition
+
+export DESIGN_NAME = wleq_lane
+export FLOORPLAN_KIND = partition
+export REGFILES = fakeregfile_64x64
+export MACRO_GAP = 8
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
