@@ -1,7 +1,7 @@
 WLEQ cluster integration
 ========================
 
-The WLEQ cluster is delivered as a hard block in ASAP7, about 284 x 176 um, that routes on M1 to M7 and
+The WLEQ cluster is delivered as a hard block in ASAP7, 300.672 x 184.68 um, that routes on M1 to M7 and
 leaves M8 and M9 to the chip. It contains four copies of the lane partition and one update partition,
 placed inside the top level. You place it 64 times, and it comes in two revisions with the same outline,
 pins and constraints. Revision A is the design at netlist freeze. Revision B adds the dispatcher rule

@@ -632,8 +632,8 @@ gates are only instantiated through ``wleq_clock_gate``, and their test enable f
 Floorplan
 ---------
 
-The sizes below are planning estimates from the planned cell counts, and you should replace them with the
-outlines derived from the first synthesis. The ASAP7 figures used are a 0.054 x 0.27 um site (7.5-track
+The first table gives the plan's estimate from the planned cell counts. The flow derives the real outlines
+from the synthesized netlists, and the second table gives them. The ASAP7 figures used in the estimate are a 0.054 x 0.27 um site (7.5-track
 rows), an average placed cell of 0.15 um\ :sup:`2` (between a NAND2xp5 at 0.058 um\ :sup:`2` and a scan
 flop SDFHx1 at 0.36 um\ :sup:`2`), 234 um\ :sup:`2` for a fakeregfile_64x64 (8.36 x 28.0 um) and 281 um\
 :sup:`2` for a fakeregfile_128x64 (8.36 x 33.6 um). Partitions start at 52% utilization of the area
@@ -676,6 +676,32 @@ width is 84 + 88 + 84 + 2 x 12 + 2 x 2 = 284 um and its height 80 + 80 + 12 + 2 
 1.61. The cluster's 16,650 um\ :sup:`2` of cells fill 33% of the 49,984 um\ :sup:`2` die, and the top
 region runs at 32%, which leaves room for the channel registers and the buffers of the long buses.
 
+The flow's outline step reads all three synthesized netlists, sizes each partition's core at 52% (cells,
+scan flop growth, 5% for the clock tree and port buffers, and macros) and picks the one partition height
+that puts the grid at 1.6:1. Channels are 11.664 um between columns (27 sites) and 11.88 um between rows
+(44 rows), the largest steps of those grids under 12 um. With four real multipliers per complex product
+the first synthesis gives these outlines (run ``010_complex_mults_4`` in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Synthesized cells
+     - Outline (um)
+   * - lane
+     - 15,317
+     - 86.832 x 84.24
+   * - update partition
+     - 15,475
+     - 99.36 x 84.24
+   * - die
+     - 85,735 in all
+     - 300.672 x 184.68 (1.63:1)
+
+The partitions come out larger than the estimate although they hold fewer cells, because the estimate
+left out the growth from swapping every flop for a scan flop and the allowance for the clock tree and port
+buffers.
+
 .. list-table::
    :header-rows: 1
 
@@ -686,27 +712,27 @@ region runs at 32%, which leaves room for the channel registers and the buffers 
    * - ``u_lane0``
      - south-west
      - R0
-     - (2, 2)
+     - (2.16, 2.16)
    * - top region
      - south-center
      -
-     - (98, 2)
+     - (100.656, 2.16)
    * - ``u_lane1``
      - south-east
      - MY
-     - (198, 2)
+     - (211.68, 2.16)
    * - ``u_lane2``
      - north-west
      - MX
-     - (2, 94)
+     - (2.16, 98.28)
    * - ``u_update``
      - north-center
      - R0
-     - (98, 94)
+     - (100.656, 98.304)
    * - ``u_lane3``
      - north-east
      - R180
-     - (198, 94)
+     - (211.68, 98.28)
 
 One lane is hardened and placed four times, mirrored so that every copy's pins face the center column.
 A lane's signal pins are on M4 (horizontal, 48 nm pitch) on its east edge in R0. Its 374 signal pins
@@ -717,8 +743,8 @@ its north-west, where the bin bus arrives along the middle channel from the west
 its north-center, and the output merge at its north-east, from which the output bus leaves along the
 middle channel to the east edge.
 
-The process monitor keep-out is 30 x 30 um with its lower-left corner at (152, 40), which is die width / 2
-+ 10 um. It lies inside the top region, between the dispatcher and ``u_lane1``, and holds no cells and no
+The process monitor keep-out is 30 x 30 um with its lower-left corner at (160.336, 40), which is die width
+/ 2 + 10 um. It lies inside the top region, between the dispatcher and ``u_lane1``, and holds no cells and no
 routing on M1 to M5. The pair and grant buses to ``u_lane1`` pass north of it or over it on M6 and M7.
 Spare cells (flops, NAND, NOR, XOR and inverters) are placed next to the dispatcher from the first
 placement, for the revision B change.
