@@ -46,13 +46,13 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "wleq_lane"
 lef = "build/wleq_lane/final/wleq_lane.lef"
 gds = "build/wleq_lane/final/wleq_lane.gds"
-lib = { slow = "build/wleq_lane/final/wleq_lane_slow.lib", fast = "build/wleq_lane/final/wleq_lane_fast.lib" }
+lib = { slow = "build/wleq_lane/final/wleq_lane_slow.lib", typical = "build/wleq_lane/final/wleq_lane_typical.lib", fast = "build/wleq_lane/final/wleq_lane_fast.lib" }
 
 [[macro]]
 name = "wleq_update"
 lef = "build/wleq_update/final/wleq_update.lef"
 gds = "build/wleq_update/final/wleq_update.gds"
-lib = { slow = "build/wleq_update/final/wleq_update_slow.lib", fast = "build/wleq_update/final/wleq_update_fast.lib" }
+lib = { slow = "build/wleq_update/final/wleq_update_slow.lib", typical = "build/wleq_update/final/wleq_update_typical.lib", fast = "build/wleq_update/final/wleq_update_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
