@@ -107,14 +107,13 @@ A typical start is:
 
 1. Start ``clk`` with both resets low. ``axi_clk_out`` stays high until a reset is released.
 2. Release ``axi_rst_n``, and write the configuration registers while ``rst_n`` is still low.
-3. Release ``rst_n``, at least 2 ``clk`` cycles after ``axi_rst_n``.
+3. Release ``rst_n``.
 4. Read STATUS. The read is held off until initialization ends, 160 ``clk`` cycles after the release,
    and then returns init_done = 1.
 5. Start the bin streams with a block start. From the end of initialization on, bin input outside a
    block counts as a frame error.
 
-If both resets were low and ``rst_n`` is released with ``axi_rst_n`` or before it, power entry 0
-starts from the NOMINAL_POWER value written before the reset. A core reset alone keeps the
+While ``axi_rst_n`` is low the core sees the configuration defaults. A core reset alone keeps the
 configuration, and an AXI reset alone leaves the traffic running with the default configuration. Reset
 your AXI4-Lite master with ``axi_rst_n``, because a transfer in flight is abandoned without a response.
 

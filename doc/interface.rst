@@ -500,10 +500,9 @@ before cycle 160 are ignored and not counted. From cycle 160 on, bin input outsi
 and counts as the next section lists, so the first read of STATUS gives 0x00000004 with every counter at
 0 only when the bin inputs from cycle 160 on begin with a block start.
 
-When both resets were low together, release ``axi_rst_n`` at least 2 ``clk`` cycles before ``rst_n``.
-The configuration returns to its defaults only once the AXI clock runs again, and a release of ``rst_n``
-with or before ``axi_rst_n`` has power entry 0 written with the NOMINAL_POWER value from before the
-reset.
+While the AXI domain is in reset, the core sees the configuration defaults at once, whether or not the
+AXI clock runs. The registers themselves return to their defaults on the AXI clock's edges. The two
+resets may therefore be released in either order.
 
 
 Where requests meet
