@@ -48,7 +48,7 @@ by the module that holds them. A later change to the architecture gets the same 
        no stage added after the trial RTL.
      - ``tests/trace`` (restructured RTL against the trial RTL's port trace). ``test=latency`` for the
        uncontended latency. The reference model's schedule run for the latency of every pair.
-     - open until the trial RTL's trace is recorded in ``tests/cases``
+     - exists
    * - 4
      - The power memory is read, modified and written for the first dispatched pair after a reset before
        anything wrote it. Unknown values spread to the gradient, the taps and the outputs, and in silicon
@@ -57,9 +57,10 @@ by the module that holds them. A later change to the architecture gets the same 
      - After a core reset the update partition writes NOMINAL_POWER into all 128 entries before the
        first pair can be dispatched.
      - ``test=core_reset`` with no unknown output. Assertions in ``wleq_power`` (sweep restarts and
-       runs 128 cycles) and ``wleq_update`` (no pair before the sweep ends). The four-state simulation
-       from power-on.
-     - open for the four-state simulation, which does not exist yet
+       runs 128 cycles) and ``wleq_update`` (no pair before the sweep ends). Every bench run in the
+       four-state simulator from power-on (``tools/sim_bench.sh``), and the four-state simulation of the
+       netlists.
+     - exists for the RTL, open for the netlists
    * - 5
      - Error blocks were matched to captures by counting from reset. A core reset with two blocks in
        flight, or one lost error block, shifts the count for good and the taps wander.
@@ -116,7 +117,7 @@ by the module that holds them. A later change to the architecture gets the same 
      - A 40% partition budget on the error inputs leaves the top 46 ps for its port buffer and wire, which
        derating and skew make negative.
      - minor
-     - The update partition's budget on ``err_`` is derived from the die's 520 ps (630 ps of external
+     - The update partition's budget on ``err_`` is derived from the die's 520 ps (615 ps of external
        delay in the specification).
      - Flat timing of the error paths.
      - open, comes with the first flat timing run

@@ -797,9 +797,9 @@ two sides together use 754 ps, and the remaining 189 ps covers the clock skew be
 The error inputs are the exception, because their die pins lead straight to the update partition's input
 registers. A 40% budget there would leave the top 943 - 520 - 377 = 46 ps for its port buffer and wire,
 which derating and skew make negative. The update partition's budget on ``err_`` is therefore derived
-from the die's: 520 ps outside, plus 60 ps for the top's port buffer and the wire to the partition edge,
-plus a skew allowance of 50 ps, gives 630 ps of external delay. That leaves the partition 283 ps for its
-pin-to-register path. Flat timing of the error paths checks both allowances.
+from the die's: 520 ps outside, plus 50 ps for the top's port buffer (BUFx4 at the slow corner), 15 ps
+for the wire to the partition edge and a skew allowance of 30 ps, gives 615 ps of external delay. That
+leaves the partition 328 ps for its pin-to-register path. Flat timing of the error paths checks both allowances.
 
 .. list-table::
    :header-rows: 1
@@ -811,8 +811,8 @@ pin-to-register path. Flat timing of the error paths checks both allowances.
      - 377 ps each side, 566 ps external delay
      - 40% of 943 ps
    * - update partition ``err_`` inputs
-     - 630 ps external delay
-     - 520 + 60 + 50 ps
+     - 615 ps external delay
+     - 520 + 50 + 15 + 30 ps
    * - core skew
      - 100 ps over all levels, flat
      - own flat timing script

@@ -1,0 +1,84 @@
+Verification
+============
+
+The cluster is verified at its own ports by one self-checking testbench (``tb/wleq_cluster_tb.sv``),
+written from the specification and the interface document. The lanes and the update partition are tested
+where they stand in the top. The bench predicts every output from its own reference arithmetic
+(``tb/wleq_tb_pkg.sv``), a model of the park buffer, the power memory and the taps of every pair, and
+checks every output cycle. While a pair's tap update may be in flight it accepts the old or the new taps
+of that pair, because the specification allows one outstanding update and leaves the exact grant cycle
+to the dispatcher. The reference model in ``model/`` writes the stimulus of the adaptation run and an
+exact schedule, and the bench cross-checks its own arithmetic against the model's cases in
+``tests/cases``.
+
+Runs
+----
+
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and is selected by ``+test=NAME``. The sign-off
+command runs all twelve in Verilator; ``tools/sim_bench.sh`` runs them in the four-state simulator.
+
+====================== ======================================================================
+Run                    What it checks
+====================== ======================================================================
+``workload``           15 valid cycles in 16 over many blocks, adaptation on, errors looped
+                       back with their tags; prints the sustained rate and gives the activity
+                       for power
+``latency``            one pair without contention, 18 cycles; update spacing timed
+``adapt``              the reference model's IQ-imbalance and skew channel; the error power
+                       must fall by a factor of 4 within 8 tap rounds
+``core_reset``         core reset alone in mid-traffic with error blocks in flight
+``axi_reset``          AXI reset alone in mid-traffic; configuration defaults seen by the core
+                       while the AXI domain is in reset
+``first_access``       a block start and AXI accesses in the first cycle after each reset
+``config_in_reset``    configuration with ``rst_n`` held low; status held off until
+                       initialization ends
+``errors``             lost, extra, mistagged and cut error blocks, the capture time-out and
+                       the counters
+``fullscale``          full-scale outputs on the mirror rows after three tap rounds
+``update_then_filter`` a tap update followed 4 cycles later by a filter of the same pair
+``malformed``          valids that differ, early and missing block starts, STATUS clears
+                       against events, a forced park overrun
+``schedule``           the output cycle of every pair against the reference model's schedule
+                       over all 15 framing phases
+====================== ======================================================================
+
+Figures from the bench check of ``signoff run signoff/wleq_cluster.toml --only lock,design,bench``:
+``bench_sustained_pairs_per_16_cycles`` 15, ``bench_uncontended_latency_cycles`` 18, 4.1 s of simulation
+for all runs.
+
+The port-trace test (``tests/trace/check_trace.sh``) runs the sustained workload for 32 blocks with tap
+updates and compares every output port in every cycle with ``tests/cases/trial_trace.txt``. That file is
+written by the same script's ``--write`` mode from the trial RTL's dispatcher, pair bus and lane (commit
+9b38163) over the current units.
+
+Mutants
+-------
+
+``signoff run signoff/wleq_cluster.toml --only mutants`` caught 27 of 30 drawn mutants and 15 of 20 in
+control logic. The survivors, each simulated with all twelve runs unless noted:
+
+====================================================== ==============================================
+Mutant                                                 Why no run fails
+====================================================== ==============================================
+lane 1 grant slot bit 2 inverted (``wleq_dispatch``)   filter and update use the same slot, so the
+                                                       lane's slots are renamed consistently
+tap sum bit 11 stuck at 1 in the saturation compare    every sum in the affected range already has
+(``wleq_tap_update``)                                  bit 11 set; no change in function
+gradient beat valid set during reset (``wleq_lane``)   the beat is overwritten before any use
+pair valid set during reset (``wleq_update``)          the pair falls inside the power sweep
+identity write to address 0 kept during reset          initialization writes the entry again
+(``wleq_lane_ctrl``)
+capture change on release (``wleq_capture``)           affects a flag only while no capture is open
+block start dropped from the store condition           needs a block start with the same tag while
+(``wleq_capture``)                                     filling, which cannot occur
+error Q operand reloaded every cycle                   reasoned only, not simulated: the error park
+(``wleq_gradient``)                                    output holds while the rows are fed
+====================================================== ==============================================
+
+The RTL assertions catch the first, third and fourth, but the mutant runs leave assertions out.
+
+Not covered yet
+---------------
+
+Coverage, gate-level simulation of the netlists, the scan shift and four-state reset simulations of the
+netlists, and revision B are not run yet. The STATUS clear timing is tested on the frame-error bit only.
