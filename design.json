@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/run.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64",

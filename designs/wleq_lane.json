@@ -57,7 +57,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/run.py",
   "macros": [
     "fakeregfile_64x64"
   ],
