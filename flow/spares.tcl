@@ -84,7 +84,8 @@ foreach entry $::env(SPARE_CELLS) {
     $spare setPlacementStatus PLACED
     foreach iterm [$spare getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] != "SIGNAL" || [$mterm getIoType] != "INPUT"} {
+      # Keep clock pins, which the LEF marks as USE CLOCK
+      if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] != "INPUT"} {
         continue
       }
       switch -- [$mterm getName] {
