@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+# Flat timing across the hierarchy
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+import levels
+
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+# The specification's limit on the core clock skew over all levels
+SKEW_LIMIT_PS = 100.0
+RESULT = re.compile(r"flat_timing: corner (\S+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) "
+                    r"hold_tns (\S+) skew (\S+) registers (\d+)")
+
+
+def run_tool(pnr, script, log, environment):
+    with open(log, "w") as handle:
+        result = subprocess.run([pnr, "-exit", "-no_splash", "-no_init", str(script)],
+                                stdout=handle, stderr=subprocess.STDOUT, env={**os.environ, **environment})
+    return result.returncode
+
+
+def libraries(corner):
+    files = os.environ.get(f"{CORNERS[corner]}_LIB_FILES", "").split()
+    files += os.environ.get("MACRO_LIB_FILES", "").split()
+    missing = [path for path in files if not os.path.isfile(path)]
+    if not files or missing:
+        raise levels.MissingInput(f"Liberty of the {corner} corner not given or missing "
+                                  f"({CORNERS[corner]}_LIB_FILES, MACRO_LIB_FILES) {' '.join(missing[:2])}")
+    return files
+
+
+def level_inputs(pnr, folder):
+    """Netlist and parasitics of each level: routed if layout has ended, else placed with estimates"""
+    inputs = {}
+    for level in levels.LEVELS:
+        netlist = levels.BUILD / level / "final" / f"{level}.v"
+        spef = levels.BUILD / level / "final" / f"{level}.spef"
+        if netlist.is_file() and spef.is_file():
+            print(f"  {level}: routed netlist {netlist} and extracted parasitics")
+            inputs[level] = (netlist, spef, True)
+            continue
+        placed = levels.results(level)
+        netlist = placed / "3_place.v"
+        database = placed / "3_place.odb"
+        if not netlist.is_file() or not database.is_file():
+            raise levels.MissingInput(f"neither a routed nor a placed layout of {level}")
+        spef = folder / f"{level}.estimated.spef"
+        log = folder / f"{level}.estimate.log"
+        print(f"  {level}: no routed layout, placed netlist {netlist} with parasitics estimated from placement")
+        code = run_tool(pnr, levels.ROOT / "scripts/estimate_parasitics.tcl", log, {
+            "FLAT_DB": str(database), "FLAT_LIBS": " ".join(libraries("typical")),
+            "FLAT_RC": str(levels.FLOW_HOME / "platforms/asap7/setRC.tcl"), "FLAT_SPEF_OUT": str(spef)})
+        if code != 0 or not spef.is_file():
+            raise levels.MissingInput(f"parasitic estimate of {level} failed, see {log}")
+        inputs[level] = (netlist, spef, False)
+    return inputs
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Time all levels flat at every corner")
+    parser.add_argument("--corners", nargs="*", default=list(CORNERS))
+    args = parser.parse_args()
+    folder = levels.CHECKS / "flat"
+    folder.mkdir(parents=True, exist_ok=True)
+    pnr = os.environ.get("PNR_EXE", "")
+    if not pnr or not os.access(pnr, os.X_OK):
+        print("flat_timing: no timer given (PNR_EXE)")
+        print("FAIL flat_timing: cannot run")
+        return 1
+
+    print("flat_timing: inputs")
+    try:
+        inputs = level_inputs(pnr, folder)
+        sdc = levels.ROOT / "constraints" / f"{levels.TOP}.func.sdc"
+        if not sdc.is_file():
+            raise levels.MissingInput(f"no {sdc}")
+        routed = all(entry[2] for entry in inputs.values())
+        spefs = [".", str(inputs[levels.TOP][1])]
+        for level, instances in levels.PARTITIONS.items():
+            for instance in instances:
+                spefs += [instance, str(inputs[level][1])]
+        netlists = [str(inputs[level][0]) for level in [levels.TOP] + list(levels.PARTITIONS)]
+
+        # One session a corner
+        results = {}
+        for corner in args.corners:
+            log = folder / f"{corner}.log"
+            print(f"flat_timing: {corner} corner, log in {log}")
+            start = time.time()
+            code = run_tool(pnr, levels.ROOT / "scripts/flat_timing.tcl", log, {
+                "FLAT_CORNER": corner, "FLAT_ROUTED": "1" if routed else "0", "FLAT_LIBS": " ".join(libraries(corner)),
+                "FLAT_NETLISTS": " ".join(netlists), "FLAT_SDC": str(sdc), "FLAT_SPEF": " ".join(spefs)})
+            text = log.read_text()
+            match = RESULT.search(text)
+            if code != 0 or not match:
+                for line in text.splitlines()[-8:]:
+                    print(f"  | {line}")
+                raise levels.MissingInput(f"timing at the {corner} corner ended without its result (exit code {code})")
+            results[corner] = [float(value) for value in match.groups()[1:6]] + [int(match.group(7))]
+            if results[corner][5] == 0:
+                raise levels.MissingInput(f"no register of the core clock found at the {corner} corner")
+            for line in re.findall(r"^flat_timing: earliest.*$|^Found \d+ unannotated drivers.*$", text, re.M):
+                if routed or "earliest" not in line:
+                    print(f"  {line}")
+            paths = re.findall(r"^Startpoint: (\S+).*?^Endpoint: (\S+)", text, re.M | re.S)
+            for check, (start_point, end_point) in zip(("setup", "hold"), paths):
+                print(f"  worst {check} path from {start_point} to {end_point}")
+            print(f"  done in {time.time() - start:.0f} s")
+    except levels.MissingInput as error:
+        print(f"  cannot run: {error}")
+        print("FAIL flat_timing: cannot run")
+        return 1
+
+    # Table of the corners
+    print(f"  {'corner':<8} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>9} {'hold TNS':>10} {'skew':>7} {'registers':>9}  (ps)")
+    for corner, (setup_wns, setup_tns, hold_wns, hold_tns, skew, registers) in results.items():
+        print(f"  {corner:<8} {setup_wns:>10.1f} {setup_tns:>11.1f} {hold_wns:>9.1f} {hold_tns:>10.1f} "
+              f"{skew if routed else float('nan'):>7.1f} {registers:>9}")
+    setup = min(values[0] for values in results.values())
+    hold = min(values[2] for values in results.values())
+    skew = max(values[4] for values in results.values())
+    figures = f"setup_wns_ps {setup:.1f} hold_wns_ps {hold:.1f}"
+    if not routed:
+        print("  placed netlists with parasitics estimated from placement and ideal clocks: the slacks are "
+              "estimates, and the core skew cannot be measured before the clock trees are built")
+        print(f"FAIL flat_timing: {figures} (placement estimate), core_skew_ps not measured")
+        return 1
+    figures += f" core_skew_ps {skew:.1f}"
+    if setup < 0 or hold < 0 or skew > SKEW_LIMIT_PS:
+        print(f"FAIL flat_timing: {figures} (skew limit {SKEW_LIMIT_PS:.0f})")
+        return 1
+    print(f"PASS flat_timing: {figures} (skew limit {SKEW_LIMIT_PS:.0f})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,72 @@
+# Flat timing of the cluster at one corner
+
+set_thread_count 4
+set corner $::env(FLAT_CORNER)
+set routed $::env(FLAT_ROUTED)
+
+# Libraries and the netlists of all levels
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier wleq_cluster
+
+# Read the top's constraints, then the parasitics of the top and of each partition copy
+proc read_parasitics {} {
+  foreach {instance spef} $::env(FLAT_SPEF) {
+    if {$instance == "."} {
+      read_spef $spef
+    } else {
+      read_spef -path $instance $spef
+    }
+  }
+}
+if {$routed} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
+read_parasitics
+
+# With the trees built, read the constraints again so that the port budgets count from the mean clock
+# arrival with parasitics, and the parasitics again after the SDC's loads
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_sdc $::env(FLAT_SDC)
+  read_parasitics
+}
+report_parasitic_annotation
+
+# Setup and hold
+set setup_wns [sta::worst_slack -max]
+set hold_wns [sta::worst_slack -min]
+set setup_tns [sta::total_negative_slack -max]
+set hold_tns [sta::total_negative_slack -min]
+report_checks -path_delay max -sort_by_slack -digits 1
+report_checks -path_delay min -sort_by_slack -digits 1
+
+# Core clock skew over the registers of all levels, from each clock pin's mean of early and late arrival
+report_clock_latency -clock clk
+set earliest 1e30
+set latest -1e30
+set registers 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {[string match fakeregfile* $cell] || [string match ICG* $cell]} {
+    continue
+  }
+  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  if {$arrival < $earliest} {
+    set earliest $arrival
+    set earliest_pin [get_full_name $pin]
+  }
+  if {$arrival > $latest} {
+    set latest $arrival
+    set latest_pin [get_full_name $pin]
+  }
+  incr registers
+}
+puts "flat_timing: earliest clock $earliest at $earliest_pin, latest $latest at $latest_pin"
+puts [format "flat_timing: corner %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f skew %.1f registers %d" \
+  $corner $setup_wns $setup_tns $hold_wns $hold_tns [expr {$latest - $earliest}] $registers]
