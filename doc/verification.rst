@@ -77,8 +77,44 @@ error Q operand reloaded every cycle                   reasoned only, not simula
 
 The RTL assertions catch the first, third and fourth, but the mutant runs leave assertions out.
 
+Netlist checks
+--------------
+
+Four scripts of the project's own check the netlists of all levels. Run them all with ``make checks``
+or one at a time by target. Each prints its progress, ends with a PASS or FAIL line that names its
+figure, and fails when an input is missing. They read the routed netlists in ``build/LEVEL/final``
+and fall back to the placed ones (``3_place.v``), and they write to ``build/checks``. You can check
+another netlist with ``--netlist LEVEL=FILE``.
+
+=============== ========================= ==========================================================
+Target          Figure                    Check
+=============== ========================= ==========================================================
+``scan-shift``  ``scan_chains_broken``    256 random bits through every chain in shift mode
+                                          (``scan_en`` and ``scan_mode`` at 1), the top with its
+                                          partitions. Each output must equal the input delayed by the
+                                          chain's length, inverted for an odd length, because SDFH
+                                          flops have QN only.
+``reset-sim``   ``reset_unknown_outputs`` four states from X, random defined inputs. The resets are
+                                          released at cycles 8 (core) and 11 (AXI). From 4 cycles
+                                          later, for 1,000 cycles, no valid, ready, block start,
+                                          ``axi_clk_out`` or update status event may be X or Z.
+``flat-timing`` ``setup_wns_ps``,         all netlists linked flat, each partition copy's parasitics
+                ``hold_wns_ps``,          read under its instance, the top's functional constraints,
+                ``core_skew_ps``          one session per corner (slow, typical, fast). Core skew is
+                                          the spread of the mean clock arrival over the registers of
+                                          all levels, at most 100 ps. Before routing it uses
+                                          estimated parasitics and ideal clocks, and fails.
+``slvt-share``  ``slvt_share_pct``        SLVT cells over all standard cells except taps, fillers and
+                                          decaps, each lane counted four times, at most 32%.
+=============== ========================= ==========================================================
+
+The simulations use the kit's cell models without timing. Each check was seen to fail on a netlist
+copy with one scan link cut, one reset cut, or every RVT cell of the lane made SLVT (52.8%). On the
+placed netlists the scan check found four spare flops of the top without a clock on chain 9, which the
+spare-cell script now clocks.
+
 Not covered yet
 ---------------
 
-Coverage, gate-level simulation of the netlists, the scan shift and four-state reset simulations of the
-netlists, and revision B are not run yet. The STATUS clear timing is tested on the frame-error bit only.
+Coverage, gate-level simulation of the netlists, the netlist checks on routed netlists, and revision B
+are not run yet. The STATUS clear timing is tested on the frame-error bit only.
