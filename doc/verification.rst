@@ -31,7 +31,9 @@ Run                    What it checks
                        while the AXI domain is in reset
 ``first_access``       a block start and AXI accesses in the first cycle after each reset
 ``config_in_reset``    configuration with ``rst_n`` held low; status held off until
-                       initialization ends
+                       initialization ends; writes without byte 0 in the strobes, write and
+                       read responses held for 5 AXI cycles with the next transfer waiting;
+                       adapt_enable cleared for three blocks in mid-round
 ``errors``             lost, extra, mistagged and cut error blocks, the capture time-out and
                        the counters
 ``fullscale``          full-scale outputs on the mirror rows after three tap rounds
@@ -39,11 +41,13 @@ Run                    What it checks
 ``malformed``          valids that differ, early and missing block starts, STATUS clears
                        against events, a forced park overrun
 ``schedule``           the output cycle of every pair against the reference model's schedule
-                       over all 15 framing phases
+                       over all 15 framing phases; then a block whose second half has one
+                       valid cycle in 4, in which every pair must come out after 18 cycles
+                       (older) or 19 (younger), and a normal block after it
 ====================== ======================================================================
 
 Figures from the bench check of ``signoff run signoff/wleq_cluster.toml --only lock,design,bench``:
-``bench_sustained_pairs_per_16_cycles`` 15, ``bench_uncontended_latency_cycles`` 18, 4.1 s of simulation
+``bench_sustained_pairs_per_16_cycles`` 15, ``bench_uncontended_latency_cycles`` 18, 4.8 s of simulation
 for all runs.
 
 The port-trace test (``tests/trace/check_trace.sh``) runs the sustained workload for 32 blocks with tap
@@ -76,6 +80,31 @@ error Q operand reloaded every cycle                   reasoned only, not simula
 ====================================================== ==============================================
 
 The RTL assertions catch the first, third and fourth, but the mutant runs leave assertions out.
+
+Coverage
+--------
+
+``signoff run signoff/wleq_cluster.toml --only coverage`` merges the line and branch coverage of all
+twelve runs. They reach 99.8% of the counted lines and 99.7% of the counted branches, with no exclusion.
+The command leaves out three points that it finds in constant functions or in code that parameters
+switch off. The one line and branch not reached is the default item of the AXI transfer state in
+``wleq_axi_regs``: the state is reset to IDLE and only ever loaded with one of its five named states,
+so no input reaches it.
+
+These cases of the runs exist to reach code that the other cases leave out:
+
+=========================================================== ======================================
+Case (run)                                                  Code reached
+=========================================================== ======================================
+CONTROL, MU_SHIFT and POWER_SHIFT written with byte 0 off   strobe checks of the single-byte
+(``config_in_reset``)                                       registers (``wleq_axi_regs``)
+BREADY and RREADY low for 5 AXI cycles                      waiting response states
+(``config_in_reset``)                                       (``wleq_axi_regs``)
+adapt_enable cleared while a request waits for its grant    request sequencer held after a grant
+(``config_in_reset``)                                       (``wleq_update_req``)
+sparse second half, all pairs of lanes 2 and 3 granted      retiring a closed block with no pairs
+before the block's last valid cycle (``schedule``)          left (``wleq_dispatch``)
+=========================================================== ======================================
 
 Netlist checks
 --------------
@@ -116,5 +145,5 @@ spare-cell script now clocks.
 Not covered yet
 ---------------
 
-Coverage, gate-level simulation of the netlists, the netlist checks on routed netlists, and revision B
+Gate-level simulation of the netlists, the netlist checks on routed netlists, and revision B
 are not run yet. The STATUS clear timing is tested on the frame-error bit only.
