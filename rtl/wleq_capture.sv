@@ -170,6 +170,7 @@ module wleq_capture (
   // Store upper bins
   wleq_ram_128x64 u_ram_upper (
     .clk           (clk),
+    .reset         (reset),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_upper_data),
@@ -181,6 +182,7 @@ module wleq_capture (
   // Store lower bins with power
   wleq_ram_128x64 u_ram_lower (
     .clk           (clk),
+    .reset         (reset),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_lower_data),
@@ -194,15 +196,25 @@ module wleq_capture (
 
   assign capture_ready = full && !write_pending;
 
+  // Arm the checks once reset has been seen
+  // A simulation may start from any register state, so the checks below wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check power alignment
   power_aligned: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(store_delay[DELAY]) || (power_valid && power_index == index_delay[DELAY])
   ) else $error("capture of pair %0d misses its power", index_delay[DELAY]);
 
   // Check reads of a full capture
   read_when_full: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(read_enable) || (full && !write_pending)
   ) else $error("capture read at pair %0d before it is complete", read_address);
 

@@ -380,10 +380,20 @@ module wleq_dispatch
   assign pair_block_start = grant_pair_q & new_block;
   assign pair_block_tag = grant_tag_q;
 
+  // Arm the checks once reset has been seen
+  // A simulation may start from any register state, so the checks below wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check queue limits
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     queue_overflow: assert property (
-      @(posedge clk) disable iff (reset !== 1'b0)
+      @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       !(completing[lane] && !current_q[lane] && write_pointer_q[lane] - read_pointer_q[lane] == 3'd4)
     ) else $error("block queue of lane %0d overflows", lane);
   end

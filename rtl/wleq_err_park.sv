@@ -120,6 +120,7 @@ module wleq_err_park (
 
   wleq_ram_128x64 u_ram_a (
     .clk           (clk),
+    .reset         (reset),
     .read_enable   (read_enable),
     .read_address  (read_address_a),
     .read_data     (read_data_a),
@@ -130,6 +131,7 @@ module wleq_err_park (
 
   wleq_ram_128x64 u_ram_b (
     .clk           (clk),
+    .reset         (reset),
     .read_enable   (read_enable),
     .read_address  (read_address_b),
     .read_data     (read_data_b),
@@ -138,15 +140,25 @@ module wleq_err_park (
     .write_data    ({16'd0, err_b_data})
   );
 
+  // Arm the checks once reset has been seen
+  // A simulation may start from any register state, so the checks below wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check pending drops
   drops_bounded: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     drops_total <= 3'd3
   ) else $error("error drop count overflow");
 
   // Check reads of a complete block
   read_when_done: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(read_enable) || (done && !write_enable)
   ) else $error("error park read before its block is complete");
 

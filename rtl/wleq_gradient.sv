@@ -293,21 +293,31 @@ module wleq_gradient (
 
   assign beat_last = grad_valid && grad_row == 2'd3;
 
+  // Arm the checks once reset has been seen
+  // A simulation may start from any register state, so the checks below wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check row order
   rows_in_order: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !$past(grad_valid && grad_row != 2'd3) || (grad_valid && grad_row == $past(grad_row) + 2'd1 && grad_lane == $past(grad_lane) && grad_slot == $past(grad_slot))
   ) else $error("gradient beat out of order");
 
   // Check gradients apart
   rows_start_clean: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(grad_valid && grad_row == 2'd0) || (!$past(grad_valid))
   ) else $error("gradient beats run into each other");
 
   // Check load when idle
   load_when_idle: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(load_valid) || (!prepare && !feeding && !product_valid[0] && !scale_valid && !grad_valid)
   ) else $error("gradient load while another is in flight");
 

@@ -129,6 +129,7 @@ module wleq_lane (
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     wleq_ram_64x64 u_bank (
       .clk           (clk),
+      .reset         (lane_reset),
       .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (read_data[b]),
@@ -182,14 +183,24 @@ module wleq_lane (
     .result_upper       (result_upper)
   );
 
+  // Arm the checks once reset has been seen
+  // A simulation may start from any register state, so the checks below wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (lane_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the lane
   filter_pair_present: assert property (
-    @(posedge clk) disable iff (lane_reset !== 1'b0)
+    @(posedge clk) disable iff (lane_reset !== 1'b0 || !checks_armed)
     !filter_load || (pair_valid_q && pair_index_q == {filter_slot, lane_id})
   ) else $error("filter of slot %0d without its pair on the bus", $sampled(filter_slot));
 
   bank_read_during_write: assert property (
-    @(posedge clk) disable iff (lane_reset !== 1'b0)
+    @(posedge clk) disable iff (lane_reset !== 1'b0 || !checks_armed)
     !(read_enable && write_enable) || read_address != write_address
   ) else $error("bank address %0d read in the cycle it is written", $sampled(read_address));
 

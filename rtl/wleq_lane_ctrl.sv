@@ -115,9 +115,19 @@ module wleq_lane_ctrl (
 
   assign update_address = update_word1 ? {op_slot_7, 1'b1} : {op_slot_6, 1'b0};
 
+  // Arm the checks once reset has been seen
+  // A simulation may start from any register state, so the checks below wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the busy window
   grant_while_busy: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !op_valid || !(op_valid_3 || op_valid_4 || op_valid_5 || init_active)
   ) else $error("grant while the lane is busy");
 

@@ -86,8 +86,18 @@ module wleq_merge
   assign eq_valid = out_valid_q;
   assign {eq_block_start, eq_block_tag, eq_pair, eq_lower, eq_upper} = out_fields_q;
 
+  // Arm the checks once reset has been seen
+  // A simulation may start from any register state, so the checks below wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check one result per cycle
-  one_result: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(channel_valid_q))
+  one_result: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) $onehot0(channel_valid_q))
     else $error("results of two lanes in one cycle");
 
 endmodule

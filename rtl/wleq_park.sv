@@ -44,6 +44,7 @@ module wleq_park
 
   wleq_ram_128x64 u_park_a (
     .clk           (clk),
+    .reset         (reset),
     .read_enable   (macro_read_a),
     .read_address  (read_address_a),
     .read_data     (macro_data_a),
@@ -54,6 +55,7 @@ module wleq_park
 
   wleq_ram_128x64 u_park_b (
     .clk           (clk),
+    .reset         (reset),
     .read_enable   (macro_read_b),
     .read_address  (read_address_b),
     .read_data     (macro_data_b),

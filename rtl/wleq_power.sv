@@ -210,6 +210,7 @@ module wleq_power (
 
   wleq_ram_128x64 u_ram (
     .clk           (clk),
+    .reset         (reset),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),
@@ -258,28 +259,38 @@ module wleq_power (
     end
   end
 
+  // Arm the checks once reset has been seen
+  // A simulation may start from any register state, so the checks below wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check read against write
   read_write_apart: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(read_enable && write_enable) || (read_address != write_address)
   ) else $error("power entry %0d read in the cycle it is written", read_address);
 
   // Check read after pending update
   read_after_update: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(read_enable) || (!(valid_4 && index_4 == read_address) && !(valid_5 && index_5 == read_address) && !(valid_6 && index_6 == read_address))
   ) else $error("power entry %0d read before its pending update", read_address);
 
   // Check sweep start
   sweep_start: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!checks_armed)
     $past(reset) !== 1'b1 || sweep_count == 8'd0
   ) else $error("power sweep did not restart");
 
   // Check sweep progress
   // Starting at zero and stepping once a cycle, it ends exactly 128 cycles after reset.
   sweep_progress: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!checks_armed)
     $past(!reset && sweep_active) !== 1'b1 || reset || sweep_count == $past(sweep_count) + 8'd1
   ) else $error("power sweep stalled at entry %0d", sweep_count);
 

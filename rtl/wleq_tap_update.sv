@@ -170,31 +170,41 @@ module wleq_tap_update (
     end
   end
 
+  // Arm the checks once reset has been seen
+  // A simulation may start from any register state, so the checks below wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check staging
   // Beats may not arrive between the grant and the last staged read, because a new row would
   // replace one that is still being added.
   grant_rows_complete: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !grant_update || row_present == 4'b1111
   ) else $error("update grant with staged rows %b", $sampled(row_present));
 
   grant_slot_staged: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !grant_update || staged_slot == grant_slot
   ) else $error("update grant for slot %0d, staged slot %0d", $sampled(grant_slot), $sampled(staged_slot));
 
   beats_single_slot: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !beat_valid || row_present == 4'b0000 || (grad_slot == staged_slot && !row_present[grad_row])
   ) else $error("gradient beat for slot %0d row %0d interleaves staged slot %0d", $sampled(grad_slot), $sampled(grad_row), $sampled(staged_slot));
 
   beats_outside_update: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !beat_valid || !(staging_locked || grant_update)
   ) else $error("gradient beat while the staged gradient is being applied");
 
   write_sources_exclusive: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !init_write_valid || !(update_word0 || update_word1)
   ) else $error("tap update during initialization");
 

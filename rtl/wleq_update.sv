@@ -291,9 +291,19 @@ module wleq_update (
   // Tie scan outputs
   assign scan_out = 3'b000;
 
+  // Arm the checks once reset has been seen
+  // A simulation may start from any register state, so the checks below wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check sweep ends before traffic
   sweep_before_pairs: assert property (
-    @(posedge clk) disable iff (reset_q !== 1'b0)
+    @(posedge clk) disable iff (reset_q !== 1'b0 || !checks_armed)
     !(pair_valid_q) || (power_ready)
   ) else $error("pair %0d arrived before the power sweep ended", pair_index_q);
 

@@ -195,33 +195,43 @@ module wleq_update_req (
     end
   end
 
+  // Arm the checks once reset has been seen
+  // A simulation may start from any register state, so the checks below wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check one request outstanding
   single_request: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(upd_req_valid) || (!request_open)
   ) else $error("request for pair %0d while another is outstanding", upd_req_pair);
 
   // Check grant has a request
   grant_expected: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(upd_grant) || (request_open)
   ) else $error("grant without an outstanding request");
 
   // Check spacing after grant
   request_spacing: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(upd_req_valid) || (elapsed >= cfg_update_spacing)
   ) else $error("request %0d cycles after the previous grant", elapsed);
 
   // Check ascending pairs
   request_order: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(upd_req_valid) || ((capture_first && upd_req_pair == 7'd0) || (!capture_first && upd_req_pair == previous_pair + 7'd1))
   ) else $error("request for pair %0d out of order", upd_req_pair);
 
   // Check beats follow grant
   beats_after_grant: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(read_valid) || (!gradient_staged && !request_open)
   ) else $error("gradient for pair %0d started before the previous grant", read_pair);
 
