@@ -28,6 +28,12 @@ stamp = $(BUILD)/$(1)/stamps/$(2)
 FLOORPLAN_TCL := flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
   flow/scan_swap.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_TCL := flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl
+BACKEND_MK := flow/backend.mk
+CTS_TCL := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_check.tcl flow/stage_report.tcl
+GRT_TCL := flow/pre_global_route.tcl flow/post_global_route.tcl
+ECO_TCL := flow/eco.tcl
+VIEWS_TCL := flow/views.tcl
+VIEW_CORNERS := slow typical fast
 
 # The top reads the partitions' placed abstracts when it loads its netlist
 import_deps_wleq_cluster := $(foreach p,$(PARTITIONS),$(call stamp,$(p),abstract))
@@ -44,6 +50,10 @@ $(BUILD)/stamps/outline: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v) FORCE
 outline_deps_wleq_lane := $(BUILD)/stamps/outline
 outline_deps_wleq_update := $(BUILD)/stamps/outline
 
+# Grid additions of the partitions
+grid_deps_wleq_lane := flow/partition_pdn.tcl
+grid_deps_wleq_update := flow/partition_pdn.tcl
+
 define level_rules
 
 # Netlist and constraints into the flow's database
@@ -56,7 +66,7 @@ $(call stamp,$(1),import): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).s
 
 # Outline, pins, scan flops, macros, taps and grid
 $(call stamp,$(1),floorplan): $(call stamp,$(1),import) $(outline_deps_$(1)) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(FLOORPLAN_TCL) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(FLOORPLAN_TCL) $(grid_deps_$(1)) -- \
 	  $(call orfs,$(1)) do-floorplan
 
 # Global placement, spare cells and scan stitching, then timing
@@ -80,31 +90,51 @@ $(call stamp,$(1),abstract): $(call stamp,$(1),place) FORCE
 	  cp $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib \
 	    $(call results,$(1))/scan_chains.txt $(BUILD)/$(1)/abstract/'
 
-# Later stages: clock tree, routing, final reports and GDS
-$(call stamp,$(1),cts): $(call stamp,$(1),place) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- $(call orfs,$(1)) do-cts
+# Clock tree with the register files on the register tree, then repair
+# against the built tree
+$(call stamp,$(1),cts): $(call stamp,$(1),place) $(BACKEND_MK) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(CTS_TCL) -- \
+	  bash -c '$(call orfs,$(1)) do-cts && \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_report REPORT_STAGE=4_cts'
 
-$(call stamp,$(1),route): $(call stamp,$(1),cts) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- $(call orfs,$(1)) do-route
+# Global routing with repair on its parasitics, judged before detailed routing
+$(call stamp,$(1),grt): $(call stamp,$(1),cts) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(GRT_TCL) -- \
+	  bash -c '$(call orfs,$(1)) do-5_1_grt && \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_1_report REPORT_STAGE=5_1_grt'
 
-$(call stamp,$(1),final): $(call stamp,$(1),route) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- $(call orfs,$(1)) do-finish
+# Detailed routing with antenna repair, and filler cells
+$(call stamp,$(1),route): $(call stamp,$(1),grt) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
+	  $(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Repair of the last misses on the routed database, from the filled copy
+$(call stamp,$(1),eco): $(call stamp,$(1),route) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(ECO_TCL) -- \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Extraction, final netlist and DEF, then timing at every corner
+$(call stamp,$(1),final): $(call stamp,$(1),eco) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
+	  bash -c '$(call orfs,$(1)) do-finish && \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_timing REPORT_STAGE=6_final'
 
 $(call stamp,$(1),gds): $(call stamp,$(1),final) FORCE
 	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- $(call orfs,$(1)) do-gds
 
-# Hand-off views next to the final database
+# Hand-off files: the final database, the GDS and, for a partition, its LEF
+# and a Liberty view of each corner, each written in a session of its own
 $(call stamp,$(1),views): $(call stamp,$(1),gds) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
-	  bash -c '$(call orfs,$(1)) do-generate_abstract && \
-	  mkdir -p $(BUILD)/$(1)/final && \
-	  cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds && \
-	  cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def && \
-	  cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v && \
-	  cp $(call results,$(1))/6_final.sdc $(BUILD)/$(1)/final/$(1).sdc && \
-	  cp $(call results,$(1))/6_final.spef $(BUILD)/$(1)/final/$(1).spef && \
-	  cp $(call results,$(1))/$(1).lef $(BUILD)/$(1)/final/$(1).lef && \
-	  cp $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib $(BUILD)/$(1)/final/'
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(VIEWS_TCL) -- \
+	  bash -c 'mkdir -p $(BUILD)/$(1)/final && \
+	  for kind in gds def v sdc spef; do \
+	    cp $(call results,$(1))/6_final.$$$$kind $(BUILD)/$(1)/final/$(1).$$$$kind || exit 1; \
+	  done$(if $(filter $(1),$(PARTITIONS)), && \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner && \
+	    cp $(call results,$(1))/$(1)_$$$$corner.lib $(BUILD)/$(1)/final/ || exit 1; \
+	  done && \
+	  cp $(call results,$(1))/$(1).lef $(BUILD)/$(1)/final/)'
 
 # Floorplan and scan check of the placed design
 .PHONY: check-$(1)
@@ -116,7 +146,7 @@ endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
 # Targets by short name and stage
-STAGES := import floorplan gplace place abstract cts route final gds views
+STAGES := import floorplan gplace place abstract cts grt route eco final gds views
 $(foreach s,lane update top,$(foreach t,$(STAGES),$(eval .PHONY: $(s)-$(t))$(eval $(s)-$(t): $(call stamp,$($(s)),$(t)))))
 $(foreach s,lane update top,$(eval .PHONY: $(s)-check)$(eval $(s)-check: check-$($(s))))
 
@@ -134,8 +164,8 @@ ci-place: $(call stamp,wleq_lane,gplace)
 
 # Continuous integration: function, trace, model, placement, equivalence, early sign-off
 CI := $(BUILD)/ci
-.PHONY: ci ci-function ci-trace ci-model ci-eqcheck ci-early
-ci: ci-model ci-trace ci-function ci-place ci-eqcheck ci-early
+.PHONY: ci ci-function ci-trace ci-model ci-equiv ci-early
+ci: ci-model ci-trace ci-function ci-place ci-equiv ci-early
 	@echo "CI PASS"
 
 ci-function:
@@ -148,8 +178,8 @@ ci-model:
 	mkdir -p $(CI)
 	python3 -m model.run check --out $(CI)/model
 
-ci-eqcheck: ci-place
-	$(MAKE) --no-print-directory eqcheck-wleq_lane NETLIST=$(call results,wleq_lane)/3_3_place_gp.v
+ci-equiv: ci-place
+	$(MAKE) --no-print-directory equiv-wleq_lane NETLIST=$(call results,wleq_lane)/3_3_place_gp.v
 
 ci-early: ci-place synth-wleq_update synth-wleq_cluster
 	signoff run signoff/wleq_lane.toml --early $(call results,wleq_lane)/3_3_place_gp.def --out $(CI)/early_lane

@@ -15,7 +15,9 @@ column     meaning
 run        record that the row belongs to
 level      ``wleq_lane``, ``wleq_update`` or ``wleq_cluster``
 stage      last stage reached (``gplace`` is global placement, ``place``
-           is detailed placement, ``route`` is detailed routing)
+           is detailed placement, ``cts`` the clock tree, ``grt``
+           global routing, ``route`` detailed routing, ``final``
+           the extracted layout)
 wns_ps     worst setup slack at SS, 0.63 V, 100 C with 5% derates and
            30 ps uncertainty, placement parasitics
 tns_ps     total negative setup slack, same conditions
@@ -28,5 +30,10 @@ area_um2   standard cell area, macros left out
 
 Timing figures come from ``reports/asap7/LEVEL/base/STAGE.timing.rpt`` of the
 level's build folder, which the flow writes after global and after detailed
-placement. The register file and partition views are abstracts, so every
-figure at the top is an estimate until the partitions are routed.
+placement, after the clock tree (``cts``), after global routing (``grt``) and
+for the final layout (``final``). From the clock tree on, clocks are
+propagated and ``hold_ps`` is the hold slack after repair. At ``grt`` the
+parasitics come from the global routes, at ``final`` from extraction. A row of
+stage ``signoff`` gives the sign-off command's figures for the final layout.
+The register file and partition views are abstracts, so every figure at the
+top is an estimate until the partitions are routed.

@@ -26,3 +26,26 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 010_complex_mults_4,wleq_update,place,10.4,0.0,-6.3,n/a,n/a,2789.8
 010_complex_mults_4,wleq_cluster,gplace,-106.1,-7883.0,-4.6,n/a,n/a,1933.7
 010_complex_mults_4,wleq_cluster,place,127.0,0.0,-4.6,n/a,n/a,1984.4
+011_partition_clock_tree,wleq_lane,cts,18.6,0.0,12.0,n/a,n/a,2956.8
+011_partition_clock_tree,wleq_lane,cts,26.4,0.0,12.0,n/a,n/a,2928.7
+011_partition_clock_tree,wleq_update,cts,22.2,0.0,12.0,n/a,n/a,2993.3
+012_update_routing,wleq_update,grt,20.1,0.0,12.1,0,n/a,3020.8
+012_update_routing,wleq_update,route,n/a,n/a,n/a,0,724,n/a
+012_update_routing,wleq_update,place,8.5,0.0,-6.1,n/a,n/a,2789.2
+012_update_routing,wleq_update,grt,18.7,0.0,12.1,0,n/a,3003.3
+012_update_routing,wleq_update,route,n/a,n/a,n/a,0,0,n/a
+013_partition_signoff,wleq_lane,cts,21.0,0.0,12.0,n/a,n/a,2924.7
+013_partition_signoff,wleq_lane,grt,17.7,0.0,12.1,0,n/a,2954.0
+013_partition_signoff,wleq_lane,final,18.3,0.0,8.2,0,0,2954.0
+013_partition_signoff,wleq_update,cts,21.3,0.0,12.0,n/a,n/a,2960.1
+013_partition_signoff,wleq_update,grt,14.6,0.0,12.2,0,n/a,3011.8
+013_partition_signoff,wleq_update,final,18.6,0.0,10.9,0,0,3011.8
+013_partition_signoff,wleq_lane,signoff,24.7,n/a,6.1,0,0,2906.4
+013_partition_signoff,wleq_update,signoff,24.8,n/a,10.8,0,0,2955.4
+014_top_clock_and_routing,wleq_cluster,place,35.8,0.0,-5.7,n/a,n/a,1975.3
+014_top_clock_and_routing,wleq_cluster,grt,n/a,n/a,n/a,1847,n/a,n/a
+014_top_clock_and_routing,wleq_cluster,final,19.3,0.0,-6.1,0,0,2417.8
+014_top_clock_and_routing,wleq_cluster,final,33.4,0.0,12.4,0,0,2423.4
+014_top_clock_and_routing,wleq_cluster,cts,33.4,0.0,8.1,n/a,n/a,2024.9
+014_top_clock_and_routing,wleq_cluster,grt,26.3,0.0,13.0,0,n/a,2428.8
+014_top_clock_and_routing,wleq_cluster,final,27.1,0.0,11.3,0,0,2428.8

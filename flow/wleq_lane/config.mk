@@ -6,3 +6,6 @@ export REGFILES = fakeregfile_64x64
 export MACRO_GAP = 8
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
+
+include $(FLOW_DIR)/backend.mk

@@ -3,6 +3,12 @@
 export DESIGN_NAME = wleq_update
 export FLOORPLAN_KIND = partition
 export REGFILES = fakeregfile_128x64
-export MACRO_GAP = 8
+# Macro pitch of 16.416 um, a multiple of the 0.432 um common to the site and
+# the M3 and M5 track pitches. At 16.36 um the register files' pin edges fell
+# between the tracks, and the router left spacing faults at their M4 pins.
+export MACRO_GAP = 8.056
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
+
+include $(FLOW_DIR)/backend.mk

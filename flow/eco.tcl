@@ -1,0 +1,84 @@
+# Timing repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extract the routed wires and time them at every corner
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc slacks {} {
+  return [list [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+extract_routed 5_4_eco_before
+lassign [slacks] setup hold
+puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# Repair only where the routed slack misses the margins that the stages
+# before aimed at
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
+if {$setup >= 0 && $hold >= $hold_target} {
+  puts "ECO: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# Note each instance's master and place, to find the nets that the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair on the extracted parasitics, with the fillers out of the rows
+remove_fillers
+global_route -start_incremental
+if {$hold < $hold_target} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 0 -verbose
+}
+detailed_placement
+
+# Destroy the wires of every net on a new, moved or resized instance, so that
+# the router takes them up again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] == $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_routed 5_4_eco_after
+lassign [slacks] setup hold
+puts [format "ECO: after, setup %.1f ps, hold %.1f ps" $setup $hold]
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
