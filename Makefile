@@ -6,6 +6,7 @@ SHELL := bash
 
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
+include scripts/checks.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
@@ -185,6 +186,20 @@ ci-early: ci-place synth-wleq_update synth-wleq_cluster
 	signoff run signoff/wleq_lane.toml --early $(call results,wleq_lane)/3_3_place_gp.def --out $(CI)/early_lane
 	signoff run signoff/wleq_update.toml --early $(BUILD)/wleq_update/synth/wleq_update.v --out $(CI)/early_update
 	signoff run signoff/wleq_cluster.toml --early $(BUILD)/wleq_cluster/synth/wleq_cluster.v --out $(CI)/early_cluster
+
+# Sign-off of every level from the committed files: each level to GDS and
+# its views, the command on every configuration (both modes are in each),
+# then the project's own checks. Every run goes on after a failure, and the
+# target fails at the end if any did.
+.PHONY: signoff
+signoff: views
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"
 
 # Pictures of the placed levels
 .PHONY: images
