@@ -22,7 +22,9 @@ Run                    What it checks
 ====================== ======================================================================
 ``workload``           15 valid cycles in 16 over many blocks, adaptation on, errors looped
                        back with their tags; prints the sustained rate and gives the activity
-                       for power
+                       for power. The first block puts every pair's power at 1023 or 1024, on
+                       either side of a leading-one step. The tap update rate inside a round,
+                       ERR_DROPPED and CAPTURE_TIMEOUTS are checked.
 ``latency``            one pair without contention, 18 cycles; update spacing timed
 ``adapt``              the reference model's IQ-imbalance and skew channel; the error power
                        must fall by a factor of 4 within 8 tap rounds
@@ -46,8 +48,17 @@ Run                    What it checks
                        (older) or 19 (younger), and a normal block after it
 ====================== ======================================================================
 
-Figures from the bench check of ``signoff run signoff/wleq_cluster.toml --only lock,design,bench``:
-``bench_sustained_pairs_per_16_cycles`` 15, ``bench_uncontended_latency_cycles`` 18, 4.8 s of simulation
+The workload checks the tap update rate over windows of 20 blocks that lie inside one round. In that
+traffic the next request reaches the top 35 cycles after a grant and waits at most 128 cycles behind a
+block's backlog, as the specification's schedule figures give, so a window of L cycles must count at
+least (L - 16) / 163 updates. The 16 cycles allow for the counter's delay and the read. ERR_DROPPED must
+equal the number of error blocks with another tag that start while a capture waits for its own. The
+capture opens when its block's start reaches the update partition, 12 cycles before that block's
+``eq_block_start``. The run fails when a capture has shown no tap round in the outputs, because its
+drops are then unknown.
+
+Figures from the bench check of ``signoff run signoff/wleq_cluster.toml --only bench``:
+``bench_sustained_pairs_per_16_cycles`` 15, ``bench_uncontended_latency_cycles`` 18, 4.2 s of simulation
 for all runs.
 
 The port-trace test (``tests/trace/check_trace.sh``) runs the sustained workload for 32 blocks with tap
@@ -58,8 +69,21 @@ written by the same script's ``--write`` mode from the trial RTL's dispatcher, p
 Mutants
 -------
 
-``signoff run signoff/wleq_cluster.toml --only mutants`` caught 27 of 30 drawn mutants and 15 of 20 in
-control logic. The survivors, each simulated with all twelve runs unless noted:
+Each sign-off configuration draws its own mutants, the cluster's from every module and the lane's and the
+update partition's from that partition's modules alone. The cluster draw simulates every mutant with all
+twelve runs. The partition configurations give the bench the ``workload`` run alone, so a mutant that only
+another run catches survives there. The bars are 26 of 30 over all modules and 14 of 20 in control logic.
+
+=============================== ================ ================
+Configuration                   All modules      Control logic
+=============================== ================ ================
+``signoff/wleq_cluster.toml``   27 of 30         15 of 20
+``signoff/wleq_lane.toml``      27 of 30         17 of 20
+``signoff/wleq_update.toml``    27 of 30         17 of 20
+=============================== ================ ================
+
+You can repeat a draw with ``signoff run CONFIGURATION --only mutants``. The survivors of the cluster
+draw, each simulated with all twelve runs unless noted:
 
 ====================================================== ==============================================
 Mutant                                                 Why no run fails
@@ -80,6 +104,50 @@ error Q operand reloaded every cycle                   reasoned only, not simula
 ====================================================== ==============================================
 
 The RTL assertions catch the first, third and fourth, but the mutant runs leave assertions out.
+
+The survivors of the lane draw, each also simulated with all twelve runs:
+
+====================================================== ==============================================
+Mutant                                                 Why the workload does not fail
+====================================================== ==============================================
+negative saturation of the tap sum lost                caught by ``fullscale``, because no tap sum
+(``wleq_tap_update``)                                  falls below -32768 in the workload
+-2044 in place of -2048 in the filter's negative       caught by ``fullscale``, because no output
+saturation compare (``wleq_filter``)                   falls between -2047 and -2045 in the workload
+lane compare of the gradient beats stuck true          the top passes each lane only its own beats,
+(``wleq_tap_update``)                                  so the compare is always true
+gradient beat valid set during reset (``wleq_lane``)   the rows staged in reset are overwritten by
+                                                       the four beats of the first update before its
+                                                       grant
+gradient beat valid stuck at 1 (``wleq_lane``)         the top's beat registers hold the last beat, so
+                                                       the lane stages the same row again
+operation valid of stage 4 kept through reset          the core reset lasts at least two cycles, so
+(``wleq_lane_ctrl``)                                   stage 5 and the read enable are still in reset
+                                                       when it passes on
+====================================================== ==============================================
+
+The survivors of the update partition's draw, each also simulated with all twelve runs. The proof of the
+first did not finish in time in the run above, and it proved the mutant equivalent in another run, which
+then caught 28 of 30.
+
+====================================================== ==============================================
+Mutant                                                 Why the workload does not fail
+====================================================== ==============================================
+capture release kept through reset                     the partition's reset lasts at least two
+(``wleq_update_req``)                                  cycles, so the capture is still in reset when
+                                                       the release arrives
+power entry 0 written in reset (``wleq_power``)        the sweep writes the entry again in cycle 2
+                                                       after the release, before any read
+``!err_busy`` stuck at 0 in the capture time-out       caught by ``errors``, because the workload
+(``wleq_capture``)                                     has no time-out
+phase check dropped from the capture-done event        a grant only answers a raised request, so the
+(``wleq_update_req``)                                  phase is always REQUESTED when it comes
+time-out event held in reset (``wleq_capture``)        caught by ``errors``
+capture full on the pair count alone                   reasoned only, not proved. The last two
+(``wleq_capture``)                                     pairs of a block complete together and are
+                                                       dispatched in consecutive cycles, so the 128th
+                                                       store follows the 127th at once.
+====================================================== ==============================================
 
 Coverage
 --------
