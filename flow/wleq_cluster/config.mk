@@ -3,7 +3,9 @@
 export DESIGN_NAME = wleq_cluster
 export FLOORPLAN_KIND = top
 export REGFILES = fakeregfile_128x64
-export MACRO_GAP = 8
+# Park memory pitch of 16.416 um, a multiple of the site and the M3 and M5
+# pitches, so that both memories' pin edges sit at the same track offset
+export MACRO_GAP = 8.056
 export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 16
 
@@ -17,10 +19,42 @@ export SPARE_CELLS = SDFHx1_ASAP7_75t_R:4 NAND2x1_ASAP7_75t_R:8 NOR2x1_ASAP7_75t
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# Partition abstracts from their placed databases
-ABSTRACTS = $(BUILD_DIR)/$(1)/abstract/$(1)
-export ADDITIONAL_LEFS += $(foreach p,wleq_lane wleq_update,$(call ABSTRACTS,$(p)).lef)
-export SLOW_MACRO_LIBS += $(foreach p,wleq_lane wleq_update,$(call ABSTRACTS,$(p))_slow.lib)
-export FAST_MACRO_LIBS += $(foreach p,wleq_lane wleq_update,$(call ABSTRACTS,$(p))_fast.lib)
+include $(FLOW_DIR)/backend.mk
+
+# Partitions by their final views: LEF, Liberty of each corner and GDS
+VIEWS = $(BUILD_DIR)/$(1)/final/$(1)
+export ADDITIONAL_LEFS += $(foreach p,wleq_lane wleq_update,$(call VIEWS,$(p)).lef)
+export SLOW_MACRO_LIBS += $(foreach p,wleq_lane wleq_update,$(call VIEWS,$(p))_slow.lib)
+export FAST_MACRO_LIBS += $(foreach p,wleq_lane wleq_update,$(call VIEWS,$(p))_fast.lib)
 export PARTITION_SCAN_CHAINS = $(foreach p,wleq_lane wleq_update,$(BUILD_DIR)/$(p)/abstract/scan_chains.txt)
-export ADDITIONAL_GDS = $(foreach p,wleq_lane wleq_update,$(BUILD_DIR)/$(p)/final/$(p).gds)
+export PARTITION_GDS = $(foreach p,wleq_lane wleq_update,$(call VIEWS,$(p)).gds)
+
+# The merge takes copies with each partition's via cells under names of
+# their own, written before the final report
+export PARTITION_GDS_COPIES = $(BUILD_DIR)/wleq_cluster/partition_gds
+export ADDITIONAL_GDS = $(foreach p,wleq_lane wleq_update,$(PARTITION_GDS_COPIES)/$(p).gds)
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/wleq_cluster/pre_final.tcl
+
+# Clock tree of the top, balanced against the partitions' insertion delay
+export PRE_CTS_TCL = $(FLOW_DIR)/wleq_cluster/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/wleq_cluster/post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -max_skew 25
+export CLOCK_SKEW_LIMIT = 30
+
+# Hold margin of the top's own paths, which flat timing reads as the flow does
+export HOLD_SLACK_MARGIN = 8
+export ECO_HOLD_TARGET = 4
+
+# Clock of the AXI divider, in ps before the latest core register (slow
+# corner), and the delay of its own buffer
+export DIVIDER_LEAD = 40
+export DIVIDER_BUFFER_DELAY = 20
+
+# Pins, with the error streams right above the update partition's pins
+export FOOTPRINT_TCL = $(FLOW_DIR)/wleq_cluster/pins.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/wleq_cluster/post_global_route.tcl
+
+# Lag of the AXI registers and axi_clk_out behind the core registers' mean
+# in the shift mode, in ps
+export SHIFT_CLOCK_LAG = 15
