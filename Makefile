@@ -36,8 +36,9 @@ ECO_TCL := flow/eco.tcl
 VIEWS_TCL := flow/views.tcl
 VIEW_CORNERS := slow typical fast
 
-# The top reads the partitions' placed abstracts when it loads its netlist
-import_deps_wleq_cluster := $(foreach p,$(PARTITIONS),$(call stamp,$(p),abstract))
+# The top reads the partitions' final views and chain lists when it loads its
+# netlist, and its own hooks under flow/wleq_cluster count as its inputs
+import_deps_wleq_cluster := $(foreach p,$(PARTITIONS),$(call stamp,$(p),views) $(call stamp,$(p),abstract))
 
 .PHONY: all FORCE
 all: $(foreach l,$(LEVELS),$(call stamp,$(l),place))
@@ -59,7 +60,7 @@ define level_rules
 
 # Netlist and constraints into the flow's database
 $(call stamp,$(1),import): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).sdc $(import_deps_$(1)) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) flow/common.mk flow/$(1)/config.mk -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) flow/common.mk flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl flow/$(1)/*.py) -- \
 	  bash -c 'mkdir -p $(call results,$(1)) && \
 	  cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v && \
 	  cp $(BUILD)/$(1)/synth/$(1).sdc $(call results,$(1))/1_2_yosys.sdc && \

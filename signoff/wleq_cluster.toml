@@ -72,3 +72,9 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "the synchronizers are not on the chains, so the reset reaches only them while shifting too"
+
+# Write data that no register holds
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every register is at most 16 bits wide, so the upper half of the write data and its two byte strobes have nothing to write; reads return 0 there"
