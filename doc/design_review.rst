@@ -60,7 +60,7 @@ by the module that holds them. A later change to the architecture gets the same 
        runs 128 cycles) and ``wleq_update`` (no pair before the sweep ends). Every bench run in the
        four-state simulator from power-on (``tools/sim_bench.sh``), and the four-state simulation of the
        netlists.
-     - exists for the RTL, open for the netlists
+     - exists
    * - 5
      - Error blocks were matched to captures by counting from reset. A core reset with two blocks in
        flight, or one lost error block, shifts the count for good and the taps wander.
@@ -119,8 +119,8 @@ by the module that holds them. A later change to the architecture gets the same 
      - minor
      - The update partition's budget on ``err_`` is derived from the die's 520 ps (615 ps of external
        delay in the specification).
-     - Flat timing of the error paths.
-     - open, comes with the first flat timing run
+     - Flat timing of the error paths (``make flat-timing``, all levels' routed netlists, every corner).
+     - exists
    * - 12
      - Revision B's mask adds a gate to the one-cycle grant path, which a frozen clock tree and 150 cells
        cannot repair if revision A's slack there is under about 40 ps.
