@@ -70,9 +70,9 @@ set_output_delay -clock axi_clk_out -max 945 $axi_outputs
 set_output_delay -clock axi_clk_out -min 0 $axi_outputs
 
 # Resets
-# rst_n and axi_rst_n are asynchronous and reach only the clear pins of the two-stage reset synchronizers.
+# rst_n and axi_rst_n are asynchronous and reach only the set pins of the first two flops of each reset synchronizer.
 # Bound the wire to them, and drop the removal check, since the release is asynchronous by design and the
-# second stage resolves it.
+# later stages resolve it.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 

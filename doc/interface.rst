@@ -126,7 +126,7 @@ Budgets are the external delays of the functional mode. Scan ports are timed in 
      - 1
      - ``clk``
      - 380 ps out
-     - first pair of a block to be output
+     - first pair of a block to be output, whatever its index
    * - ``eq_block_tag``
      - out
      - 4
@@ -319,7 +319,12 @@ pins.
 
 The cluster takes one error block at a time, that of the block it has captured. A capture starts at a
 block start on the update partition's pair input while CONTROL.adapt_enable is 1, unless a complete
-capture is still waiting for its errors or working through its updates. A capture that is still filling
+capture is still waiting for its errors or working through its updates. After a core reset no capture
+starts before the 16th block start that the update partition sees, which is the block with tag 15. By the
+limit on the error source below, every error block of a block output before the reset has then started,
+so none can be taken, whatever its tag. Once a capture's error block is complete, every later error block
+is ignored until the next capture starts, so an error block with the same tag from a later output block
+never replaces the stored errors while the 128 updates are sent. A capture that is still filling
 is abandoned without a count by the next block start, which then starts a new one. From the start of a
 capture until its error block is complete, an error block that starts with the capture's tag is taken,
 and its 128 valid cycles are stored. An error block with another tag that starts while the capture waits
@@ -469,20 +474,37 @@ on capturing and pairing its errors but raises no request until the bit is set a
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer, so the logic of a
-domain leaves reset in the cycle that begins at the second rising edge of its clock at which the reset
-pin is sampled high. Keep each reset low for at least 4 cycles of its own clock. The AXI clock runs
-whenever ``clk`` runs and either reset is high. While both resets are low it stops with ``axi_clk_out``
-high, and its first rising edge afterwards falls on the fourth rising edge of ``clk`` at which either
-reset pin is sampled high. The AXI domain is then reset at its first edges, before its own synchronizer
-releases.
+Each reset pin passes a synchronizer of four flops. The first two are set at once by the pin and
+released by edges of the domain's clock, so that a reset is kept while that clock is stopped. The last
+two are plain flops, which synchronize both the assertion and the release, and every synchronous reset
+of the domain comes from the last one. Keep each reset low for at least 4 cycles of its own clock.
 
-While the AXI reset is asserted, the slave accepts no transfer. Its READY and VALID outputs are gated by
-the asynchronously asserted reset, so they go low as soon as ``axi_rst_n`` falls. Configuration registers
-return to their reset values at the next rising edge of ``axi_clk``, and the core goes on with them
-while traffic continues. A transfer that the master presents in the first ``axi_clk`` cycle after the
-AXI reset is released is accepted and completes normally, and a read of a configuration register then
-returns its reset value.
+All four flops of the core reset are on ``clk``. The core is in reset from the second rising edge of
+``clk`` after ``rst_n`` falls, its registers take their reset values at the third, and it leaves reset in
+the cycle that begins at the fourth rising edge of ``clk`` at which ``rst_n`` is sampled high.
+
+The first two flops of the AXI reset are on ``axi_clk`` and the last two on ``clk``. These two move only at
+the ``clk`` edge in the middle of an AXI cycle, or at every ``clk`` edge while the AXI clock is stopped, so
+the configuration defaults reach the core even while the AXI clock is stopped. The AXI registers take
+their reset values at the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls when the pin falls
+while ``axi_clk`` is high, and at the third when it falls while ``axi_clk`` is low. The AXI domain leaves
+reset in the cycle that begins at the third rising edge of ``axi_clk`` at which ``axi_rst_n`` is sampled
+high.
+
+The AXI clock runs whenever ``clk`` runs and either reset is high. While both resets are low it stops with
+``axi_clk_out`` high, and its first rising edge afterwards falls on the sixth rising edge of ``clk`` at
+which either reset pin is sampled high. A reset that was asserted while the AXI clock was stopped is held
+by the first two flops, so the AXI registers take their reset values at the first edges of the restarted
+clock, before the synchronizer releases.
+
+While the AXI domain is in reset, the slave accepts no transfer, and its READY and VALID outputs are low
+from the edge at which the AXI registers take their reset values. Until that edge the slave works on as
+usual. A transfer whose address and data handshake falls on that edge is abandoned without a response,
+and so is a response that the master has not taken by that edge. A response that the master takes on that
+edge or earlier completes normally.
+The core goes on with the configuration defaults while traffic continues. A transfer that the master
+presents in the first ``axi_clk`` cycle after the AXI domain leaves reset is accepted and completes
+normally, and a read of a configuration register then returns its reset value.
 
 While the core reset is asserted, and during the initialization that follows it, the configuration
 registers stay readable and writable. A transfer to 0x080 or above is held off, which means that its
@@ -491,7 +513,7 @@ hold off an allowed transfer on the other channel. This lets you configure the c
 held low and then release it.
 
 Count core cycles from the first cycle after the core reset is released (cycle 0, which begins at the
-second rising edge of ``clk`` at which ``rst_n`` is sampled high). The lanes write their initial taps and
+fourth rising edge of ``clk`` at which ``rst_n`` is sampled high). The lanes write their initial taps and
 the update partition writes NOMINAL_POWER into every power entry. STATUS.init_done is 1 from cycle 160
 on. A held-off transfer that is waiting then gets its READY in core cycle 162 or 163, depending on the
 phase of ``axi_clk``, and a read of STATUS returns init_done = 1. Bins are taken from cycle 160 on, and a
@@ -548,16 +570,20 @@ Where requests meet
      - The read returns the count held in the first core cycle of the ARREADY cycle. An increment at the
        end of that core cycle or later is not included.
    * - an AXI reset in the middle of a transfer
-     - The transfer is abandoned without a response, READY and VALID outputs go low as soon as
-       ``axi_rst_n`` falls, and configuration returns to its reset values. Reset the AXI master with the
+     - A transfer that is not complete at the edge at which the AXI registers take their reset values
+       (the second or third rising edge of ``axi_clk`` after ``axi_rst_n`` falls, as the Resets section
+       gives) is abandoned without a response. READY and VALID outputs are low from that edge, and
+       configuration returns to its reset values. Reset the AXI master with the
        same reset. Core traffic is not interrupted.
    * - a core reset in the middle of a transfer
      - Bins, pairs in flight, queued pairs, the pending update, the capture and the error park are
-       cleared. ``eq_valid`` is low from the first ``clk`` edge after ``rst_n`` falls. An accepted AXI
+       cleared. ``eq_valid`` is low from the third rising edge of ``clk`` after ``rst_n`` falls. An accepted AXI
        transfer completes normally. A core status read returns the value sampled in the middle of its
        ARREADY cycle, which is the reset value if the core reset has reached the register by then.
        Configuration is kept. After the initialization the cluster waits for the next
-       ``bin_block_start``, and the first block again gets tag 0.
+       ``bin_block_start``, and the first block again gets tag 0. Error blocks of blocks output before
+       the reset may still arrive, with any tag. No capture starts before the 16th block start that the
+       update partition sees after the reset, so none of them is taken.
    * - a capture's time-out and the start of its error block
      - The time-out falls in the cycle in which the 16th later block start is in the update partition's
        input register, 12 cycles before that block's ``eq_block_start`` is on the pins. An error block

@@ -227,9 +227,11 @@ logic (the counter, a compare and a lane decode), which is off the one-cycle gra
 otherwise starve updates in fast polarization-tracking traffic, because during a backlog every lane is
 granted again as soon as it is free. Both revisions are delivered.
 
-The first pair of each block that is granted carries ``pair_block_start``, and every pair carries its
-block's tag on ``pair_block_tag``. Pairs are output in grant order, so the flag marks the first output
-pair of the block on ``eq_block_start``.
+The first pair of each block that is granted carries ``pair_block_start``, whatever its index, and every
+pair carries its block's tag on ``pair_block_tag``. Pairs complete from pair 127 down, but when a tap
+update holds lane 3 at that moment, pairs 126 to 124 are granted before 127, and the flag goes with pair
+126. Pairs are output in grant order, so the flag marks the first output pair of the block on
+``eq_block_start``, and the update partition starts its capture on that same pair.
 
 In the trial RTL each lane keeps its own busy counter, reports it on ``lane_busy`` from a register and
 takes the grant combinationally from the top's arbiter. That path crosses two partition boundaries in one
@@ -453,7 +455,8 @@ Adaptation
 
 The update partition captures one input block at a time. Once armed, and while CONTROL.adapt_enable is
 1, it starts a capture on the next pair that arrives with ``pair_block_start`` set and keeps that block's
-tag. It stores that pair and every later pair with the same tag by index, the lower bin with
+tag. After a core reset it starts no capture before the 16th block start, so that no error block of a
+block output before the reset can be taken. It stores that pair and every later pair with the same tag by index, the lower bin with
 P\ :sub:`new` in one macro and the mirror bin in the other. The capture is complete when 128 pairs are
 stored. A block start on ``pair_`` before that abandons the capture without a count, and while
 adapt_enable is 1 a new capture starts on that same pair.
@@ -489,7 +492,8 @@ could hold.
 
 MU_SHIFT resets to 1. The reference model's convergence run (``python3 -m model.run converge``) adapts
 the taps from identity on a channel with receiver IQ imbalance, IQ skew and a polarization rotation, with
-decision-directed errors, POWER_SHIFT 4 and NOMINAL_POWER 0x400. Its figures below give the error power
+decision-directed errors, POWER_SHIFT 4 and NOMINAL_POWER 0x400. As in the RTL, its first capture is the
+16th block after reset. Its figures below give the error power
 of the equalized bins relative to the signal power, averaged over windows of blocks.
 
 .. list-table::
@@ -499,20 +503,20 @@ of the equalized bins relative to the signal power, averaged over windows of blo
      - One update per 32 cycles
      - Revision A rate (one update per 131 cycles)
    * - error power in the first window
-     - -11.2 dB
-     - -11.2 dB
+     - -10.8 dB
+     - -11.1 dB
    * - error power floor (last 4 windows)
-     - -24.0 dB
+     - -24.1 dB
      - -24.5 dB
    * - blocks to come within 1 dB of the floor
-     - 608
-     - 2,560
+     - 640
+     - 2,432
    * - wrong decisions in the last window
      - 0
      - 0
 
 The optimum linear estimate on that channel gives -25.9 dB. With MU_SHIFT at 6, the normalized step is
-about 0.02, and the error power only moves from -11.2 dB to -12.0 dB in 1,024 blocks at one update per
+about 0.02, and the error power only moves from -10.8 dB to -12.0 dB in 1,024 blocks at one update per
 32 cycles, which is why the register resets to 1.
 
 
@@ -588,11 +592,11 @@ ordinary timed paths, without synchronizers. In the other direction, core status
 registers on ``clk`` only at the core edge in the middle of an AXI cycle (the falling edge of
 ``axi_clk``), so the AXI domain reads only values that are held for a whole core cycle before its edge.
 
-The divider has its own reset synchronizer, which is released while either ``rst_n`` or ``axi_rst_n``
-is high. The AXI clock therefore runs while either domain alone is in reset, so the AXI domain's
+The divider has its own reset synchronizer on ``clk``, which is released while either ``rst_n`` or
+``axi_rst_n`` is high. The AXI clock therefore runs while either domain alone is in reset, so the AXI domain's
 synchronous resets take effect and the configuration stays accessible while the core is held in reset.
 While both resets are asserted the divider stops with ``axi_clk`` high. It starts again when either is
-released, and its first rising edge falls on the fourth rising edge of ``clk`` at which that reset pin
+released, and its first rising edge falls on the sixth rising edge of ``clk`` at which that reset pin
 is sampled high. In scan mode a clock mux in ``wleq_clocks`` replaces ``axi_clk`` by ``clk``, so every
 flop shifts on ``scan_clk``.
 
@@ -612,10 +616,19 @@ flop shifts on ``scan_clk``.
      - 1
      - scan shift at 100 MHz
 
-``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are active low. Each is asserted
-asynchronously and released through its own two-stage synchronizer, in its own clock domain. Every other
-flop that is reset at all takes a synchronous reset from the synchronized reset, because the ASAP7 scan
-flops have no asynchronous reset. The core reset reaches each partition on its ``reset`` port from a top register, and
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are active low and asynchronous
+to the clocks. Each passes through a synchronizer of four flops (``wleq_reset_sync`` on ``clk`` for the
+core and the divider, ``wleq_axi_reset_sync`` for the AXI domain). The first two are set at once by the
+pin and released by the domain's clock, so that a reset asserted while the AXI clock is stopped is still
+seen when it starts. The last two are plain flops, which synchronize the assertion as well as the
+release. The AXI reset's plain flops are on ``clk`` and move only at the core edge in the middle of an
+AXI cycle, like the status samples, so the configuration defaults reach the core while the AXI clock is
+stopped and the AXI registers never sample them on the edge that launches them. Every other flop that is reset at all takes a
+synchronous reset from the last flop, because the ASAP7 scan flops have no asynchronous reset. A reset
+that reached the synchronous resets straight from the pin would break their setup and hold times while
+the other domain runs on, and some configuration bits could take their defaults while others kept their
+values. Through the plain flops both edges of the reset are launched by a clock edge, so static timing
+covers them. The core reset reaches each partition on its ``reset`` port from a top register, and
 the partition registers it once more, so a partition leaves reset 2 cycles after the top.
 
 After the core reset is released the lanes write their initial taps (64 cycles) and the update partition

@@ -6,6 +6,7 @@ from . import arith, channel, faults
 
 CYCLES_PER_BLOCK = 128 * 16 / 15
 ERROR_RETURN_BLOCKS = 2
+SETTLE_BLOCKS = 16
 
 
 def run(stimulus, blocks, mu_shift, update_interval=32, power_shift=4, nominal_power=0x400):
@@ -45,7 +46,8 @@ def run(stimulus, blocks, mu_shift, update_interval=32, power_shift=4, nominal_p
         symbol_errors[block] = np.count_nonzero(decided != np.concatenate([want_lower, want_upper]))
 
         # capture this block, form its errors and queue its gradients
-        if armed:
+        # After a core reset no capture opens before the 16th block, when every older error block is in.
+        if armed and block >= SETTLE_BLOCKS - 1:
             armed = False
             error = arith.augment(arith.saturate(decided[:channel.PAIRS] - out_lower, arith.BIN_BITS),
                                   arith.saturate(decided[channel.PAIRS:] - out_upper, arith.BIN_BITS))

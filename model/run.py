@@ -181,7 +181,8 @@ def run_converge(folder):
     write_text(os.path.join(folder, "converge_mse.txt"), "converge", [
         f"Transaction-level adaptation on the {len(blocks)} blocks of channel_bins.hex, repeated.",
         f"MU_SHIFT {MU_SHIFT}, POWER_SHIFT 4, NOMINAL_POWER 0x400, identity taps at the start.",
-        "A capture takes the next block after the previous gradient sweep; its 128 updates start",
+        f"The first capture is block {adapt.SETTLE_BLOCKS - 1}, the 16th after reset. A capture takes the",
+        "next block after the previous gradient sweep; its 128 updates start",
         f"{adapt.ERROR_RETURN_BLOCKS} blocks later, one per update interval. Decision-directed errors.",
         "spacing: one update per 32 cycles; revision_a: the update rate of revision A at the",
         "maximum request rate. MSE is per real component, relative to the signal power;",

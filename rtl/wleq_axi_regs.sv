@@ -132,13 +132,15 @@ module wleq_axi_regs
     end
   end
 
-  // Drive handshakes, quiet while in reset
-  assign s_axi_awready = (state_q == WRITE_ACCEPT) & ~axi_reset;
-  assign s_axi_wready = (state_q == WRITE_ACCEPT) & ~axi_reset;
-  assign s_axi_bvalid = (state_q == WRITE_RESPONSE) & ~axi_reset;
+  // Drive handshakes from the state alone
+  // The synchronized reset is launched by the core clock, half an AXI cycle before an AXI edge at worst,
+  // which leaves no time to the output budget. The state returns to IDLE at the first AXI edge in reset.
+  assign s_axi_awready = state_q == WRITE_ACCEPT;
+  assign s_axi_wready = state_q == WRITE_ACCEPT;
+  assign s_axi_bvalid = state_q == WRITE_RESPONSE;
   assign s_axi_bresp = 2'b00;
-  assign s_axi_arready = (state_q == READ_ACCEPT) & ~axi_reset;
-  assign s_axi_rvalid = (state_q == READ_RESPONSE) & ~axi_reset;
+  assign s_axi_arready = state_q == READ_ACCEPT;
+  assign s_axi_rvalid = state_q == READ_RESPONSE;
   assign s_axi_rresp = 2'b00;
   assign s_axi_rdata = rdata_q;
 
@@ -197,7 +199,8 @@ module wleq_axi_regs
 
   // Present defaults while the AXI domain is in reset
   // The AXI clock stops while both resets are asserted, so the registers may not have seen a reset edge
-  // yet when the core leaves reset; the core must still start from the defaults.
+  // yet when the core leaves reset. The reset comes from core clock flops, so the core still starts from
+  // the defaults.
   assign cfg_adapt_enable = axi_reset ? RESET_ADAPT_ENABLE : control_q;
   assign cfg_mu_shift = axi_reset ? RESET_MU_SHIFT : mu_shift_q;
   assign cfg_power_shift = axi_reset ? RESET_POWER_SHIFT : power_shift_q;

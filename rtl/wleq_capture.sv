@@ -35,11 +35,14 @@ module wleq_capture (
 
   localparam int DELAY = 6;
   localparam int TIMEOUT_BLOCKS = 16;
+  localparam int SETTLE_BLOCKS = 16;
 
   logic        filling;
   logic        full;
   logic [6:0]  stored_count;
   logic [4:0]  block_count;
+  logic [3:0]  settle_count;
+  logic        settled;
 
   logic        block_start;
   logic        tag_match;
@@ -69,10 +72,25 @@ module wleq_capture (
 
   assign timed_out = full && block_start && !err_done && !err_busy && block_count >= 5'(TIMEOUT_BLOCKS - 1);
 
+  // Count the block starts after a core reset
+  // Error blocks of outputs from before the reset may still return with any tag. The source must start
+  // each error block before the 16th output block after its own, so none is left once the 16th block
+  // start after the reset has reached this input, and no capture opens before it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_count <= 4'd0;
+    end
+    else if (block_start && !settled) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  assign settled = settle_count == 4'(SETTLE_BLOCKS - 1);
+
   // A block start that abandons a capture starts the next one in the same cycle when adaptation is on.
   // A time-out falls on the block that carries the old capture's tag again, so the next capture waits
   // for the block after it, and a late error block of the old capture is refused.
-  assign start = block_start && cfg_adapt_enable && (armed || abandon);
+  assign start = block_start && cfg_adapt_enable && settled && (armed || abandon);
 
   assign store = start || (pair_valid && filling && !pair_block_start && tag_match);
 

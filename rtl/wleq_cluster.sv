@@ -155,10 +155,12 @@ module wleq_cluster
     .reset      (core_reset)
   );
 
-  wleq_reset_sync u_axi_reset_sync (
-    .clk        (axi_clk),
-    .reset_n_in (axi_rst_n),
-    .reset      (axi_reset)
+  wleq_axi_reset_sync u_axi_reset_sync (
+    .clk          (clk),
+    .axi_clk      (axi_clk),
+    .axi_clk_high (axi_clk_high),
+    .reset_n_in   (axi_rst_n),
+    .reset        (axi_reset)
   );
 
   // Register the reset once per partition

@@ -6,21 +6,33 @@ module wleq_reset_sync (
   output logic reset
 );
 
-  logic first_stage;
-  logic second_stage;
+  logic hold_first;
+  logic hold_second;
+  logic sync_first;
+  logic sync_second;
 
-  // Assert at once, release after two edges
+  // Hold the reset while the clock is stopped
+  // These two are set at once by the pin, so a reset that comes and goes while the divided clock is
+  // stopped still reaches the domain when its clock starts again.
   always_ff @(posedge clk or negedge reset_n_in) begin
     if (!reset_n_in) begin
-      first_stage <= 1'b1;
-      second_stage <= 1'b1;
+      hold_first <= 1'b1;
+      hold_second <= 1'b1;
     end
     else begin
-      first_stage <= 1'b0;
-      second_stage <= first_stage;
+      hold_first <= 1'b0;
+      hold_second <= hold_first;
     end
   end
 
-  assign reset = second_stage;
+  // Synchronize assertion and release
+  // The synchronous resets of the domain come only from this pair of plain flops, so both edges of a
+  // reset reach them on a clock edge and are timed like any other path.
+  always_ff @(posedge clk) begin
+    sync_first <= hold_second;
+    sync_second <= sync_first;
+  end
+
+  assign reset = sync_second;
 
 endmodule

@@ -12,8 +12,8 @@ module reset_tb;
   localparam int CORE_RELEASE = RESET_CYCLES;
   localparam int AXI_RELEASE = RESET_CYCLES + 3;
 
-  // Two synchronizer stages, the top's copy of the core reset and the partition's input register
-  localparam int CHECK_DELAY = 4;
+  // Four synchronizer stages, the top's copy of the core reset and the partition's input register
+  localparam int CHECK_DELAY = 6;
   localparam int CHECK_START = AXI_RELEASE + CHECK_DELAY;
   localparam int CHECK_CYCLES = 1000;
 
