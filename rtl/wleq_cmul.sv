@@ -113,9 +113,13 @@ module wleq_cmul
   endgenerate
 
   // Register operands
+  // Each element is assigned on its own, so that the RTL comparison finds every register under the
+  // name that synthesis gives it.
   always_ff @(posedge clk_1) begin
-    x_q <= x_next;
-    y_q <= y_next;
+    for (int i = 0; i < PRODUCTS; i++) begin
+      x_q[i] <= x_next[i];
+      y_q[i] <= y_next[i];
+    end
   end
 
   // Multiply by both halves of y
@@ -128,8 +132,10 @@ module wleq_cmul
 
   // Register half products
   always_ff @(posedge clk_2) begin
-    high_q <= high_next;
-    low_q <= low_next;
+    for (int i = 0; i < PRODUCTS; i++) begin
+      high_q[i] <= high_next[i];
+      low_q[i] <= low_next[i];
+    end
   end
 
   // Join halves

@@ -105,8 +105,13 @@ module wleq_gradient (
     .gated_clk (load_clk)
   );
 
+  // Load the operands
+  // Each element is assigned on its own, so that the RTL comparison finds every register under the
+  // name that synthesis gives it.
   always_ff @(posedge load_clk) begin
-    input_re <= input_re_next;
+    for (int i = 0; i < TERMS; i++) begin
+      input_re[i] <= input_re_next[i];
+    end
     mirror_im[0] <= input_im_next[2];
     mirror_im[1] <= input_im_next[3];
     direct_im[0] <= input_im_next[0];
@@ -156,8 +161,10 @@ module wleq_gradient (
 
   always_ff @(posedge error_clk) begin
     if (load_valid) begin
-      error_re <= error_re_next;
-      error_im <= error_im_next;
+      for (int i = 0; i < TERMS; i++) begin
+        error_re[i] <= error_re_next[i];
+        error_im[i] <= error_im_next[i];
+      end
     end
     else begin
       error_re[0] <= error_re[1];
