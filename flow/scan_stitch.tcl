@@ -83,6 +83,28 @@ foreach inst [$block getInsts] {
 }
 set flops [serpentine $flops [expr {10 * [$block getDbUnitsPerMicron]}]]
 
+# Put each named successor right after its flop
+# A flop whose output is a clock net gets no hold repair on that net, so its next flop on the chain must
+# be one whose clock the tree places next to it.
+if {[info exists ::env(SCAN_SUCCESSORS)]} {
+  foreach {leader follower} $::env(SCAN_SUCCESSORS) {
+    set names {}
+    foreach flop $flops {
+      lappend names [$flop getName]
+    }
+    set leader_index [lsearch -glob $names $leader]
+    set follower_index [lsearch -glob $names $follower]
+    if {$leader_index < 0 || $follower_index < 0} {
+      utl::error FLW 932 "Scan successor pair $leader $follower is not among the scan flops."
+    }
+    set follower_inst [lindex $flops $follower_index]
+    set flops [lreplace $flops $follower_index $follower_index]
+    set leader_index [lsearch -glob [lmap flop $flops {$flop getName}] $leader]
+    set flops [linsert $flops [expr {$leader_index + 1}] $follower_inst]
+    puts "Scan: [$follower_inst getName] follows $leader"
+  }
+}
+
 # Partition chains to splice in at the top, with their lengths
 set segments {}
 if {$::env(FLOORPLAN_KIND) == "top"} {

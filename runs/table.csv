@@ -49,3 +49,18 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014_top_clock_and_routing,wleq_cluster,cts,33.4,0.0,8.1,n/a,n/a,2024.9
 014_top_clock_and_routing,wleq_cluster,grt,26.3,0.0,13.0,0,n/a,2428.8
 014_top_clock_and_routing,wleq_cluster,final,27.1,0.0,11.3,0,0,2428.8
+015_reset_and_capture_rules,wleq_update,grt,n/a,n/a,n/a,2,n/a,n/a
+015_reset_and_capture_rules,wleq_update,cts,29.2,0.0,12.0,n/a,n/a,2975.4
+015_reset_and_capture_rules,wleq_update,grt,18.2,0.0,12.1,0,n/a,3001.5
+015_reset_and_capture_rules,wleq_update,final,21.0,0.0,14.4,0,0,3014.7
+015_reset_and_capture_rules,wleq_cluster,place,28.2,0.0,-3.3,n/a,n/a,1979.0
+015_reset_and_capture_rules,wleq_cluster,final,58.3,0.0,-158.8,0,0,2473.8
+015_reset_and_capture_rules,wleq_cluster,cts,15.6,0.0,9.1,n/a,n/a,2102.6
+015_reset_and_capture_rules,wleq_cluster,grt,29.2,0.0,11.8,0,n/a,2505.3
+015_reset_and_capture_rules,wleq_cluster,final,41.5,0.0,11.8,0,0,2505.3
+015_reset_and_capture_rules,wleq_cluster,grt,n/a,n/a,n/a,1,n/a,n/a
+015_reset_and_capture_rules,wleq_cluster,gplace,-93.3,-3348.3,-3.5,n/a,n/a,1944.3
+015_reset_and_capture_rules,wleq_cluster,place,26.7,0.0,-3.3,n/a,n/a,1992.8
+015_reset_and_capture_rules,wleq_cluster,cts,15.0,0.0,8.4,n/a,n/a,2041.4
+015_reset_and_capture_rules,wleq_cluster,grt,41.3,0.0,11.3,0,n/a,2450.0
+015_reset_and_capture_rules,wleq_cluster,final,46.6,0.0,11.0,0,0,2450.0

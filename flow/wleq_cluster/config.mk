@@ -19,6 +19,11 @@ export SPARE_CELLS = SDFHx1_ASAP7_75t_R:4 NAND2x1_ASAP7_75t_R:8 NOR2x1_ASAP7_75t
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# Placement density of the top region, below the partitions' 0.62. The region
+# is filled to about a fifth, and at 0.62 the merge and pair bus registers of
+# one lane packed so tightly that an M2 edge above them reached its capacity.
+export PLACE_DENSITY = 0.55
+
 include $(FLOW_DIR)/backend.mk
 
 # Partitions by their final views: LEF, Liberty of each corner and GDS
@@ -50,6 +55,9 @@ export ECO_HOLD_TARGET = 4
 # corner), and the delay of its own buffer
 export DIVIDER_LEAD = 40
 export DIVIDER_BUFFER_DELAY = 20
+# The divider's output is the AXI clock, which hold repair leaves alone, so
+# its chain hop goes to phase_q, the register that the lead above times
+export SCAN_SUCCESSORS = u_clocks.u_divider u_clocks.phase_q*
 
 # Pins, with the error streams right above the update partition's pins
 export FOOTPRINT_TCL = $(FLOW_DIR)/wleq_cluster/pins.tcl
