@@ -171,7 +171,7 @@ ci: ci-model ci-trace ci-function ci-place ci-equiv ci-early
 	@echo "CI PASS"
 
 ci-function:
-	signoff run signoff/wleq_cluster.toml --only lock,design,bench,mutants --out $(CI)/function
+	signoff run signoff/wleq_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI)/function
 
 ci-trace:
 	tests/trace/check_trace.sh
@@ -191,12 +191,14 @@ ci-early: ci-place synth-wleq_update synth-wleq_cluster
 # Sign-off of every level from the committed files: each level to GDS and
 # its views, the command on every configuration (both modes are in each),
 # then the project's own checks. Every run goes on after a failure, and the
-# target fails at the end if any did.
+# target fails at the end if any did. SIGNOFF_ARGS=--record renews the
+# figures in runs/signoff.csv after a change that moves them.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: views
 	@failed=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \

@@ -60,12 +60,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
 
+# Partition scan inputs, rewired onto the top's chains
+[[inserted]]
+hold = { "u_lane*/scan_in*" = 0, "u_update/scan_in*" = 0 }
+stage = "layout"
+reason = "stitching joins each partition's chains to the top's, and a partition reads its scan inputs only while scan_en is high, which its own sign-off proves"
+
 # Asynchronous resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through two-stage synchronizers in their own clock domains"
+reason = "outside pins, held by two flops that the pin sets at once and synchronized on both edges by two plain flops before any synchronous reset"
 
 [[crossing]]
 scheme = "reset"
@@ -78,3 +84,9 @@ reason = "the synchronizers are not on the chains, so the reset reaches only the
 what = "unread_input"
 names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "every register is at most 16 bits wide, so the upper half of the write data and its two byte strobes have nothing to write; reads return 0 there"
+
+# Responses that are always OKAY
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "the slave answers every transfer with OKAY, as the interface document specifies, so both response codes are tied to 0"
