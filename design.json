@@ -4,6 +4,7 @@
     "rtl/wleq_pkg.sv",
     "rtl/wleq_clock_gate.sv",
     "rtl/wleq_reset_sync.sv",
+    "rtl/wleq_axi_reset_sync.sv",
     "rtl/wleq_ram_128x64.sv",
     "rtl/wleq_ram_64x64.sv",
     "rtl/wleq_cmul.sv",
@@ -62,13 +63,13 @@
       "+test=workload",
       "+test=latency",
       "+test=adapt",
-      "+test=core_reset",
+      "+test=core_reset +then=reset_stale_errors",
       "+test=axi_reset",
-      "+test=first_access",
+      "+test=first_access +then=reset_timing",
       "+test=config_in_reset",
-      "+test=errors",
+      "+test=errors +then=tag_repeat",
       "+test=fullscale",
-      "+test=update_then_filter",
+      "+test=update_then_filter +then=lane3_block_start",
       "+test=malformed",
       "+test=schedule"
     ]

@@ -6,7 +6,7 @@ below, each with a case that fails. The plan was fixed for all of them, and the 
 every fix. A serious fault breaks the function or misses a target in normal operation, and a minor one
 affects a corner case, a margin or the layout. The last column says whether the covering test or run
 exists yet, not whether it passes. Bench runs are named by their ``test=`` argument, and RTL assertions
-by the module that holds them. A later change to the architecture gets the same review.
+by the module that holds them, and a second test in the same run by its ``then=`` argument. A later change to the architecture gets the same review.
 
 .. list-table::
    :header-rows: 1
@@ -139,4 +139,67 @@ by the module that holds them. A later change to the architecture gets the same 
      - ``python3 -m model.run schedule`` for the least margin over every framing phase (7 cycles in
        revision A, 4 in revision B). ``test=malformed``, which forces an overrun with an early block
        start and reads STATUS.park_overrun.
+     - exists
+
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the four cases below. Each was checked on
+the design as it stood, and the table says what was found and what covers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 25 25 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 14
+     - The 4-bit tag repeats after 16 blocks, while a capture's 128 updates take about 30 blocks. If an
+       error block with the capture's tag from block n+16 were taken, it would replace the stored errors,
+       and the remaining updates would pair block n's inputs with block n+16's errors.
+     - serious
+     - Already in the design: once a capture's error block is complete, every later error block is
+       ignored until the next capture starts. The interface document now says so.
+     - ``then=tag_repeat`` (after ``test=errors``), in which every output block's errors return and a same-tag error block of a
+       later block arrives during a round.
+     - exists
+   * - 15
+     - After a core reset the tag counter restarts at 0, while error blocks of blocks output before the
+       reset can still return. The first capture after the reset could take an old error block with its
+       tag and update all 128 freshly initialized tap matrices from unrelated errors.
+     - serious
+     - No capture starts before the 16th block start that the update partition sees after a core reset.
+       By the limit on the error source, every older error block has started by then. The reference
+       model's convergence run starts its first capture at the same block.
+     - ``then=reset_stale_errors`` (after ``test=core_reset``), in which the error source goes on returning the old blocks' errors
+       with their tags after a core reset.
+     - exists
+   * - 16
+     - The reset synchronizers' outputs were asserted asynchronously and fed the synchronous resets and
+       the configuration defaults. An AXI reset falling just before a clock edge then broke setup and
+       hold at the configuration registers and at the core logic that reads them, while the core ran on.
+       Zero-delay simulation and static timing both missed it, because the assertion had no launching
+       clock edge.
+     - serious
+     - Each reset passes two flops that the pin sets at once and then two plain flops, which synchronize
+       the assertion as well as the release. The AXI reset's plain flops run on the core clock, so the
+       configuration defaults still reach the core while the AXI clock is stopped. The AXI handshake
+       outputs come from the slave's state alone.
+     - ``then=reset_timing`` (after ``test=first_access``) for the cycles of both edges of each reset. Static timing of the paths from
+       the synchronizers' last flops, which now start at a clock edge.
+     - exists
+   * - 17
+     - If the block start on ``pair_`` marked pair 127, the pair that completes first, an update holding
+       lane 3 at that moment would let pairs 126 to 124 out first. The update partition would then start
+       its capture late, and the receiver would see three pairs before ``eq_block_start``.
+     - minor
+     - Already in the design: the flag marks the first granted pair of a block, whatever its index. The
+       specification now says so and gives this case.
+     - ``then=lane3_block_start`` (after ``test=update_then_filter``), which times a tap update for lane 3 one cycle before a block's first
+       completion in revision A.
      - exists

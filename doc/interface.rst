@@ -570,9 +570,10 @@ Where requests meet
      - The read returns the count held in the first core cycle of the ARREADY cycle. An increment at the
        end of that core cycle or later is not included.
    * - an AXI reset in the middle of a transfer
-     - A transfer that is not complete at the edge at which the AXI registers take their reset values
-       (the second or third rising edge of ``axi_clk`` after ``axi_rst_n`` falls, as the Resets section
-       gives) is abandoned without a response. READY and VALID outputs are low from that edge, and
+     - A transfer whose response the master has not taken by the edge at which the AXI registers take
+       their reset values (the second or third rising edge of ``axi_clk`` after ``axi_rst_n`` falls, as
+       the Resets section gives) is abandoned without a response. A response taken on that edge
+       completes. READY and VALID outputs are low from that edge, and
        configuration returns to its reset values. Reset the AXI master with the
        same reset. Core traffic is not interrupted.
    * - a core reset in the middle of a transfer

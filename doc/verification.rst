@@ -14,8 +14,9 @@ exact schedule, and the bench cross-checks its own arithmetic against the model'
 Runs
 ----
 
-Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and is selected by ``+test=NAME``. The sign-off
-command runs all twelve in Verilator; ``tools/sim_bench.sh`` runs them in the four-state simulator.
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and is selected by ``+test=NAME``. A second test
+can follow in the same simulation with ``+then=NAME``, because the sign-off command takes at most twelve
+runs. It runs all twelve in Verilator; ``tools/sim_bench.sh`` runs them in the four-state simulator.
 
 ====================== ======================================================================
 Run                    What it checks
@@ -46,6 +47,20 @@ Run                    What it checks
                        over all 15 framing phases; then a block whose second half has one
                        valid cycle in 4, in which every pair must come out after 18 cycles
                        (older) or 19 (younger), and a normal block after it
+``reset_stale_errors`` after ``core_reset``: the error source goes on returning the error blocks
+                       of blocks output before the reset, with their old tags (0 and 15 among
+                       them), and the first tap round must come from the 16th block after the
+                       reset with its own errors
+``reset_timing``       after ``first_access``: both edges of each reset alone, with the pin
+                       5 ps before and after a clock edge, against the cycles of the interface
+                       document, and the divider's restart after both resets were low
+``tag_repeat``         after ``errors``: every output block's errors return, so an error block
+                       with the captured tag from 16 blocks later arrives during a round, and
+                       every update of the round must use the captured block's own errors
+``lane3_block_start``  after ``update_then_filter``: a tap update for lane 3 granted one cycle
+                       before a block's first completion, so that pairs 126 to 124 are granted
+                       before 127; ``eq_block_start`` and the capture must follow the first
+                       granted pair
 ====================== ======================================================================
 
 The workload checks the tap update rate over windows of 20 blocks that lie inside one round. In that
@@ -58,13 +73,13 @@ capture opens when its block's start reaches the update partition, 12 cycles bef
 drops are then unknown.
 
 Figures from the bench check of ``signoff run signoff/wleq_cluster.toml --only bench``:
-``bench_sustained_pairs_per_16_cycles`` 15, ``bench_uncontended_latency_cycles`` 18, 4.2 s of simulation
-for all runs.
+``bench_sustained_pairs_per_16_cycles`` 15, ``bench_uncontended_latency_cycles`` 18, ``bench_cycles``
+49,673.
 
-The port-trace test (``tests/trace/check_trace.sh``) runs the sustained workload for 32 blocks with tap
-updates and compares every output port in every cycle with ``tests/cases/trial_trace.txt``. That file is
+The port-trace test (``tests/trace/check_trace.sh``) runs the sustained workload for 48 blocks with tap
+updates from the 16th block on and compares every output port in every cycle with ``tests/cases/trial_trace.txt``. That file is
 written by the same script's ``--write`` mode from the trial RTL's dispatcher, pair bus and lane (commit
-9b38163) over the current units.
+9b38163) over the current units, with the current AXI reset synchronizer in the trial top.
 
 Mutants
 -------
@@ -153,11 +168,13 @@ Coverage
 --------
 
 ``signoff run signoff/wleq_cluster.toml --only coverage`` merges the line and branch coverage of all
-twelve runs. They reach 99.8% of the counted lines and 99.7% of the counted branches, with no exclusion.
-The command leaves out three points that it finds in constant functions or in code that parameters
-switch off. The one line and branch not reached is the default item of the AXI transfer state in
-``wleq_axi_regs``: the state is reset to IDLE and only ever loaded with one of its five named states,
-so no input reaches it.
+twelve runs. They reach 99.6% of the counted lines (1,055 of 1,059) and 99.5% of the counted branches
+(384 of 386), with no exclusion. The command leaves out three points that it finds in constant functions
+or in code that parameters switch off. Two lines and branches are not reached. The default item of the
+AXI transfer state in ``wleq_axi_regs`` cannot be: the state is reset to IDLE and only ever loaded with
+one of its five named states. The arm in ``wleq_tap_update`` that saturates a tap sum at -32,768 can be,
+but no present run drives a tap that far below full scale, because the first tap round now comes 16
+blocks after reset and the full-scale run ends after three rounds.
 
 These cases of the runs exist to reach code that the other cases leave out:
 
