@@ -10,6 +10,10 @@ The RTL, the reference model, the testbench and the layout are checked against t
 will find the ports and registers, and what you see at them when two requests meet, in the interface
 document (``doc/interface.rst``), and the chip integrator's view in ``doc/integration.rst``.
 
+The RTL of revision A is frozen at commit 685adc9. A later change to ``rtl/`` needs a reason from a
+sign-off or layout report, a review finding or a failing test, and the run record in ``runs/`` that
+gives it. Revision B comes as an ECO on the frozen design.
+
 
 Function
 --------
