@@ -115,12 +115,21 @@ module wleq_lane_ctrl (
 
   assign update_address = update_word1 ? {op_slot_7, 1'b1} : {op_slot_6, 1'b0};
 
-  // Arm the checks once reset has been seen
-  // A simulation may start from any register state, so the checks below wait for the first reset.
-  logic checks_armed = 1'b0;
+  // Arm the checks once a reset has lasted 6 cycles
+  // A simulation may start from any register state, and the reset synchronizer and the registers behind
+  // it can then show up to 5 cycles of reset before the real one arrives. A reset pin held low for the
+  // shortest time allowed still gives 6 cycles here.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (reset !== 1'b1) begin
+      reset_cycles <= 3'd0;
+    end
+    else if (reset_cycles != 3'd6) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset === 1'b1 && reset_cycles == 3'd5) begin
       checks_armed <= 1'b1;
     end
   end
