@@ -100,7 +100,8 @@ Reset sequencing
 ----------------
 
 ``rst_n`` resets the core and ``axi_rst_n`` the AXI4-Lite slave and the configuration registers. Both are
-active low, asserted asynchronously and synchronized inside. Drive them glitch-free, and hold each low for
+active low, asynchronous to the clocks and synchronized inside on both edges, as the interface
+document's Resets section gives cycle by cycle. Drive them glitch-free, and hold each low for
 at least 4 cycles of its clock with ``clk`` running.
 
 A typical start is:
@@ -121,15 +122,16 @@ Your error source closes the adaptation loop, and the cluster bounds its delay. 
 start on the ``err_`` pins at least 14 cycles before the ``eq_block_start`` of the 16th output block
 after its own, or the capture that waits for it times out, and a later start can be paired with the
 wrong block. That leaves about 15 blocks (2,000 cycles) from the last output pair of a block to the
-start of its error block. After a core reset, the error source must not return error blocks of output
-from before the reset later than cycle 229 after the release, because such a block can be taken for the
-errors of the first new block.
+start of its error block. After a core reset the same limit holds for the error blocks of output from
+before the reset, with the new output blocks counted after them. The cluster starts no capture before the
+16th block after the reset, so none of those error blocks is taken, whatever its tag, and your error
+source need not flush its loop on a core reset.
 
 
 Process monitor keep-out
 ------------------------
 
-The keep-out for your process monitor is a 30 x 30 um square from (152, 40) to (182, 70) in the
+The keep-out for your process monitor is a 30 x 30 um square from (160.336, 40) to (190.336, 70) in the
 cluster's coordinates, 10 um east of the die's center line in the south half. It holds no cells of the
 cluster and no wires on M1 to M5. The cluster routes over it on M6 and M7, with the pair and grant buses
 to ``u_lane1`` and the top's M7 supply straps. No opening in M6 and M7 is reserved over the keep-out for

@@ -12,7 +12,9 @@ document (``doc/interface.rst``), and the chip integrator's view in ``doc/integr
 
 The RTL of revision A is frozen at commit 685adc9. A later change to ``rtl/`` needs a reason from a
 sign-off or layout report, a review finding or a failing test, and the run record in ``runs/`` that
-gives it. Revision B comes as an ECO on the frozen design.
+gives it. Commit 270d625 is the one such change so far: it arms the simulation assertions only after a
+reset of 6 cycles, for the failing gate-level run in ``runs/016_first_full_signoff.rst``, and leaves
+every netlist unchanged. Revision B comes as an ECO on the frozen design.
 
 
 Function
