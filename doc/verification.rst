@@ -92,13 +92,14 @@ another run catches survives there. The bars are 26 of 30 over all modules and 1
 =============================== ================ ================
 Configuration                   All modules      Control logic
 =============================== ================ ================
-``signoff/wleq_cluster.toml``   27 of 30         15 of 20
+``signoff/wleq_cluster.toml``   27 of 30         16 of 20
 ``signoff/wleq_lane.toml``      27 of 30         17 of 20
 ``signoff/wleq_update.toml``    27 of 30         17 of 20
 =============================== ================ ================
 
-You can repeat a draw with ``signoff run CONFIGURATION --only mutants``. The survivors of the cluster
-draw, each simulated with all twelve runs unless noted:
+The figures come from the sign-off runs of ``runs/016_first_full_signoff.rst``. You can repeat a draw
+with ``signoff run CONFIGURATION --only mutants``. The survivors of the cluster draw, each simulated with
+all twelve runs unless noted:
 
 ====================================================== ==============================================
 Mutant                                                 Why no run fails
@@ -114,8 +115,6 @@ identity write to address 0 kept during reset          initialization writes the
 capture change on release (``wleq_capture``)           affects a flag only while no capture is open
 block start dropped from the store condition           needs a block start with the same tag while
 (``wleq_capture``)                                     filling, which cannot occur
-error Q operand reloaded every cycle                   reasoned only, not simulated: the error park
-(``wleq_gradient``)                                    output holds while the rows are fed
 ====================================================== ==============================================
 
 The RTL assertions catch the first, third and fourth, but the mutant runs leave assertions out.

@@ -1,5 +1,21 @@
 name,figure,value
-wleq_lane,bench_cycles,49671
+wleq_cluster,bench_cycles,49673
+wleq_cluster,bench_sustained_pairs_per_16_cycles,15
+wleq_cluster,bench_uncontended_latency_cycles,18
+wleq_cluster,cell_area_um2,2350.08
+wleq_cluster,core_area_um2,54484.4
+wleq_cluster,die_area_um2,55528.1
+wleq_cluster,excepted_endpoints,56
+wleq_cluster,exceptions,11
+wleq_cluster,hold_slack_ns,0.006121
+wleq_cluster,max_delays_ns,0.943
+wleq_cluster,period_ns,0.943
+wleq_cluster,power_mw,246.742
+wleq_cluster,setup_slack_ns,0.046788
+wleq_cluster,synth_cells,8976
+wleq_cluster,timed_endpoints,14783
+wleq_cluster,wire_length_um,223583
+wleq_lane,bench_cycles,49673
 wleq_lane,bench_sustained_pairs_per_16_cycles,15
 wleq_lane,cell_area_um2,2906.44
 wleq_lane,core_area_um2,6949.88
@@ -8,22 +24,22 @@ wleq_lane,excepted_endpoints,0
 wleq_lane,exceptions,2
 wleq_lane,hold_slack_ns,0.006068
 wleq_lane,period_ns,0.943
-wleq_lane,power_mw,43.218
+wleq_lane,power_mw,43.062
 wleq_lane,setup_slack_ns,0.024685
 wleq_lane,synth_cells,15317
 wleq_lane,timed_endpoints,13474
 wleq_lane,wire_length_um,98651.1
-wleq_update,bench_cycles,49671
+wleq_update,bench_cycles,49673
 wleq_update,bench_sustained_pairs_per_16_cycles,15
-wleq_update,cell_area_um2,2955.38
+wleq_update,cell_area_um2,2958.27
 wleq_update,core_area_um2,7978.18
 wleq_update,die_area_um2,8370.09
 wleq_update,excepted_endpoints,0
 wleq_update,exceptions,2
-wleq_update,hold_slack_ns,0.010792
+wleq_update,hold_slack_ns,0.014327
 wleq_update,period_ns,0.943
-wleq_update,power_mw,49.2292
-wleq_update,setup_slack_ns,0.024841
-wleq_update,synth_cells,15475
-wleq_update,timed_endpoints,14418
-wleq_update,wire_length_um,100325
+wleq_update,power_mw,49.1318
+wleq_update,setup_slack_ns,0.028
+wleq_update,synth_cells,15533
+wleq_update,timed_endpoints,14434
+wleq_update,wire_length_um,100663

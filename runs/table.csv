@@ -64,3 +64,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 015_reset_and_capture_rules,wleq_cluster,cts,15.0,0.0,8.4,n/a,n/a,2041.4
 015_reset_and_capture_rules,wleq_cluster,grt,41.3,0.0,11.3,0,n/a,2450.0
 015_reset_and_capture_rules,wleq_cluster,final,46.6,0.0,11.0,0,0,2450.0
+016_first_full_signoff,wleq_lane,signoff,24.7,n/a,6.1,0,0,2906.4
+016_first_full_signoff,wleq_update,signoff,28.0,n/a,14.3,0,0,2958.3
+016_first_full_signoff,wleq_cluster,signoff,46.8,n/a,6.1,0,0,2350.1
