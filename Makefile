@@ -25,6 +25,9 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 stamp = $(BUILD)/$(1)/stamps/$(2)
+# Results repeat exactly only at a fixed thread count, so the stages that run
+# threaded hash it beside their input files
+THREADS_KEY := NUM_CORES=$(NUM_CORES)
 
 FLOORPLAN_TCL := flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
   flow/scan_swap.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl
@@ -73,13 +76,13 @@ $(call stamp,$(1),floorplan): $(call stamp,$(1),import) $(outline_deps_$(1)) FOR
 
 # Global placement, spare cells and scan stitching, then timing
 $(call stamp,$(1),gplace): $(call stamp,$(1),floorplan) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(PLACE_TCL) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) $(PLACE_TCL) -- \
 	  bash -c '$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_3_report REPORT_STAGE=3_3_place_gp'
 
 # Repair and detailed placement, then timing
 $(call stamp,$(1),place): $(call stamp,$(1),gplace) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) -- \
 	  bash -c '$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_5_report REPORT_STAGE=3_place'
 
@@ -95,29 +98,29 @@ $(call stamp,$(1),abstract): $(call stamp,$(1),place) FORCE
 # Clock tree with the register files on the register tree, then repair
 # against the built tree
 $(call stamp,$(1),cts): $(call stamp,$(1),place) $(BACKEND_MK) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(CTS_TCL) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) $(CTS_TCL) -- \
 	  bash -c '$(call orfs,$(1)) do-cts && \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_report REPORT_STAGE=4_cts'
 
 # Global routing with repair on its parasitics, judged before detailed routing
 $(call stamp,$(1),grt): $(call stamp,$(1),cts) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(GRT_TCL) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) $(GRT_TCL) -- \
 	  bash -c '$(call orfs,$(1)) do-5_1_grt && \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_1_report REPORT_STAGE=5_1_grt'
 
 # Detailed routing with antenna repair, and filler cells
 $(call stamp,$(1),route): $(call stamp,$(1),grt) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) -- \
 	  $(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair of the last misses on the routed database, from the filled copy
 $(call stamp,$(1),eco): $(call stamp,$(1),route) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(ECO_TCL) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) $(ECO_TCL) -- \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Extraction, final netlist and DEF, then timing at every corner
 $(call stamp,$(1),final): $(call stamp,$(1),eco) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) -- \
 	  bash -c '$(call orfs,$(1)) do-finish && \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_timing REPORT_STAGE=6_final'
 
