@@ -56,7 +56,7 @@ FORCE:
 define synth_level
 build/$(1)/synth/inputs.sha256: FORCE
 	@mkdir -p $$(@D)
-	@{ $(SYNTH_EXE) --version; echo '$(SS_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE) $(BLACKBOXES_$(1))'; \
+	@{ $(SYNTH_EXE) --version; echo 'threads=$(SYNTH_THREADS) $(SS_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE) $(BLACKBOXES_$(1))'; \
 	   sha256sum $(call design_json,$(1)) $(call design_files,$(1)) tools/synth.tcl tools/tools.mk constraints/$(1).func.sdc; } \
 	   | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "synthesis inputs of $(1) changed"; fi
