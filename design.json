@@ -64,11 +64,11 @@
       "+test=latency",
       "+test=adapt",
       "+test=core_reset +then=reset_stale_errors",
-      "+test=axi_reset",
+      "+test=axi_reset +then=axi_reset_in_flight",
       "+test=first_access +then=reset_timing",
-      "+test=config_in_reset",
+      "+test=config_in_reset +then=core_reset_read",
       "+test=errors +then=tag_repeat",
-      "+test=fullscale",
+      "+test=fullscale +then=tap_limits",
       "+test=update_then_filter +then=lane3_block_start",
       "+test=malformed",
       "+test=schedule"

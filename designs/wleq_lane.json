@@ -52,7 +52,8 @@
     "seconds": 5,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fullscale +then=tap_limits"
     ],
     "timescale": "1ns/1ps"
   },

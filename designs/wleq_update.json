@@ -52,7 +52,8 @@
     "seconds": 5,
     "instance": "dut.u_update",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors +then=tag_repeat"
     ],
     "timescale": "1ns/1ps"
   },

@@ -498,10 +498,28 @@ by the first two flops, so the AXI registers take their reset values at the firs
 clock, before the synchronizer releases.
 
 While the AXI domain is in reset, the slave accepts no transfer, and its READY and VALID outputs are low
-from the edge at which the AXI registers take their reset values. Until that edge the slave works on as
-usual. A transfer whose address and data handshake falls on that edge is abandoned without a response,
-and so is a response that the master has not taken by that edge. A response that the master takes on that
-edge or earlier completes normally.
+from the edge at which the AXI registers take their reset values (the reset edge). Until that edge the
+slave works on as usual. A transfer in flight at the reset edge ends as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Transfer at the reset edge
+     - Outcome
+   * - write or read whose handshake falls on the reset edge
+     - Abandoned. No register is written, and no response follows.
+   * - write accepted before the reset edge, response not taken by that edge
+     - The register was written at the end of the handshake cycle. A configuration register holds the
+       written value up to the reset edge and its reset value from then on. A STATUS clear has acted and
+       stays, because the AXI reset does not reach the core status. BVALID is high up to the reset edge
+       and low from it, and no response follows, also when ``s_axi_bready`` rises later.
+   * - read accepted before the reset edge, response not taken by that edge
+     - RVALID is high with the read data up to the reset edge and low from it, and no response follows.
+       No register changes, because a read has no side effect.
+   * - response taken on the reset edge or earlier
+     - Completes normally.
+
 The core goes on with the configuration defaults while traffic continues. A transfer that the master
 presents in the first ``axi_clk`` cycle after the AXI domain leaves reset is accepted and completes
 normally, and a read of a configuration register then returns its reset value.
@@ -511,6 +529,15 @@ registers stay readable and writable. A transfer to 0x080 or above is held off, 
 READY stays low until the slave has seen STATUS.init_done at 1. A transfer that is held off does not
 hold off an allowed transfer on the other channel. This lets you configure the cluster with ``rst_n``
 held low and then release it.
+
+The core reset does not reach the slave's own state, so a transfer that it has accepted completes
+normally, and its response waits for the master's READY as usual. A read of 0x080 or above is accepted
+when its ARREADY cycle begins at the third rising edge of ``clk`` after ``rst_n`` falls or earlier. It
+returns the value that the register held in the first core cycle of the ARREADY cycle, so a read whose
+ARREADY cycle begins at the third edge returns the reset value, and an earlier one the value from before
+the reset. Any later read of 0x080 or above is held off until initialization has ended. A configuration
+transfer that the master presents in the first ``axi_clk`` cycle after the core leaves reset is accepted
+at once.
 
 Count core cycles from the first cycle after the core reset is released (cycle 0, which begins at the
 fourth rising edge of ``clk`` at which ``rst_n`` is sampled high). The lanes write their initial taps and

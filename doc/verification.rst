@@ -18,50 +18,66 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and is selected by ``+test=N
 can follow in the same simulation with ``+then=NAME``, because the sign-off command takes at most twelve
 runs. It runs all twelve in Verilator; ``tools/sim_bench.sh`` runs them in the four-state simulator.
 
-====================== ======================================================================
-Run                    What it checks
-====================== ======================================================================
-``workload``           15 valid cycles in 16 over many blocks, adaptation on, errors looped
-                       back with their tags; prints the sustained rate and gives the activity
-                       for power. The first block puts every pair's power at 1023 or 1024, on
-                       either side of a leading-one step. The tap update rate inside a round,
-                       ERR_DROPPED and CAPTURE_TIMEOUTS are checked.
-``latency``            one pair without contention, 18 cycles; update spacing timed
-``adapt``              the reference model's IQ-imbalance and skew channel; the error power
-                       must fall by a factor of 4 within 8 tap rounds
-``core_reset``         core reset alone in mid-traffic with error blocks in flight
-``axi_reset``          AXI reset alone in mid-traffic; configuration defaults seen by the core
-                       while the AXI domain is in reset
-``first_access``       a block start and AXI accesses in the first cycle after each reset
-``config_in_reset``    configuration with ``rst_n`` held low; status held off until
-                       initialization ends; writes without byte 0 in the strobes, write and
-                       read responses held for 5 AXI cycles with the next transfer waiting;
-                       adapt_enable cleared for three blocks in mid-round
-``errors``             lost, extra, mistagged and cut error blocks, the capture time-out and
-                       the counters
-``fullscale``          full-scale outputs on the mirror rows after three tap rounds
-``update_then_filter`` a tap update followed 4 cycles later by a filter of the same pair
-``malformed``          valids that differ, early and missing block starts, STATUS clears
-                       against events, a forced park overrun
-``schedule``           the output cycle of every pair against the reference model's schedule
-                       over all 15 framing phases; then a block whose second half has one
-                       valid cycle in 4, in which every pair must come out after 18 cycles
-                       (older) or 19 (younger), and a normal block after it
-``reset_stale_errors`` after ``core_reset``: the error source goes on returning the error blocks
-                       of blocks output before the reset, with their old tags (0 and 15 among
-                       them), and the first tap round must come from the 16th block after the
-                       reset with its own errors
-``reset_timing``       after ``first_access``: both edges of each reset alone, with the pin
-                       5 ps before and after a clock edge, against the cycles of the interface
-                       document, and the divider's restart after both resets were low
-``tag_repeat``         after ``errors``: every output block's errors return, so an error block
-                       with the captured tag from 16 blocks later arrives during a round, and
-                       every update of the round must use the captured block's own errors
-``lane3_block_start``  after ``update_then_filter``: a tap update for lane 3 granted one cycle
-                       before a block's first completion, so that pairs 126 to 124 are granted
-                       before 127; ``eq_block_start`` and the capture must follow the first
-                       granted pair
-====================== ======================================================================
+========================= ======================================================================
+Run                       What it checks
+========================= ======================================================================
+``workload``              15 valid cycles in 16 over many blocks, adaptation on, errors looped
+                          back with their tags; prints the sustained rate and gives the activity
+                          for power. The first block puts every pair's power at 1023 or 1024, on
+                          either side of a leading-one step. The tap update rate inside a round,
+                          ERR_DROPPED and CAPTURE_TIMEOUTS are checked.
+``latency``               one pair without contention, 18 cycles; update spacing timed
+``adapt``                 the reference model's IQ-imbalance and skew channel; the error power
+                          must fall by a factor of 4 within 8 tap rounds
+``core_reset``            core reset alone in mid-traffic with error blocks in flight
+``axi_reset``             AXI reset alone in mid-traffic; configuration defaults seen by the core
+                          while the AXI domain is in reset
+``first_access``          a block start and AXI accesses in the first cycle after each reset
+``config_in_reset``       configuration with ``rst_n`` held low; status held off until
+                          initialization ends; writes without byte 0 in the strobes, write and
+                          read responses held for 5 AXI cycles with the next transfer waiting;
+                          adapt_enable cleared for three blocks in mid-round
+``errors``                lost, extra, mistagged and cut error blocks, the capture time-out and
+                          the counters
+``fullscale``             full-scale outputs on the mirror rows after three tap rounds
+``update_then_filter``    a tap update followed 4 cycles later by a filter of the same pair
+``malformed``             valids that differ, early and missing block starts, STATUS clears
+                          against events, a forced park overrun
+``schedule``              the output cycle of every pair against the reference model's schedule
+                          over all 15 framing phases; then a block whose second half has one
+                          valid cycle in 4, in which every pair must come out after 18 cycles
+                          (older) or 19 (younger), and a normal block after it
+``reset_stale_errors``    after ``core_reset``: the error source goes on returning the error blocks
+                          of blocks output before the reset, with their old tags (0 and 15 among
+                          them), and the first tap round must come from the 16th block after the
+                          reset with its own errors
+``reset_timing``          after ``first_access``: both edges of each reset alone, with the pin
+                          5 ps before and after a clock edge, against the cycles of the interface
+                          document, and the divider's restart after both resets were low
+``tag_repeat``            after ``errors``: every output block's errors return, so an error block
+                          with the captured tag from 16 blocks later arrives during a round, and
+                          every update of the round must use the captured block's own errors
+``lane3_block_start``     after ``update_then_filter``: a tap update for lane 3 granted one cycle
+                          before a block's first completion, so that pairs 126 to 124 are granted
+                          before 127; ``eq_block_start`` and the capture must follow the first
+                          granted pair
+``tap_limits``            after ``fullscale``: full-scale bins whose desired values are twice the
+                          bins on even pairs and minus twice on odd ones, with MU_SHIFT 0,
+                          POWER_SHIFT 15 and NOMINAL_POWER 0, so most gradients saturate. Two
+                          tap rounds must take tap sums beyond both +32,767 and -32,768.
+``axi_reset_in_flight``   after ``axi_reset``: AXI reset in traffic with a STATUS clear and then
+                          a read waiting for their responses, and with a STATUS clear or a read
+                          whose handshake falls one AXI edge before the reset edge or on it,
+                          the pin falling with ``axi_clk`` high and low; the clear's effect, no
+                          response after the reset edge, READY and VALID low in reset, and a
+                          write or read in the first AXI cycle after the release
+``core_reset_read``       after ``config_in_reset``: core reset with a read of BLOCKS whose
+                          ARREADY cycle would begin at the 1st to 5th rising edge of ``clk``
+                          after the pin falls, or just before the fall; the count, the reset
+                          value or a hold-off until initialization as the interface document
+                          gives, RVALID held through the reset, and a configuration write in
+                          the first AXI cycle after the release
+========================= ======================================================================
 
 The workload checks the tap update rate over windows of 20 blocks that lie inside one round. In that
 traffic the next request reaches the top 35 cycles after a grant and waits at most 128 cycles behind a
@@ -74,106 +90,135 @@ drops are then unknown.
 
 Figures from the bench check of ``signoff run signoff/wleq_cluster.toml --only bench``:
 ``bench_sustained_pairs_per_16_cycles`` 15, ``bench_uncontended_latency_cycles`` 18, ``bench_cycles``
-49,673.
+49,673. The twelve runs take 5.6 s of simulation together (``rtl_simulation_s``).
 
 The port-trace test (``tests/trace/check_trace.sh``) runs the sustained workload for 48 blocks with tap
 updates from the 16th block on and compares every output port in every cycle with ``tests/cases/trial_trace.txt``. That file is
 written by the same script's ``--write`` mode from the trial RTL's dispatcher, pair bus and lane (commit
 9b38163) over the current units, with the current AXI reset synchronizer in the trial top.
 
+Reset and saturation checks seen to fail
+----------------------------------------
+
+The runs ``tap_limits``, ``axi_reset_in_flight`` and ``core_reset_read`` were each seen to fail in the
+four-state simulator (``tools/sim_bench.sh``) on copies of the RTL outside the repository, one fault to a
+copy, and they pass on the RTL as it stands. ``fullscale`` passes with the first tap fault, which is why
+``tap_limits`` exists.
+
+=========================================================== ======================= ==============================================
+Fault in the copy                                           Run                     What failed
+=========================================================== ======================= ==============================================
+tap sum wraps below -32,768 (``wleq_tap_update``)           ``tap_limits``          outputs of the second tap round
+tap sum wraps above +32,767 (``wleq_tap_update``)           ``tap_limits``          outputs of the first tap round
+response states kept through the AXI reset                  ``axi_reset_in_flight`` BVALID after the reset edge, and READY and
+(``wleq_axi_regs``)                                                                 VALID high in reset
+STATUS clear issued when the write response is taken        ``axi_reset_in_flight`` STATUS reads 0x6 after a clear whose
+(``wleq_axi_regs``)                                                                 response the reset dropped
+STATUS clear registers without the AXI reset                ``axi_reset_in_flight`` STATUS reads 0x4 after a clear whose
+(``wleq_axi_regs``)                                                                 handshake fell on the reset edge
+core status read data taken live from the core sample       ``core_reset_read``     the held read of BLOCKS returns 0, not 2,
+(``wleq_axi_regs``)                                                                 through the core reset
+core status hold-off without the core reset term            ``core_reset_read``     a read accepted with the pin 4 core cycles
+(``wleq_axi_regs``)                                                                 ahead of its ARREADY edge
+=========================================================== ======================= ==============================================
+
 Mutants
 -------
 
 Each sign-off configuration draws its own mutants, the cluster's from every module and the lane's and the
 update partition's from that partition's modules alone. The cluster draw simulates every mutant with all
-twelve runs. The partition configurations give the bench the ``workload`` run alone, so a mutant that only
-another run catches survives there. The bars are 26 of 30 over all modules and 14 of 20 in control logic.
+twelve runs. The partition configurations give the bench the ``workload`` run and one chained pair more,
+``fullscale`` with ``tap_limits`` for the lane and ``errors`` with ``tag_repeat`` for the update partition,
+because these catch partition mutants that the workload leaves. The bars are 26 of 30 over all modules and
+14 of 20 in control logic.
 
 =============================== ================ ================
 Configuration                   All modules      Control logic
 =============================== ================ ================
 ``signoff/wleq_cluster.toml``   27 of 30         16 of 20
-``signoff/wleq_lane.toml``      27 of 30         17 of 20
-``signoff/wleq_update.toml``    27 of 30         17 of 20
+``signoff/wleq_lane.toml``      29 of 30         17 of 20
+``signoff/wleq_update.toml``    29 of 30         18 of 20
 =============================== ================ ================
 
-The figures come from the sign-off runs of ``runs/016_first_full_signoff.rst``. You can repeat a draw
-with ``signoff run CONFIGURATION --only mutants``. The survivors of the cluster draw, each simulated with
-all twelve runs unless noted:
+The figures come from the default draws (no ``--seed``) of
+``signoff run CONFIGURATION --only design,bench,mutants``, run once with the workload alone in the
+partition configurations and again with the runs above. The first lane draw caught 27 of 30 and the first
+update draw 28 of 30 and 17 of 20. Every survivor of the first draws is listed below. The cluster's seven
+were simulated with all twelve runs, so no run of this bench catches them.
 
-====================================================== ==============================================
-Mutant                                                 Why no run fails
-====================================================== ==============================================
-lane 1 grant slot bit 2 inverted (``wleq_dispatch``)   filter and update use the same slot, so the
-                                                       lane's slots are renamed consistently
-tap sum bit 11 stuck at 1 in the saturation compare    every sum in the affected range already has
-(``wleq_tap_update``)                                  bit 11 set; no change in function
-gradient beat valid set during reset (``wleq_lane``)   the beat is overwritten before any use
-pair valid set during reset (``wleq_update``)          the pair falls inside the power sweep
-identity write to address 0 kept during reset          initialization writes the entry again
-(``wleq_lane_ctrl``)
-capture change on release (``wleq_capture``)           affects a flag only while no capture is open
-block start dropped from the store condition           needs a block start with the same tag while
-(``wleq_capture``)                                     filling, which cannot occur
-====================================================== ==============================================
+============ ============================== =================================== ==========================================
+Level        Place                          Mutation                            Caught by, or why no run can
+============ ============================== =================================== ==========================================
+cluster      ``wleq_dispatch.sv:244``       lane 1 grant slot bit 2 inverted    none. Filters and updates of lane 1 use
+                                                                                the same slot, so its slots are only
+                                                                                renamed, and every slot starts from the
+                                                                                same identity taps.
+cluster      ``wleq_tap_update.sv:120``     bit 11 of the tap sum stuck at 1 in none. A 17-bit sum below -32,768 with bit
+                                            the compare with -32,768            11 clear is -34,817 or less, so setting
+                                                                                the bit keeps it below the limit, and a sum
+                                                                                at or above the limit only grows.
+cluster,     ``wleq_lane.sv:87``            gradient beat valid set during      none. Rows staged in reset are overwritten
+lane                                        reset                               by the four beats that precede the first
+                                                                                update's grant after it.
+cluster      ``wleq_update.sv:107``         pair valid set during reset         none. The stray pair's power write falls
+                                                                                inside the sweep, which holds the write
+                                                                                port for 128 cycles after the release, and
+                                                                                no capture is open.
+cluster      ``wleq_lane_ctrl.sv:52``       identity write of address 0         none. The write enable is held low in
+                                            prepared during reset               reset, and the first cycle after it
+                                                                                prepares the same write.
+cluster      ``wleq_capture.sv:142``        release dropped from the capture    none. It keeps the error block's done flag
+                                            change flag                         only while no capture is open, and the
+                                                                                next start clears it as before.
+cluster      ``wleq_capture.sv:95``         block start dropped from the store  none. It differs only for a block start
+                                            condition                           with the capture's own tag while filling,
+                                                                                and the next block start carries the next
+                                                                                tag.
+lane         ``wleq_tap_update.sv:120``     negative saturation of the tap sum  ``tap_limits``
+                                            lost
+lane         ``wleq_filter.sv:186``         -2044 in place of -2048 in the      ``fullscale``
+                                            filter's negative saturation
+lane         ``wleq_tap_update.sv:42``      lane compare of the gradient beats  none. The top loads a lane's beat
+                                            stuck true                          registers only with beats for that lane.
+lane         ``wleq_lane.sv:86``            gradient beat valid stuck at 1      none. The top's beat registers hold the
+                                                                                lane's last beat, so the lane stages the
+                                                                                same row again with the same data.
+lane         ``wleq_lane_ctrl.sv:58``       operation valid of stage 4 kept     none. The core reset lasts at least two
+                                            through reset                       cycles, so stage 5 and the read enable are
+                                                                                still in reset when it passes on, and the
+                                                                                next operation rewrites the read address.
+update       ``wleq_power.sv:250``          power entry 0 written during reset  none. The sweep writes entry 0 again in
+                                                                                the first cycle after the release, and no
+                                                                                pair reads a power before cycle 160.
+update       ``wleq_capture.sv:73``         ``!err_busy`` stuck at 0 in the     ``errors``
+                                            capture time-out
+update       ``wleq_capture.sv:137``        time-out event held in reset        ``errors``
+update       ``wleq_update_req.sv:158``     phase check dropped from the        none. A grant only answers a raised
+                                            capture-done event                  request, so the phase is REQUESTED
+                                                                                whenever a grant comes.
+update       ``wleq_capture.sv:122``        capture full on the pair count      none in legal traffic, reasoned and not
+                                            alone                               proved. The last two pairs of a block
+                                                                                complete together and are granted in
+                                                                                consecutive cycles, as in all 240 blocks
+                                                                                of the model's schedule trace, and no
+                                                                                update is granted while a capture fills.
+============ ============================== =================================== ==========================================
 
-The RTL assertions catch the first, third and fourth, but the mutant runs leave assertions out.
-
-The survivors of the lane draw, each also simulated with all twelve runs:
-
-====================================================== ==============================================
-Mutant                                                 Why the workload does not fail
-====================================================== ==============================================
-negative saturation of the tap sum lost                caught by ``fullscale``, because no tap sum
-(``wleq_tap_update``)                                  falls below -32768 in the workload
--2044 in place of -2048 in the filter's negative       caught by ``fullscale``, because no output
-saturation compare (``wleq_filter``)                   falls between -2047 and -2045 in the workload
-lane compare of the gradient beats stuck true          the top passes each lane only its own beats,
-(``wleq_tap_update``)                                  so the compare is always true
-gradient beat valid set during reset (``wleq_lane``)   the rows staged in reset are overwritten by
-                                                       the four beats of the first update before its
-                                                       grant
-gradient beat valid stuck at 1 (``wleq_lane``)         the top's beat registers hold the last beat, so
-                                                       the lane stages the same row again
-operation valid of stage 4 kept through reset          the core reset lasts at least two cycles, so
-(``wleq_lane_ctrl``)                                   stage 5 and the read enable are still in reset
-                                                       when it passes on
-====================================================== ==============================================
-
-The survivors of the update partition's draw, each also simulated with all twelve runs. The proof of the
-first did not finish in time in the run above, and it proved the mutant equivalent in another run, which
-then caught 28 of 30.
-
-====================================================== ==============================================
-Mutant                                                 Why the workload does not fail
-====================================================== ==============================================
-capture release kept through reset                     the partition's reset lasts at least two
-(``wleq_update_req``)                                  cycles, so the capture is still in reset when
-                                                       the release arrives
-power entry 0 written in reset (``wleq_power``)        the sweep writes the entry again in cycle 2
-                                                       after the release, before any read
-``!err_busy`` stuck at 0 in the capture time-out       caught by ``errors``, because the workload
-(``wleq_capture``)                                     has no time-out
-phase check dropped from the capture-done event        a grant only answers a raised request, so the
-(``wleq_update_req``)                                  phase is always REQUESTED when it comes
-time-out event held in reset (``wleq_capture``)        caught by ``errors``
-capture full on the pair count alone                   reasoned only, not proved. The last two
-(``wleq_capture``)                                     pairs of a block complete together and are
-                                                       dispatched in consecutive cycles, so the 128th
-                                                       store follows the 127th at once.
-====================================================== ==============================================
+Every "none" holds in the cluster only. At a partition's own ports the lane compare, the beat valid and
+the capture-done phase could tell their mutants apart, but the partitions are used nowhere else. In the
+four-state simulator the RTL assertions catch the grant slot and the beat valid stuck at 1 in the
+workload, but the mutant runs leave assertions out.
 
 Coverage
 --------
 
 ``signoff run signoff/wleq_cluster.toml --only coverage`` merges the line and branch coverage of all
-twelve runs. They reach 99.6% of the counted lines (1,055 of 1,059) and 99.5% of the counted branches
-(384 of 386), with no exclusion. The command leaves out three points that it finds in constant functions
-or in code that parameters switch off. Two lines and branches are not reached. The default item of the
-AXI transfer state in ``wleq_axi_regs`` cannot be: the state is reset to IDLE and only ever loaded with
-one of its five named states. The arm in ``wleq_tap_update`` that saturates a tap sum at -32,768 can be,
-but no present run drives a tap that far below full scale, because the first tap round now comes 16
-blocks after reset and the full-scale run ends after three rounds.
+twelve runs. They reach 99.8% of the counted lines (1,122 of 1,124) and 99.8% of the counted branches
+(424 of 425), with no exclusion. The command leaves out three points that it finds in constant functions
+or in code that parameters switch off. Only the default item of the AXI transfer state in
+``wleq_axi_regs`` is not reached, and it cannot be: the state is reset to IDLE and only ever loaded with
+one of its five named states. The arm in ``wleq_tap_update`` that saturates a tap sum at -32,768 is
+reached by ``tap_limits``.
 
 These cases of the runs exist to reach code that the other cases leave out:
 
@@ -188,6 +233,8 @@ adapt_enable cleared while a request waits for its grant    request sequencer he
 (``config_in_reset``)                                       (``wleq_update_req``)
 sparse second half, all pairs of lanes 2 and 3 granted      retiring a closed block with no pairs
 before the block's last valid cycle (``schedule``)          left (``wleq_dispatch``)
+tap sums below -32,768 in the second tap round              negative saturation of the tap sum
+(``tap_limits``)                                            (``wleq_tap_update``)
 =========================================================== ======================================
 
 Netlist checks
@@ -232,3 +279,6 @@ Not covered yet
 Gate-level simulation of the top's final netlist with the current bench and revision B are not run yet.
 On the routed netlists ``make checks`` passed: no broken chain of 22, no unknown control output of 15,
 flat setup +18.3 ps and hold +10.9 ps, core skew 40.8 ps, SLVT 11.0% of 116,137 cells. The STATUS clear timing is tested on the frame-error bit only.
+A core reset with a transfer in flight is tested with a read of BLOCKS alone, not with a write to STATUS or
+a read of another status register. The faults that the reset and saturation runs were seen to fail on were
+run in the four-state simulator only.

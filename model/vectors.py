@@ -195,11 +195,27 @@ def power_lines(cases):
     return lines
 
 
+# Tap and step components whose sums sit on, just inside and just beyond each limit
+POSITIVE_EDGE = [(32767, 0), (32766, 1), (32767, 1), (32767, 32767), (16384, 16383), (16384, 16384),
+                 (0, 32767), (-1, 32767), (32000, 767), (32000, 768), (1, 32767), (32766, 2),
+                 (-32768, 32767), (24576, 8191), (24576, 8192), (32767, -1)]
+NEGATIVE_EDGE = [(-32768, 0), (-32767, -1), (-32768, -1), (-32768, -32768), (-16384, -16384), (-16384, -16385),
+                 (0, -32768), (1, -32768), (-32000, -768), (-32000, -769), (-1, -32768), (-32767, -2),
+                 (32767, -32768), (-24576, -8192), (-24576, -8193), (-32768, 1)]
+
+
+def edge_case(pairs):
+    components = np.array(pairs * 2, dtype=np.int64).reshape(4, 4, 2, 2)
+    return components[..., 0], components[..., 1]
+
+
 def tap_update_cases():
     rng = np.random.default_rng(CASE_SEED + 3)
     cases = [(arith.identity_taps(), np.full((4, 4, 2), 32767)),
-             (np.full((4, 4, 2), -32768), np.full((4, 4, 2), -1))]
-    while len(cases) < 16:
+             (np.full((4, 4, 2), -32768), np.full((4, 4, 2), -1)),
+             edge_case(POSITIVE_EDGE),
+             edge_case(NEGATIVE_EDGE)]
+    while len(cases) < 18:
         cases.append((rng.integers(-32768, 32768, size=(4, 4, 2)), rng.integers(-32768, 32768, size=(4, 4, 2))))
     return cases
 
@@ -240,7 +256,8 @@ def generate(folder, blocks):
             "{P_old (16), power_shift (8), lower (48), upper (48), P_new (16)}."]),
         "tap_update_cases.hex": (tap_update_lines(tap_update_cases()), [
             "Tap update cases: one line per case, 1536 bits: {H_old (512), g (512), H_new (512)},",
-            "each matrix laid out as in filter_cases.hex."]),
+            "each matrix laid out as in filter_cases.hex. Cases 2 and 3 put the sums on, just inside and",
+            "beyond +32767 and -32768."]),
     }
     paths = []
     for name, (lines, description) in files.items():
