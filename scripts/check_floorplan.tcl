@@ -6,6 +6,7 @@ set build $::env(BUILD)
 set repo [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set top [expr {$level == "wleq_cluster"}]
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) == 1}]
 set failures 0
 
 proc result {item ok message} {
@@ -31,7 +32,7 @@ proc setting {name} {
 }
 
 # Load the technology, the cells, the register files and, at the top, the blocks
-puts "check_floorplan: reading $def_file"
+puts "check_floorplan: reading [expr {$routed ? "routed" : "placed"}] $def_file"
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -40,8 +41,9 @@ foreach regfile {fakeregfile_64x64 fakeregfile_128x64} {
   read_lef $platform/lef/$regfile.lef
 }
 if {$top} {
+  set views [expr {$routed ? "final" : "abstract"}]
   foreach partition {wleq_lane wleq_update} {
-    read_lef $build/$partition/abstract/$partition.lef
+    read_lef $build/$partition/$views/$partition.lef
   }
 }
 read_def $def_file
@@ -66,11 +68,15 @@ set max_layer [setting MAX_ROUTING_LAYER]
 set expected_layer [expr {$top ? "M7" : "M6"}]
 result settings.layers [expr {$max_layer == $expected_layer}] "top routing layer $max_layer, expected $expected_layer"
 
-# Utilization of a partition: cells, taps and macros over the core
+# Utilization of a partition: cells, taps and macros over the core, without
+# the filler and decap cells of the routed design
 if {!$top} {
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] == "CORE_SPACER"} {
+      continue
+    }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
   set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -250,21 +256,175 @@ foreach inst [$block getInsts] {
 }
 result macros [expr {$count > 0 && $faults == {}}] "$count register files in MY with pins on M4 tracks, faults: [join $faults {, }]"
 
-# Keep-out at the top: blocked for placement and M1 to M5, and empty
+# Supply pins on the top layer of the level
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend supply_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+result supply.pins [expr {$supply_layers == $expected_layer}] "supply pins on [join $supply_layers], expected $expected_layer"
+
+# Keep-out box at the top
+set max_level [[$tech findLayer $expected_layer] getRoutingLevel]
+set keepout_level [[$tech findLayer M5] getRoutingLevel]
 if {$top} {
   set size [expr {round([setting KEEPOUT_SIZE] * $dbu)}]
   set x0 [expr {[$die dx] / 2 + round([setting KEEPOUT_OFFSET_X] * $dbu)}]
   set y0 [expr {round([setting KEEPOUT_Y] * $dbu)}]
   set x1 [expr {$x0 + $size}]
   set y1 [expr {$y0 + $size}]
-  proc overlaps {box} {
-    upvar x0 x0 y0 y0 x1 x1 y1 y1
-    return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+} else {
+  lassign {0 0 0 0} x0 y0 x1 y1
+}
+proc overlaps {box} {
+  return [expr {[$box xMin] < $::x1 && [$box xMax] > $::x0 && [$box yMin] < $::y1 && [$box yMax] > $::y0}]
+}
+proc covers {box} {
+  return [expr {[$box xMin] <= $::x0 && [$box xMax] >= $::x1 && [$box yMin] <= $::y0 && [$box yMax] >= $::y1}]
+}
+
+# Count one routing shape against the keep-out and the top layer. A shape
+# spans the metal levels low to high, so a V5 via counts as M5 and M6.
+set inside [dict create signal 0 supply 0 pin 0]
+set inside_nets [dict create signal {} supply {} pin {}]
+set above 0
+set above_nets {}
+proc note_shape {name kind low high xmin ymin xmax ymax} {
+  if {$high > $::max_level} {
+    incr ::above
+    if {[llength $::above_nets] < 5 && $name ni $::above_nets} {
+      lappend ::above_nets $name
+    }
   }
-  proc covers {box} {
-    upvar x0 x0 y0 y0 x1 x1 y1 y1
-    return [expr {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1}]
+  if {$::top && $low <= $::keepout_level
+      && $xmin < $::x1 && $xmax > $::x0 && $ymin < $::y1 && $ymax > $::y0} {
+    dict incr ::inside $kind
+    set names [dict get $::inside_nets $kind]
+    if {[llength $names] < 5 && $name ni $names} {
+      dict lappend ::inside_nets $kind $name
+    }
   }
+}
+
+proc via_levels {via} {
+  return [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+}
+
+# Walk the routed wire of a signal net with the wire decoder. Segments get
+# half the wire width around their centre line and beyond each end, vias
+# their own outline, and patches their rectangle.
+set undecoded 0
+set decoder [odb::dbWireDecoder]
+proc decode_wire {net wire} {
+  set name [$net getName]
+  $::decoder begin $wire
+  set layer NULL
+  set point {}
+  set half 0
+  while {1} {
+    set opcode [$::decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      return
+    }
+    if {$opcode == $::odb::dbWireDecoder_PATH} {
+      set layer [$::decoder getLayer]
+      set point {}
+      set half [expr {[$layer getWidth] / 2}]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      if {$opcode == $::odb::dbWireDecoder_POINT} {
+        lassign [$::decoder getPoint] x y
+        set extension $half
+      } else {
+        lassign [$::decoder getPoint_ext] x y extension
+      }
+      if {$point != {}} {
+        lassign $point last_x last_y
+        set level [$layer getRoutingLevel]
+        note_shape $name signal $level $level \
+          [expr {min($x, $last_x) - max($half, $extension)}] [expr {min($y, $last_y) - max($half, $extension)}] \
+          [expr {max($x, $last_x) + max($half, $extension)}] [expr {max($y, $last_y) + max($half, $extension)}]
+      }
+      set point [list $x $y]
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$::decoder getVia] : [$::decoder getTechVia]}]
+      lassign $point x y
+      lassign [via_levels $via] low high
+      set outline [$via getBBox]
+      note_shape $name signal $low $high [expr {$x + [$outline xMin]}] [expr {$y + [$outline yMin]}] \
+        [expr {$x + [$outline xMax]}] [expr {$y + [$outline yMax]}]
+      set bottom [$via getBottomLayer]
+      set layer [expr {[$layer getName] == [$bottom getName] ? [$via getTopLayer] : $bottom}]
+      set half [expr {[$layer getWidth] / 2}]
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      # Some odb builds take the patch's offsets as output arguments, which
+      # Tcl cannot pass, so such a patch counts as not decoded
+      if {[catch {$::decoder getRect} offsets] || [llength $offsets] != 4} {
+        incr ::undecoded
+        continue
+      }
+      lassign $point x y
+      lassign $offsets left bottom right top
+      set level [$layer getRoutingLevel]
+      note_shape $name signal $level $level [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+    } elseif {$opcode == $::odb::dbWireDecoder_RULE} {
+      set half [expr {max($half, [[$::decoder getRule] getWidth] / 2)}]
+    } elseif {$opcode ni [list $::odb::dbWireDecoder_ITERM $::odb::dbWireDecoder_BTERM]} {
+      # Junctions, shorts and virtual wires never come from a DEF
+      incr ::undecoded
+    }
+  }
+}
+
+# Signal wires, supply wires and vias, and port shapes
+set wired 0
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    incr signal_nets
+  }
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    incr wired
+    decode_wire $net $wire
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via == "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [via_levels $via] low high
+      } else {
+        set low [[$box getTechLayer] getRoutingLevel]
+        set high $low
+      }
+      note_shape [$net getName] supply $low $high [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set pin_level [[$box getTechLayer] getRoutingLevel]
+      note_shape [$bterm getName] pin $pin_level $pin_level [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+if {$routed} {
+  result routing.wires [expr {$wired > 0 && $undecoded == 0}] \
+    "$wired of $signal_nets signal nets carry wires, $undecoded wire steps not decoded"
+}
+result layers [expr {$above == 0}] "$above shapes above $expected_layer [join $above_nets]"
+
+# Keep-out at the top: blocked, and free of cells, blocks and routing on M1 to M5
+if {$top} {
   set covered 0
   foreach blockage [$block getBlockages] {
     if {[covers [$blockage getBBox]]} {
@@ -284,65 +444,31 @@ if {$top} {
       lappend missing $layer
     }
   }
-  result keepout.routing [expr {$missing == {}}] "routing blockages on M1-M5, missing: [join $missing]"
-  set inside {}
+  if {$routed && $layers == {}} {
+    # The final DEF carries no routing blockages, so the wires inside are
+    # what tells the rule
+    puts "check_floorplan: SKIP keepout.routing: no routing blockages in the final DEF, wires counted below"
+  } else {
+    result keepout.routing [expr {$missing == {}}] "routing blockages on M1-M5, missing: [join $missing]"
+  }
+  set cells {}
+  set partitions {}
   foreach inst [$block getInsts] {
     if {[overlaps [$inst getBBox]]} {
-      lappend inside [$inst getName]
-    }
-  }
-  result keepout.cells [expr {$inside == {}}] "[llength $inside] instances inside [lrange $inside 0 4]"
-  set wires 0
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        set layer [$box getTechLayer]
-        if {$layer != "NULL" && [$layer getRoutingLevel] <= 5 && [overlaps $box]} {
-          incr wires
-        }
+      if {[[$inst getMaster] getName] in {wleq_lane wleq_update}} {
+        lappend partitions [$inst getName]
+      } else {
+        lappend cells [$inst getName]
       }
     }
   }
-  result keepout.wires [expr {$wires == 0}] "$wires supply shapes on M1-M5 inside"
-}
-
-# Supply pins on the top layer of the level
-set supply_layers {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        lappend supply_layers [[$box getTechLayer] getName]
-      }
-    }
+  result keepout.partitions [expr {$partitions == {}}] "[llength $partitions] partitions overlap it [join $partitions]"
+  result keepout.cells [expr {$cells == {}}] "[llength $cells] instances inside [lrange $cells 0 4]"
+  dict for {kind label} {signal "signal wires and vias" supply "supply wires and vias" pin "port shapes"} {
+    result keepout.$kind [expr {[dict get $inside $kind] == 0}] \
+      "[dict get $inside $kind] $label on M1-M5 or V1-V5 inside [join [dict get $inside_nets $kind]]"
   }
 }
-set supply_layers [lsort -unique $supply_layers]
-result supply.pins [expr {$supply_layers == $expected_layer}] "supply pins on [join $supply_layers], expected $expected_layer"
-
-# Nothing above the level's top layer
-set max_level [[$tech findLayer $expected_layer] getRoutingLevel]
-set above 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      set layer [$box getTechLayer]
-      if {$layer != "NULL" && [$layer getRoutingLevel] > $max_level} {
-        incr above
-      }
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $max_level} {
-        incr above
-      }
-    }
-  }
-}
-result layers [expr {$above == 0}] "$above shapes above $expected_layer"
 
 # Scan chains: trace each from scan_in to scan_out through SI and QN
 set chain_count [setting SCAN_CHAINS]

@@ -1,7 +1,10 @@
 # Project checks of the netlists: scan shift, reset, flat timing and SLVT share
 
 CHECKS_PYTHON ?= python3
-CHECKS_ENV = BUILD=$(or $(BUILD),build) FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
+# TOP_FINAL names the folder of another top's final netlist, DEF and
+# parasitics (the revision B change), CHECKS_DIR the folder of the logs
+CHECKS_ENV = BUILD=$(or $(BUILD),build) FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) \
+  TOP_FINAL=$(TOP_FINAL) CHECKS_DIR=$(CHECKS_DIR)
 
 # Flush every scan chain of each level, the top with its partitions
 check_scan-shift = $(CHECKS_ENV) $(CHECKS_PYTHON) scripts/scan_shift.py
@@ -16,11 +19,32 @@ check_flat-timing = $(CHECKS_ENV) PNR_EXE="$(PNR_EXE)" SS_LIB_FILES="$(SS_LIB_FI
 # SLVT cells over the die, each lane counted four times
 check_slvt-share = $(CHECKS_ENV) $(CHECKS_PYTHON) scripts/slvt_share.py
 
-CHECKS = scan-shift reset-sim flat-timing slvt-share
+# Floorplan, keep-out and routing layers of each level's final DEF. A level
+# passes only on a clean exit that ends in the script's own pass line.
+ROUTED_FLOORPLAN_LEVELS = wleq_lane wleq_update wleq_cluster
+check_routed-floorplan = ( failed=""; logs=$(or $(CHECKS_DIR),$(or $(BUILD),build)/checks)/routed_floorplan; mkdir -p $$logs; \
+  for level in $(ROUTED_FLOORPLAN_LEVELS); do \
+    def=$(or $(BUILD),build)/$$level/final/$$level.def; log=$$logs/$$level.log; \
+    if [ $$level = wleq_cluster ] && [ -n "$(TOP_FINAL)" ]; then def=$(TOP_FINAL)/wleq_cluster.def; fi; \
+    if [ ! -f $$def ]; then echo "routed-floorplan: no final DEF $$def"; failed="$$failed $$level"; continue; fi; \
+    echo "routed-floorplan: checking $$def, log in $$log"; \
+    DEF=$$def LEVEL=$$level ROUTED=1 $(CHECKS_ENV) $(PNR_EXE) -exit -no_splash -no_init scripts/check_floorplan.tcl \
+      > $$log 2>&1 && status=0 || status=$$?; \
+    grep -E '^check_floorplan: (FAIL|SKIP)|Error|ERROR' $$log || true; \
+    if [ $$status -ne 0 ] || ! grep -q '^check_floorplan: all checks passed' $$log; then \
+      echo "routed-floorplan: $$level failed (exit code $$status)"; failed="$$failed $$level"; \
+    else \
+      echo "routed-floorplan: $$level passed $$(grep -c '^check_floorplan: PASS' $$log) checks"; \
+    fi; \
+  done; \
+  if [ -n "$$failed" ]; then echo "FAIL routed-floorplan:$$failed"; exit 1; fi; \
+  echo "PASS routed-floorplan" )
+
+CHECKS = scan-shift reset-sim flat-timing slvt-share routed-floorplan
 .PHONY: checks $(CHECKS)
 $(foreach check,$(CHECKS),$(eval $(check): ; $$(check_$(check))))
 
-# Run all four even when one fails, then fail if any did
+# Run all of them even when one fails, then fail if any did
 checks:
 	@failed=""; \
 	$(foreach check,$(CHECKS),$(check_$(check)) || failed="$$failed $(check)";) \

@@ -38,8 +38,8 @@ def level_inputs(pnr, folder):
     """Netlist and parasitics of each level: routed if layout has ended, else placed with estimates"""
     inputs = {}
     for level in levels.LEVELS:
-        netlist = levels.BUILD / level / "final" / f"{level}.v"
-        spef = levels.BUILD / level / "final" / f"{level}.spef"
+        netlist = levels.final(level) / f"{level}.v"
+        spef = levels.final(level) / f"{level}.spef"
         if netlist.is_file() and spef.is_file():
             print(f"  {level}: routed netlist {netlist} and extracted parasitics")
             inputs[level] = (netlist, spef, True)

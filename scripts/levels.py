@@ -11,7 +11,9 @@ ROOT = Path(__file__).resolve().parents[1]
 BUILD = Path(os.environ.get("BUILD", ROOT / "build"))
 if not BUILD.is_absolute():
     BUILD = ROOT / BUILD
-CHECKS = BUILD / "checks"
+CHECKS = Path(os.environ.get("CHECKS_DIR") or BUILD / "checks")
+if not CHECKS.is_absolute():
+    CHECKS = ROOT / CHECKS
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_MODELS = FLOW_HOME / "platforms/asap7/verilog/stdcell"
 
@@ -31,6 +33,15 @@ def results(level):
     return BUILD / level / "results/asap7" / level / "base"
 
 
+def final(level):
+    """Folder of a level's final netlist, DEF and parasitics. TOP_FINAL names another top, such
+    as the revision B change."""
+    if level == TOP and os.environ.get("TOP_FINAL"):
+        folder = Path(os.environ["TOP_FINAL"])
+        return folder if folder.is_absolute() else ROOT / folder
+    return BUILD / level / "final"
+
+
 def netlist(level, overrides=None):
     """Routed netlist if layout has ended, else the placed one"""
     if overrides and level in overrides:
@@ -38,13 +49,13 @@ def netlist(level, overrides=None):
         if not path.is_file():
             raise MissingInput(f"no netlist {path}")
         return path, "given"
-    final = BUILD / level / "final" / f"{level}.v"
-    if final.is_file():
-        return final, "routed"
+    routed = final(level) / f"{level}.v"
+    if routed.is_file():
+        return routed, "routed"
     placed = results(level) / "3_place.v"
     if placed.is_file():
         return placed, "placed"
-    raise MissingInput(f"no netlist of {level} ({final} or {placed})")
+    raise MissingInput(f"no netlist of {level} ({routed} or {placed})")
 
 
 def chain_file(level):
