@@ -38,9 +38,12 @@ echo "writing the reference"
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQ_FILES > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; echo "eqcheck: the reference could not be written"; exit 4; }
 
-# Copy the netlist, with the scan outputs made inner wires
+# Copy the netlist, with the scan outputs made inner wires and the held
+# instance pins (EQ_HELD_PINS, INSTANCE/PIN with * in INSTANCE) tied low
 echo "copying the netlist"
-python3 - "$EQ_NETLIST" "$work/in/netlist.v" "$EQ_TOP" ${EQ_SCAN_OUTPUTS:-} <<'PYTHON'
+EQ_HELD_PINS="${EQ_HELD_PINS:-}" python3 - "$EQ_NETLIST" "$work/in/netlist.v" "$EQ_TOP" ${EQ_SCAN_OUTPUTS:-} <<'PYTHON'
+import fnmatch
+import os
 import re
 import sys
 
@@ -60,6 +63,27 @@ for port in ports:
     if count != 1:
         sys.exit(f"eqcheck: output {port} not found in {top}")
     body = header + rest
+
+
+def tie_low(match):
+    value = match.group(2).strip()
+    width = len(value[1:-1].split(",")) if value.startswith("{") else 1
+    return "%s{%d{1'b0}})" % (match.group(1), width)
+
+
+for held in os.environ["EQ_HELD_PINS"].split():
+    instance_glob, pin = held.rsplit("/", 1)
+    tied = 0
+    for instance in re.finditer(r"^\s*\w+\s+(\\?\S+)\s*\((.*?)\);", body, re.M | re.S):
+        if not fnmatch.fnmatchcase(instance.group(1), instance_glob):
+            continue
+        pins, count = re.subn(r"(\.%s\s*\()\s*(\{[^}]*\}|[^()]*)\)" % re.escape(pin), tie_low, instance.group(2))
+        if count:
+            body = body.replace(instance.group(2), pins, 1)
+            tied += count
+    if tied == 0:
+        sys.exit(f"eqcheck: no pin {held} in {top}")
+    print(f"tied {tied} pins {held} low")
 open(target, "w").write(text[:start.start()] + body + text[end:])
 PYTHON
 
@@ -80,7 +104,7 @@ fi
 quote() { local list="" item; for item in "$@"; do list="$list${list:+, }'$item'"; done; echo "$list"; }
 constants=""
 for name in ${EQ_CONSTANTS:-}; do
-    constants="$constants${constants:+, }$name: 0"
+    constants="$constants${constants:+, }'$name': 0"
 done
 sed -e "s|@TOP@|$EQ_TOP|" -e "s|@LIBS@|$(quote $EQ_LIBS)|" -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@CLOCKS@|$(quote $EQ_CLOCKS)|" -e "s|@CONSTANTS@|$constants|" -e "s|@HINTS@|$hints|" \
