@@ -1,0 +1,47 @@
+# Revision B sources and bench
+
+# Revision B is revision A with the patches below applied to a copy of rtl/,
+# tb/ and design.json under ECO_SRC. The copy's design.json names the copied
+# files, so synthesis, the bench and sign-off read revision B from it. The
+# copy is made again whenever a patch or a copied source changes.
+ECO_BUILD ?= $(BUILD)/wleq_cluster-eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_DESIGN_JSON ?= $(ECO_SRC)/design.json
+ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/design.patch
+eco_copied := design.json $(sort $(wildcard rtl/*.sv tb/*.sv))
+
+# Patched copy, built beside the old one and then swapped in
+$(ECO_DESIGN_JSON): $(ECO_PATCHES) $(eco_copied) eco/eco.mk FORCE
+	@test -f $@ || rm -f $(ECO_BUILD)/stamps/src
+	$(STAGE) $(ECO_BUILD)/stamps/src $(filter-out FORCE,$^) -- \
+	  bash -c 'rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new/rtl $(ECO_SRC).new/tb && \
+	  cp rtl/*.sv $(ECO_SRC).new/rtl/ && cp tb/*.sv $(ECO_SRC).new/tb/ && cp design.json $(ECO_SRC).new/ && \
+	  for patch in $(ECO_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -d $(ECO_SRC).new -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	  done && \
+	  sed -i "s#\"\(rtl\|tb\)/#\"$(ECO_SRC)/\1/#" $(ECO_SRC).new/design.json && \
+	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)'
+
+# Every bench run of revision B's design.json in the simulator
+.PHONY: eco-rtl eco-bench
+eco-rtl: $(ECO_DESIGN_JSON)
+
+eco-bench: $(ECO_DESIGN_JSON)
+	bash tools/sim_bench.sh --design $(ECO_DESIGN_JSON) --build $(ECO_BUILD)/bench
+
+# Revision B's bench on revision A's RTL, where the starvation run must show
+# revision A's long update wait and pass
+ECO_REFERENCE := $(ECO_BUILD)/reference
+
+.PHONY: eco-bench-reference
+eco-bench-reference: eco/bench.patch $(eco_copied)
+	rm -rf $(ECO_REFERENCE)/src
+	mkdir -p $(ECO_REFERENCE)/src/rtl $(ECO_REFERENCE)/src/tb
+	cp rtl/*.sv $(ECO_REFERENCE)/src/rtl/
+	cp tb/*.sv $(ECO_REFERENCE)/src/tb/
+	cp design.json $(ECO_REFERENCE)/src/
+	patch -d $(ECO_REFERENCE)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < eco/bench.patch
+	sed -i "s#\"\(rtl\|tb\)/#\"$(ECO_REFERENCE)/src/\1/#" $(ECO_REFERENCE)/src/design.json
+	bash tools/sim_bench.sh --design $(ECO_REFERENCE)/src/design.json --build $(ECO_REFERENCE)/bench \
+	  "+test=starvation +revision=A"

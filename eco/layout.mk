@@ -1,0 +1,46 @@
+# Revision B layout
+
+# Revision B is a functional ECO on revision A's routed top, in a flow variant
+# of its own under ECO_BUILD, so that revision A's results stay as they are.
+# Its synthesis (ECO_SYNTH) comes from the tool settings.
+ECO_BUILD ?= $(BUILD)/wleq_cluster-eco
+ECO_VARIANT := eco
+eco_home := $(abspath $(ECO_BUILD))
+eco_results := $(ECO_BUILD)/results/asap7/wleq_cluster/$(ECO_VARIANT)
+eco_stamp = $(ECO_BUILD)/stamps/$(1)
+eco_orfs = $(call orfs,wleq_cluster) WORK_HOME=$(eco_home) FLOW_VARIANT=$(ECO_VARIANT) \
+  PARTITION_GDS_COPIES=$(eco_home)/partition_gds
+
+# Spare cells rewired on a copy of revision A's final database
+$(call eco_stamp,layout): $(call stamp,wleq_cluster,final) $(ECO_SYNTH)/wleq_cluster.v FORCE
+	$(STAGE) $@ $(filter-out FORCE,$^) $(THREADS_KEY) flow/eco_revb.tcl -- \
+	  bash -c 'mkdir -p $(eco_results) && \
+	  cp $(call results,wleq_cluster)/6_final.odb $(eco_results)/6_final_reva.odb && \
+	  cp $(call results,wleq_cluster)/6_final.sdc $(eco_results)/6_final_reva.sdc && \
+	  cp $(call results,wleq_cluster)/6_final.sdc $(eco_results)/5_route.sdc && \
+	  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=5_5_revb \
+	    ECO_NETLIST=$(abspath $(ECO_SYNTH)/wleq_cluster.v)'
+
+# Extraction, final netlist and DEF, then timing at every corner
+$(call eco_stamp,final): $(call eco_stamp,layout) FORCE
+	$(STAGE) $@ $(filter-out FORCE,$^) $(THREADS_KEY) -- \
+	  bash -c '$(eco_orfs) do-finish && \
+	  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_timing REPORT_STAGE=6_final'
+
+# GDS merged with the partitions
+$(call eco_stamp,gds): $(call eco_stamp,final) FORCE
+	$(STAGE) $@ $(filter-out FORCE,$^) -- $(eco_orfs) do-gds
+
+# Hand-off files
+$(call eco_stamp,views): $(call eco_stamp,gds) FORCE
+	$(STAGE) $@ $(filter-out FORCE,$^) -- \
+	  bash -c 'mkdir -p $(ECO_BUILD)/final && \
+	  for kind in gds def v sdc spef; do \
+	    cp $(eco_results)/6_final.$$kind $(ECO_BUILD)/final/wleq_cluster.$$kind || exit 1; \
+	  done'
+
+.PHONY: eco-layout eco-final eco-gds eco-views
+eco-layout: $(call eco_stamp,layout)
+eco-final: $(call eco_stamp,final)
+eco-gds: $(call eco_stamp,gds)
+eco-views: $(call eco_stamp,views)
