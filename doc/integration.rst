@@ -3,64 +3,130 @@ WLEQ cluster integration
 
 The WLEQ cluster is delivered as a hard block in ASAP7, 300.672 x 184.68 um, that routes on M1 to M7 and
 leaves M8 and M9 to the chip. It contains four copies of the lane partition and one update partition,
-placed inside the top level. You place it 64 times, and it comes in two revisions with the same outline,
-pins and constraints. Revision A is the design at netlist freeze. Revision B adds the dispatcher rule
-that holds pairs off a lane once a tap update has waited 12 cycles for it, made as an ECO on the routed
-top. Both revisions are delivered until the changed schedule is approved, and you choose one for each
-build.
+placed inside the top level, and 23 register files. You place it 64 times. The outline, pins and
+constraints below come from the routed layout, which passed sign-off at every level in both modes in the
+first full sign-off from a clean checkout (run record 016).
 
-The outline and the figures below are planning estimates until the first layout. No hand-off view has
-been produced yet.
+
+Choosing a revision
+-------------------
+
+The cluster comes in two revisions with the same outline, pins, partitions and constraints. You choose
+one for each build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Content
+     - Views folder
+   * - A
+     - the design at netlist freeze, in which a pending tap update can wait up to 128 cycles for its
+       lane
+     - ``build/views/revision_a``
+   * - B
+     - revision A with the update wait rule, made as an ECO on the routed top. Once a tap update has
+       waited 12 cycles, pairs are held off its lane until the grant.
+     - ``build/views/revision_b``
+
+Revision B changes only cells of the top level. Its partitions are revision A's, so the partitions'
+LEF, Liberty, netlists, SPEF and port budget SDC are copied from the same partition builds into both
+folders. The views that differ are the cluster's GDS, netlist, SPEF, Liberty models and SDC. Because the pins do not move, you can swap one revision for the other without touching
+the chip's floorplan or routing to the cluster. The specification gives the behaviour of both rules
+and their rates.
 
 
 Hand-off views
 --------------
 
-Each view comes from the Makefile's hand-off build from a clean checkout, which has not run yet.
-Partitions are untouched by the revision B change, so their views are the same in both revisions.
+``make views`` builds the partitions' views and the views of both revisions, revision B's from the
+ECO's final database. ``make views-revision_a`` and ``make views-revision_b`` build one revision. Every stage is redone only when the content of its inputs changes. Each
+folder holds ``manifest.txt``, which lists every file with its size, its SHA-256 sum and the command
+that made it. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Each
-     - Revision A
-     - Revision B
-     - Status
+     - Files in the revision's folder
+     - Made by
+     - Make target
    * - GDS of the cluster, partitions merged
-     - revision
-     - frozen layout
-     - frozen layout with the ECO
-     - not produced yet
-   * - LEF abstract of the cluster and of each partition
-     - level
-     - one view for both revisions
-     - same as revision A
-     - not produced yet
-   * - Liberty timing model, slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 25 C)
-     - corner, level
-     - top and partition models
-     - own top model, partition models of revision A
-     - not produced yet
-   * - Netlist, with scan chains stitched
-     - level
-     - top and partition netlists
-     - own top netlist, partition netlists of revision A
-     - not produced yet
-   * - SPEF, slow and fast
-     - corner, level
-     - top and partition parasitics
-     - own top parasitics, partition parasitics of revision A
-     - not produced yet
-   * - SDC, ``func`` and ``shift``
-     - mode, level
-     - die constraints and partition port budgets
-     - same as revision A
-     - not produced yet
+     - ``gds/wleq_cluster.gds``
+     - the top's final GDS, which already holds the partitions' layouts
+     - ``views-revision_a``, ``views-revision_b``
+   * - LEF abstract of the cluster
+     - ``lef/wleq_cluster.lef``
+     - the abstract of the top's final layout, with the keep-out opened below M6
+     - ``views-revision_a``, ``views-revision_b``
+   * - LEF abstract of each partition
+     - ``lef/wleq_lane.lef``, ``lef/wleq_update.lef``
+     - the partition's own views stage
+     - ``lane-views``, ``update-views``
+   * - Liberty model of the cluster at slow, typical and fast
+     - ``lib/wleq_cluster_CORNER.lib``
+     - one session a corner, with the partitions' models of that corner loaded as macros
+     - ``views-revision_a``, ``views-revision_b``
+   * - Liberty model of each partition at slow, typical and fast
+     - ``lib/wleq_lane_CORNER.lib``, ``lib/wleq_update_CORNER.lib``
+     - one session a corner, in the partition's own views stage
+     - ``lane-views``, ``update-views``
+   * - Final netlist of each level, scan chains stitched
+     - ``verilog/LEVEL.v``
+     - the level's final netlist
+     - ``views-revision_a``, ``views-revision_b``
+   * - SPEF of each level and corner
+     - ``spef/LEVEL_CORNER.spef``
+     - the level's extraction
+     - ``views-revision_a``, ``views-revision_b``
+   * - SDC of the cluster, ``func`` and ``shift``
+     - ``sdc/wleq_cluster.MODE.sdc``
+     - the mode's constraints read on the routed tree and written out resolved
+     - ``views-revision_a``, ``views-revision_b``
+   * - Port budget SDC of each partition, ``func`` and ``shift``
+     - ``sdc/wleq_lane.MODE.sdc``, ``sdc/wleq_update.MODE.sdc``
+     - the partition's own constraints of the mode, with the budgets that the top leaves it, read on
+       its routed tree and written out resolved
+     - ``views-revision_a``, ``views-revision_b``
 
-Each Liberty model is written for its own corner alone, from constraints without a driving cell on the
-clock port, so that the fast model gives the fast clock-to-output. Sizes and timing that rest on the
-abstract macro models (fakeregfile) are estimates.
+The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Each
+Liberty model is written in a session with that corner alone, from constraints without a driving cell
+on the inputs, so that the fast model gives the fast clock-to-output and the clock port's driver is not
+counted into every arc. The cluster's models describe the functional mode, with ``scan_en`` and
+``scan_mode`` held at 0. The partitions' models keep the shift arcs, because the top times its chains
+through them.
+
+The kit has one set of extraction rules for every corner, so the three SPEF files of a level hold the
+same extraction. Use each with its corner's Liberty.
+
+The SDC files are written from the loaded layout, so the port budgets count from the registers' mean
+clock arrival of the routed tree, as at sign-off. They name register clock pins inside the level
+(``-reference_pin``), so you read them with that level's netlist. The views build compares every port
+delay in them with the sign-off configuration's budgets and stops on a difference. A partition's budget
+is 566 ps of external delay on every port in ``func`` (615 ps on the update partition's ``err_``
+inputs) and 6 ns in ``shift``. The specification's Budgets section derives them.
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+The register files have a typical Liberty view only, which serves every corner with its delays derated
+by 10% either way. Every figure that passes through a register file is therefore an estimate: the slow
+and fast arcs of the models that start or end at a register file, the setup and hold slack of those
+paths, and the power of the register files, which is taken as 2.5 mW per 64x64 and 3 mW per 128x64
+macro. The static IR drop figures rest on that power too. The register files have no layout, so the GDS
+holds their 23 cells empty, and you must merge the real macros' layouts into them before your own
+checks.
+
+The cluster's Liberty models leave out two things that the cluster's own SDC holds. The forwarded clock
+``axi_clk_out`` has no arc, and the AXI4-Lite ports are related to ``clk`` instead of ``axi_clk_out``.
+Time the AXI4-Lite interface with ``sdc/wleq_cluster.func.sdc`` or with the budgets of the interface
+document. Path exceptions with ``-to`` are also left out of the model, which keeps the functional arcs
+of ``scan_out`` where the SDC makes them false. No model of the shift mode is produced, so the scan
+paths are timed with the netlists, the SPEF and ``sdc/wleq_cluster.shift.sdc``.
+
+The cluster's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 483 ps at the
+slow corner, against about 315 ps at the latest register in the layout's own timing. Until that
+difference is understood, take the clock insertion delay from the Clocks section, not from the model.
 
 
 Clocks
@@ -79,7 +145,7 @@ The cluster takes one clock and forwards a divided copy of it to your AXI4-Lite 
      - ``clk``
      - 1.06 GHz
      - your core clock. The cluster builds its own tree from this pin, within 100 ps of skew over all its
-       levels.
+       levels (37.1 ps measured flat at the slow corner).
    * - ``axi_clk_out``
      - ``axi_clk``
      - 530 MHz
@@ -90,8 +156,13 @@ The cluster takes one clock and forwards a divided copy of it to your AXI4-Lite 
      - 100 MHz
      - your tester's shift clock, with ``scan_mode`` and ``scan_en`` at 1
 
+At the slow corner the clock reaches the cluster's registers 225 to 315 ps after ``clk`` for an ideal
+edge at the pin. The top's own registers see it at up to 297 ps, and the partitions' registers at 79 to
+100 ps on their ``clk`` pins plus 145 to 214 ps in their own trees. Your clock tree must allow for that
+insertion delay.
+
 ``axi_clk_out`` runs whenever ``clk`` runs and either reset is high. While ``rst_n`` and ``axi_rst_n``
-are both low it stops high, and it starts again within 4 ``clk`` cycles of the release of either. Its
+are both low it stops high, and it restarts a few ``clk`` cycles after either reset is released. Its
 phase relative to ``clk`` is not defined for you, which is why the master must take its clock from
 ``axi_clk_out``.
 
@@ -128,57 +199,122 @@ before the reset, with the new output blocks counted after them. The cluster sta
 source need not flush its loop on a core reset.
 
 
+Power and IR drop
+-----------------
+
+The cluster has one supply (VDD) and one ground (VSS). Its supply pins are the top's M7 straps, 0.544 um
+wide, one VDD and one VSS strap every 10.8 um across the die, which connect to the partitions' M6 straps.
+Connect your M8 grid to every M7 strap.
+
+Static IR drop is held to 3% of the supply on each rail inside the cluster, 1.5% in the top and 1.5% in a
+partition (10.5 mV each at the typical 0.70 V). Each level was analyzed on its own grid, fed at its own
+supply pins (the M6 straps of a partition, the M7 straps of the top), with the power of the sustained
+workload at the typical corner. The drop of a partition adds to that of the top above it, and the drop
+of your own grid above M7 comes on top of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Copies
+     - Power each
+     - Share of the cluster
+     - Register files in it
+     - Static IR drop (limit 1.5%)
+   * - lane partition
+     - 4
+     - 43.1 mW
+     - 172.2 mW (69.8%)
+     - 10 mW
+     - 1.34%
+   * - update partition
+     - 1
+     - 49.1 mW
+     - 49.1 mW (19.9%)
+     - 15 mW
+     - 0.87%
+   * - top level, own cells
+     - 1
+     - 25.4 mW
+     - 25.4 mW (10.3%)
+     - 6 mW
+     - 1.19%
+   * - cluster
+     -
+     -
+     - 246.7 mW
+     - 61 mW
+     - at most 2.53% (lane and top)
+
+The figures come from run record 016 and the sign-off figures recorded with it. The top's sign-off
+counts each partition copy with the power of its own run, and the top's own share is the cluster's
+246.7 mW less those. The register files' power is the fixed figure given under Limits of the views,
+not a measurement.
+
+
 Process monitor keep-out
 ------------------------
 
 The keep-out for your process monitor is a 30 x 30 um square from (160.336, 40) to (190.336, 70) in the
 cluster's coordinates, 10 um east of the die's center line in the south half. It holds no cells of the
-cluster and no wires on M1 to M5. The cluster routes over it on M6 and M7, with the pair and grant buses
-to ``u_lane1`` and the top's M7 supply straps. No opening in M6 and M7 is reserved over the keep-out for
-the monitor's own connections yet, so their route must be agreed before the top's layout.
-
-
-Power grid
-----------
-
-The cluster has one supply (VDD) and one ground (VSS). Its supply pins are the top's M7 straps, which
-connect to the partitions' M6 straps. Connect your M8 grid to every M7 strap. The strap pitch is not
-fixed yet.
-
-Static IR drop is held to 3% of the supply on each rail inside the cluster, 1.5% in the top and 1.5% in a
-partition (10.5 mV each at the typical 0.70 V), measured from the M7 straps. The drop of your own grid
-above M7 comes on top of that. The 23 macros draw 61 mW in the analysis. The logic's power comes from the
-sustained workload and has not been measured yet.
+cluster and no wires on M1 to M5, and the LEF abstract leaves it open on those layers and the implant
+layers. The cluster routes 114 signal nets over it on M6 and M7, among them the pair and grant buses to
+``u_lane1``. Its supply straps cross it too, five pairs on M6 and three pairs on M7. No opening in M6 and
+M7 is reserved over the keep-out for the monitor's own connections, so you must agree their route with
+the cluster's layout before you place the monitor.
 
 
 Pins
 ----
 
+Every signal pin is a 24 x 84 nm rectangle on the die's edge, on M4 on the west and east edges and on M5
+on the north and south edges, one pin every 96 nm within each group. Positions are in the cluster's
+coordinates, along the edge.
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
+     - Layer
+     - Ports, in order along the edge
+     - Span (um)
      - Pins
    * - west
-     - ``bin_a_valid``, ``bin_a_data[47:0]``, ``bin_b_valid``, ``bin_b_data[47:0]``,
-       ``bin_block_start``
+     - M4
+     - ``bin_a_data[47:0]``, ``bin_a_valid``, ``bin_b_data[47:0]``, ``bin_b_valid``, ``bin_block_start``
+     - y 86.412 to 95.820
      - 99
    * - north
-     - ``err_a_valid``, ``err_a_data[47:0]``, ``err_b_valid``, ``err_b_data[47:0]``,
-       ``err_block_start``, ``err_block_tag[3:0]``
-     - 103
+     - M5
+     - ``err_a_data[47:0]``, ``err_a_valid``
+     - x 90.012 to 94.620
+     - 49
+   * - north
+     - M5
+     - ``err_b_data[47:0]``, ``err_b_valid``, ``err_block_start``, ``err_block_tag[3:0]``
+     - x 201.036 to 206.124
+     - 54
    * - east
-     - ``eq_valid``, ``eq_block_start``, ``eq_block_tag[3:0]``, ``eq_pair[6:0]``, ``eq_lower[47:0]``,
-       ``eq_upper[47:0]``
+     - M4
+     - ``eq_block_start``, ``eq_block_tag[3:0]``, ``eq_lower[47:0]``, ``eq_pair[6:0]``, ``eq_upper[47:0]``,
+       ``eq_valid``
+     - y 86.412 to 96.780
      - 109
    * - south
-     - ``s_axi_*`` (106), ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``,
-       ``axi_clk_out``, ``axi_rst_n``, and ``clk`` and ``rst_n`` near the middle
-     - 144
+     - M5
+     - ``s_axi_aw*``, ``s_axi_b*``, ``s_axi_w*`` (56 pins), then ``clk``, ``rst_n``
+     - x 141.036 to 149.004
+     - 58
+   * - south
+     - M5
+     - ``axi_clk_out``, ``axi_rst_n``, ``s_axi_ar*``, ``s_axi_r*`` (50 pins), ``scan_en``,
+       ``scan_in[15:0]``, ``scan_mode``, ``scan_out[15:0]``
+     - x 154.380 to 162.540
+     - 86
 
-Pin layers and positions are set by the floorplan script and come with the LEF abstract. The port
-timing and meaning are in the interface document.
+That makes 455 signal pins, with 99 on the west, 103 on the north, 109 on the east and 144 on the south
+edge. The LEF abstract gives each pin's exact place. The port timing and meaning are in the interface
+document.
 
 
 Scan
@@ -187,7 +323,7 @@ Scan
 Every flop except the reset synchronizers is a scan flop, and every clock gate's test enable follows
 ``scan_en``. The cluster has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Each partition has 3
 chains, so the 15 partition chains continue 15 of the top's chains and the top's own flops head every
-chain and make up the 16th. Chain lengths are balanced within 20% of the mean. In shift mode
-(``scan_mode`` = 1, ``scan_en`` = 1) the AXI clock domain shifts on ``clk`` too, at 100 MHz. The chains
-are stitched in layout, so the RTL ties ``scan_out`` to 0. The stitched netlists and their chain lengths
-are not produced yet.
+chain and make up the 16th. In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) the AXI clock domain
+shifts on ``clk`` too, at 100 MHz. The chains are stitched in layout, so the RTL ties ``scan_out`` to 0,
+and the final netlists hold the stitched chains. Chains 0 to 14 are 1,179 flops long and chain 15 is
+1,181, so a full load takes 1,181 shift cycles (11.8 us at 100 MHz).

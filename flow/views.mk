@@ -1,0 +1,115 @@
+# Hand-off views of each revision
+
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_REVISIONS ?= revision_a
+CLUSTER_VIEWS_TCL := flow/cluster_views.tcl
+SDC_VIEWS_TCL := flow/sdc_views.tcl
+MANIFEST_VIEWS_TCL := flow/manifest_views.tcl
+SDC_HELPER := /opt/signoff/sdc.tcl
+LEVEL_CONFIGS = flow/common.mk flow/backend.mk flow/$(1)/config.mk
+
+# Each revision's top: the results folder of its final database, and the
+# stamp of the stage that writes its GDS. Revision B is the ECO on the routed
+# top, in the flow variant of its own build folder.
+REVISION_A_RESULTS ?= $(call results,wleq_cluster)
+REVISION_A_STAMP ?= $(call stamp,wleq_cluster,views)
+REVISION_B_RESULTS ?= $(BUILD)/wleq_cluster-eco/results/asap7/wleq_cluster/eco
+REVISION_B_STAMP ?= $(BUILD)/wleq_cluster-eco/stamps/gds
+PARTITION_VIEW_STAMPS ?= $(foreach p,$(PARTITIONS),$(call stamp,$(p),views))
+
+view_out = $(abspath $(VIEWS_DIR)/$(1))
+view_work = $(abspath $(VIEWS_DIR)/work/$(1))
+view_stamp = $(VIEWS_DIR)/stamps/$(1)/$(2)
+final = $(BUILD)/$(1)/final/$(1)
+
+# The run target of the flow, with its logs and scratch files kept out of
+# the level's own folders
+view_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) \
+  LOG_DIR=$(call view_work,$(4)) REPORTS_DIR=$(call view_work,$(4)) \
+  OBJECTS_DIR=$(call view_work,$(4)) RESULTS_DIR=$(call view_work,$(4))
+
+# Copied views as destination=source. The kit has one set of extraction
+# rules, so every corner's SPEF is the same extraction.
+view_copies = gds/wleq_cluster.gds=$(1)/6_final.gds verilog/wleq_cluster.v=$(1)/6_final.v \
+  $(foreach c,$(VIEW_CORNERS),spef/wleq_cluster_$(c).spef=$(1)/6_final.spef) \
+  $(foreach p,$(PARTITIONS),verilog/$(p).v=$(call final,$(p)).v lef/$(p).lef=$(call final,$(p)).lef \
+    $(foreach c,$(VIEW_CORNERS),lib/$(p)_$(c).lib=$(call final,$(p))_$(c).lib spef/$(p)_$(c).spef=$(call final,$(p)).spef))
+copy_source = $(lastword $(subst =, ,$(1)))
+copy_target = $(firstword $(subst =, ,$(1)))
+
+# Database and parasitics of a level in a revision
+view_database = $(if $(filter wleq_cluster,$(1)),$(2)/6_final.odb,$(call results,$(1))/6_final.odb)
+view_parasitics = $(if $(filter wleq_cluster,$(1)),$(2)/6_final.spef,$(call final,$(1)).spef)
+
+define revision_views
+
+# GDS with the partitions merged, netlists, partition abstracts and Liberty,
+# and the SPEF of each corner
+$(call view_stamp,$(1),copy): $(3) $(PARTITION_VIEW_STAMPS) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(sort $(foreach pair,$(call view_copies,$(2)),$(call copy_source,$(pair)))) -- \
+	  bash -c 'mkdir -p $(addprefix $(call view_out,$(1))/,gds lef lib verilog spef sdc) $(call view_work,$(1)) && \
+	  rm -f $(call view_work,$(1))/copy.files && \
+	  $(foreach pair,$(call view_copies,$(2)),\
+	    cp $(call copy_source,$(pair)) $(call view_out,$(1))/$(call copy_target,$(pair)) && \
+	    echo "$(call copy_target,$(pair)) cp $(call copy_source,$(pair))$(if $(filter spef/%,$(pair)), (one extraction for every corner))" \
+	      >> $(call view_work,$(1))/copy.files && ) true'
+
+# Liberty model of the cluster at each corner, in a session of its own with
+# the partitions' views of that corner, and the cluster's abstract once
+$(foreach c,$(VIEW_CORNERS),$(call cluster_model,$(1),$(2),$(3),$(c)))
+
+# Constraints of each level and mode on the routed tree. A partition's give
+# the port budgets that the top leaves it.
+$(foreach l,$(LEVELS),$(foreach m,$(VIEW_MODES),$(call level_sdc,$(1),$(2),$(3),$(l),$(m))))
+
+# List of the views with the command behind each
+$(call view_stamp,$(1),manifest): $(call view_stamp,$(1),copy) \
+  $(foreach c,$(VIEW_CORNERS),$(call view_stamp,$(1),model_$(c))) \
+  $(foreach l,$(LEVELS),$(foreach m,$(VIEW_MODES),$(call view_stamp,$(1),sdc_$(l)_$(m)))) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(MANIFEST_VIEWS_TCL) -- \
+	  tclsh $(MANIFEST_VIEWS_TCL) $(1) $(call view_out,$(1)) $(call view_work,$(1))
+
+.PHONY: views-$(1)
+views-$(1): $(call view_stamp,$(1),manifest)
+endef
+
+define cluster_model
+$(call view_stamp,$(1),model_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.func.sdc \
+	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) \
+	  $(call LEVEL_CONFIGS,wleq_cluster) $(THREADS_KEY) -- \
+	  bash -c 'mkdir -p $(call view_out,$(1))/lib $(call view_out,$(1))/lef $(call view_work,$(1)) && \
+	  $(call view_run,wleq_cluster,$(CLUSTER_VIEWS_TCL),model_$(4),$(1)) CORNERS=$(4) \
+	    VIEW_DATABASE=$(abspath $(2)/6_final.odb) VIEW_PARASITICS=$(abspath $(2)/6_final.spef) \
+	    VIEW_SDC=$(CURDIR)/constraints/wleq_cluster.func.sdc VIEW_WORK=$(call view_work,$(1)) \
+	    VIEW_PARTITION_LIBS="$(foreach p,$(PARTITIONS),$(abspath $(call final,$(p))_$(4).lib))" \
+	    VIEW_LIBERTY=$(call view_out,$(1))/lib/wleq_cluster_$(4).lib \
+	    $(if $(filter slow,$(4)),VIEW_LEF=$(call view_out,$(1))/lef/wleq_cluster.lef) && \
+	  echo "lib/wleq_cluster_$(4).lib write_timing_model -scene $(4) in $(CLUSTER_VIEWS_TCL), $(4) corner alone" \
+	    > $(call view_work,$(1))/model_$(4).files$(if $(filter slow,$(4)), && \
+	  echo "lef/wleq_cluster.lef write_abstract_lef -bloat_occupied_layers in $(CLUSTER_VIEWS_TCL) with the keep-out opened below M6" \
+	    >> $(call view_work,$(1))/model_$(4).files)'
+
+endef
+
+define level_sdc
+$(call view_stamp,$(1),sdc_$(4)_$(5)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(call view_database,$(4),$(2)) $(call view_parasitics,$(4),$(2)) \
+	  constraints/$(4).$(5).sdc signoff/$(4).toml signoff/$(4).limits.toml $(SDC_HELPER) $(SDC_VIEWS_TCL) \
+	  $(call LEVEL_CONFIGS,$(4)) $(THREADS_KEY) -- \
+	  bash -c 'mkdir -p $(call view_out,$(1))/sdc $(call view_work,$(1)) && \
+	  $(call view_run,$(4),$(SDC_VIEWS_TCL),sdc_$(4)_$(5),$(1)) VIEW_MODE=$(5) \
+	    VIEW_DATABASE=$(abspath $(call view_database,$(4),$(2))) \
+	    VIEW_PARASITICS=$(abspath $(call view_parasitics,$(4),$(2))) \
+	    VIEW_SDC=constraints/$(4).$(5).sdc VIEW_BUDGETS=signoff/$(4).toml VIEW_WORK=$(call view_work,$(1)) \
+	    VIEW_OUTPUT=$(call view_out,$(1))/sdc/$(4).$(5).sdc && \
+	  echo "sdc/$(4).$(5).sdc write_sdc in $(SDC_VIEWS_TCL) after read_sdc constraints/$(4).$(5).sdc" \
+	    > $(call view_work,$(1))/sdc_$(4)_$(5).files'
+
+endef
+
+$(eval $(call revision_views,revision_a,$(REVISION_A_RESULTS),$(REVISION_A_STAMP)))
+$(eval $(call revision_views,revision_b,$(REVISION_B_RESULTS),$(REVISION_B_STAMP)))
+
+views: $(foreach r,$(VIEW_REVISIONS),views-$(r))
