@@ -159,6 +159,13 @@ $(foreach s,lane update top,$(eval .PHONY: $(s)-check)$(eval $(s)-check: check-$
 .PHONY: views
 views: $(foreach l,$(LEVELS),$(call stamp,$(l),views))
 
+# Revision B: patched sources, the ECO on the routed top, and the views of
+# both revisions under build/views
+include eco/eco.mk
+include eco/layout.mk
+VIEW_REVISIONS ?= revision_a revision_b
+include flow/views.mk
+
 # Continuous integration: the lane through global placement with its checks
 .PHONY: ci-place
 ci-place: $(call stamp,wleq_lane,gplace)
@@ -191,30 +198,56 @@ ci-early: ci-place synth-wleq_update synth-wleq_cluster
 	signoff run signoff/wleq_update.toml --early $(BUILD)/wleq_update/synth/wleq_update.v --out $(CI)/early_update
 	signoff run signoff/wleq_cluster.toml --early $(BUILD)/wleq_cluster/synth/wleq_cluster.v --out $(CI)/early_cluster
 
-# Sign-off of every level from the committed files: each level to GDS and
-# its views, the command on every configuration (both modes are in each),
-# then the project's own checks. Every run goes on after a failure, and the
-# target fails at the end if any did. SIGNOFF_ARGS=--record renews the
-# figures in runs/signoff.csv after a change that moves them.
+# Sign-off of both revisions from the committed files: each level to GDS and
+# its views, revision B's change on the routed top, the command on every
+# configuration (both modes are in each), then the project's own checks on
+# each revision. The partitions run side by side, then both tops, whose
+# levels check reads the partitions' runs. Every run goes on after a failure,
+# and the target fails at the end if any did. SIGNOFF_ARGS=--record renews
+# the figures in runs/signoff.csv after a change that moves them.
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff: views
-	@failed=""; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_ROUNDS := wleq_lane,wleq_update wleq_cluster,wleq_cluster-eco
+.PHONY: signoff checks-eco
+signoff: views eco-views
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	for round in $(SIGNOFF_ROUNDS); do \
+	  pids=""; \
+	  for config in $${round//,/ }; do \
+	    echo "signoff run signoff/$$config.toml $(SIGNOFF_ARGS), log in $(SIGNOFF_LOGS)/$$config.log"; \
+	    signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	    pids="$$pids $$!:$$config"; \
+	  done; \
+	  for entry in $$pids; do \
+	    wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
+	    grep -E '^(FAIL|ERROR|SIGNOFF|figures:)' $(SIGNOFF_LOGS)/$${entry#*:}.log || true; \
+	  done; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory checks-eco || failed="$$failed checks-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "make signoff: every level and check passed"
+	echo "make signoff: every level of both revisions and every check passed"
 
-# Pictures of the placed levels
+# The project's checks on revision B, whose top is the ECO's final netlist
+checks-eco: eco-views
+	$(MAKE) --no-print-directory checks TOP_FINAL=$(ECO_BUILD)/final CHECKS_DIR=$(BUILD)/checks-eco
+
+# Pictures of the routed levels, and the global route congestion of the top
+# for its run record. The global route database is in the router's own
+# format, so the router writes out its grid and KLayout draws it.
+IMAGE_WIDTHS := wleq_lane:640 wleq_update:640 wleq_cluster:800
 .PHONY: images
-images: $(foreach l,$(LEVELS),$(call stamp,$(l),place))
-	mkdir -p doc/images
-	for level in $(LEVELS); do \
-	  DEF=$(BUILD)/$$level/results/asap7/$$level/base/3_place.def LEVEL=$$level BUILD=$(BUILD) IMAGE=doc/images/$$level.png \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl; \
+images: $(foreach l,$(LEVELS),$(call stamp,$(l),views))
+	mkdir -p doc/images runs/images $(BUILD)/images
+	for entry in $(IMAGE_WIDTHS); do \
+	  level=$${entry%%:*}; \
+	  DEF=$(BUILD)/$$level/final/$$level.def LEVEL=$$level BUILD=$(BUILD) IMAGE=doc/images/$$level.png \
+	    WIDTH=$${entry##*:} klayout -zz -r flow/layout_image.py; \
 	done
+	DB=$(call results,wleq_cluster)/5_1_grt.odb GRID=$(BUILD)/images/wleq_cluster_congestion.txt \
+	  $(PNR_EXE) -exit -no_splash -no_init flow/congestion_grid.tcl
+	GRID=$(BUILD)/images/wleq_cluster_congestion.txt IMAGE=runs/images/wleq_cluster_congestion.png \
+	  klayout -zz -r flow/congestion_image.py
 
 .PHONY: clean
 clean:
