@@ -225,6 +225,7 @@ signoff: views eco-views
 	done; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory checks-eco || failed="$$failed checks-eco"; \
+	$(MAKE) --no-print-directory equiv-eco EQ_THREADS=$(NUM_CORES) || failed="$$failed equiv-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "make signoff: every level of both revisions and every check passed"
 
