@@ -79,8 +79,9 @@ by the module that holds them, and a second test in the same run by its ``then=`
        outstanding, and the spacing counted from the previous grant.
      - ``python3 -m model.run schedule`` over every framing phase, both revisions, highest update rate.
        Assertions in ``wleq_update_req`` (ascending request order, spacing from the grant).
-       ``test=workload`` on revision B at the highest update rate.
-     - exists for revision A, open for the revision B bench run until revision B exists
+       ``test=workload`` and ``test=starvation`` on revision B at the highest update rate, in the
+       sign-off of ``signoff/wleq_cluster-eco.toml``.
+     - exists
    * - 7
      - With no AXI transfer while either domain is in reset, software that configures the cluster before
        it releases ``rst_n`` hangs on its first write.
@@ -95,8 +96,12 @@ by the module that holds them, and a second test in the same run by its ``then=`
        block's first dispatched pair, which revision B may reorder.
      - minor
      - Block start and tag on ``pair_``.
-     - A revision B bench case with a lane masked at a block start. No run is named for it yet.
-     - open
+     - ``then=lane3_block_start`` shows the first granted pair carrying the flag when an update holds lane
+       3 at a block's first completion, in both revisions. A revision B run with a lane masked at a block
+       start does not exist: at 15 valid cycles in 16 the backlog drains in the next block's first half,
+       so no update has waited 12 cycles at a first completion, and a count of such block starts in
+       ``test=starvation`` read 0.
+     - open for the masked case
    * - 9
      - Mirror rows were saturated to 12 bits and then conjugated. A Q of -2100 saturates to -2048, and its
        12-bit negation wraps to -2048 instead of giving +2047.
@@ -127,8 +132,10 @@ by the module that holds them, and a second test in the same run by its ``then=`
      - minor
      - Revision A already holds the mask as a 4-bit register, ANDed into the arbiter through the kept
        cells ``u_mask_gate0`` to ``u_mask_gate3``. Revision B changes only the register's input.
-     - Revision A's routed slack on the grant paths. Sign-off of revision B.
-     - open, comes with the first routed top
+     - Sign-off of revision A's routed top (setup +46.8 ps) and of revision B
+       (``signoff/wleq_cluster-eco.toml``, setup +46.7 ps). The ECO's changed registers have 124 ps of
+       setup slack and the grant path did not change.
+     - exists
    * - 13
      - The plan justified the park buffer's reuse for one half of its address space only. In the other
        half the next block overwrites entries of pairs still in the backlog unless it has drained, and
@@ -202,4 +209,58 @@ the design as it stood, and the table says what was found and what covers it now
        specification now says so and gives this case.
      - ``then=lane3_block_start`` (after ``test=update_then_filter``), which times a tap update for lane 3 one cycle before a block's first
        completion in revision A.
+     - exists
+
+
+Review of the routed design
+---------------------------
+
+A review of revision A after its first full sign-off found the cases below. None of them changed the RTL
+or the layout. Each now has a check or a run that was seen to fail on a faulty copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 25 25 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 18
+     - The floorplan check ran on the placed DEF only, and inside the process monitor keep-out it counted
+       supply shapes but not signal wires or vias. A signal wire routed on M1 to M5 across the keep-out
+       would have passed every project check.
+     - minor
+     - The check reads every level's final DEF, with every signal and supply wire, via and patch, and
+       fails on any shape on M1 to M5 or V1 to V5 inside the keep-out and on any shape above a level's
+       top layer.
+     - ``make routed-floorplan`` in ``make checks`` and ``make checks-eco``. It failed on a top DEF with
+       one M2 segment added inside the keep-out.
+     - exists
+   * - 19
+     - No run asserted ``axi_rst_n`` while a write or a read was between its address handshake and its
+       response, and no run read core status across a core reset. The outcome was not specified, so
+       software could not tell whether a write in flight had taken effect.
+     - minor
+     - The interface document gives the outcome of every transfer in flight at the AXI reset edge and of
+       a core status read across a core reset. The RTL already behaved as now specified.
+     - ``then=axi_reset_in_flight`` (after ``test=axi_reset``) and ``then=core_reset_read`` (after
+       ``test=config_in_reset``), each with an access in the first cycle after the release.
+     - exists
+   * - 20
+     - No run reached the tap sum's negative limit of -32,768, and none was named for the positive
+       limit. A tap update that wrapped instead of saturating would have passed.
+     - minor
+     - Directed cases at both limits.
+     - ``then=tap_limits`` (after ``test=fullscale``) in the cluster, and two model vectors on, inside
+       and beyond each limit in ``tests/cases/tap_update_cases.hex``.
+     - exists
+   * - 21
+     - Surviving mutants were counted but not listed, so a weak test could hide behind the totals.
+     - minor
+     - Every survivor of every level is listed in the verification notes with the run that now catches
+       it or the reason that none can. The partition benches gained ``tap_limits`` and ``tag_repeat``.
+     - The mutant checks of the three sign-off configurations.
      - exists

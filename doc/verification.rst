@@ -240,8 +240,8 @@ tap sums below -32,768 in the second tap round              negative saturation 
 Netlist checks
 --------------
 
-Four scripts of the project's own check the netlists of all levels. Run them all with ``make checks``
-or one at a time by target. Each prints its progress, ends with a PASS or FAIL line that names its
+Five scripts of the project's own check the netlists and final layouts of all levels. Run them all
+with ``make checks``, on revision B with ``make checks-eco``, or one at a time by target. Each prints its progress, ends with a PASS or FAIL line that names its
 figure, and fails when an input is missing. They read the routed netlists in ``build/LEVEL/final``
 and fall back to the placed ones (``3_place.v``), and they write to ``build/checks``. You can check
 another netlist with ``--netlist LEVEL=FILE``.
@@ -266,6 +266,10 @@ Target          Figure                    Check
                                           estimated parasitics and ideal clocks, and fails.
 ``slvt-share``  ``slvt_share_pct``        SLVT cells over all standard cells except taps, fillers and
                                           decaps, each lane counted four times, at most 32%.
+``routed-       pass or fail of each      every level's final DEF: no cell, wire, via or supply shape
+floorplan``     level                     on M1 to M5 or V1 to V5 inside the keep-out, no shape above
+                                          the level's top layer, partition utilization, channel
+                                          widths, pin sides and macro orientation
 =============== ========================= ==========================================================
 
 The simulations use the kit's cell models without timing. Each check was seen to fail on a netlist
@@ -273,12 +277,68 @@ copy with one scan link cut, one reset cut, or every RVT cell of the lane made S
 placed netlists the scan check found four spare flops of the top without a clock on chain 9, which the
 spare-cell script now clocks.
 
-Not covered yet
----------------
+Revision B
+----------
 
-Gate-level simulation of the top's final netlist with the current bench and revision B are not run yet.
-On the routed netlists ``make checks`` passed: no broken chain of 22, no unknown control output of 15,
-flat setup +18.3 ps and hold +10.9 ps, core skew 40.8 ps, SLVT 11.0% of 116,137 cells. The STATUS clear timing is tested on the frame-error bit only.
-A core reset with a transfer in flight is tested with a read of BLOCKS alone, not with a write to STATUS or
-a read of another status register. The faults that the reset and saturation runs were seen to fail on were
-run in the four-state simulator only.
+Revision B's bench is the same testbench with ``eco/bench.patch`` applied and ``+revision=B`` on the
+runs whose expectations depend on the dispatcher rule (``eco/design.patch``). ``make eco-rtl`` writes the
+patched copy, and sign-off of ``signoff/wleq_cluster-eco.toml`` runs all twelve runs on revision B's RTL
+and netlists. The patch adds one run and makes two revision-aware.
+
+``starvation`` streams 15 valid cycles in 16 with tap updates at the smallest spacings, stepping
+UPDATE_SPACING from 32 to 35 every 8 blocks so that each request meets its lane in all four phases of the
+backlog's rotation. The bench sees pair grants only on ``eq_`` (17 cycles after the grant) and the update
+count in UPDATES, so it follows every timing of the update requests that the selected revision's rule
+allows and fails on a grant that no timing explains. This checks the mask cycle by cycle: set at the end
+of the 12th pending cycle, cleared at the end of the grant cycle. Under revision B an update pending
+from cycle c masks its lane from c + 12, so the lane's last pair is granted by c + 11 and the lane is
+free by c + 15. From then on only the other three lanes take grants, each at most once in 4 cycles, so
+the update is granted by c + 18, which is the run's bound. The rate is measured over whole blocks 20 to
+50. ``update_then_filter`` and ``lane3_block_start`` slow the update requests under revision B, so that
+the timed update is the only one pending in the dense blocks, and check additionally that the update
+held the lane for exactly one slot and that PARK_OVERRUNS stays 0.
+
+======================================= ========================== ==========================
+Figure of ``starvation``                Revision A rule            Revision B rule
+======================================= ========================== ==========================
+longest update wait (cycles)            103 to 130                 15 (bound 18)
+updates granted                         41                         106, of which 71 waited
+                                                                   12 cycles or more
+pairs per 16 cycles, blocks 20 to 50    15.000                     15.000
+latency (cycles)                        18 to 78                   18 to 82
+least park margin, first / second bins  9 / 8                      5 / 4
+park overruns                           0                          0
+======================================= ========================== ==========================
+
+The revision A column comes from ``make eco-bench-reference``, which runs the patched bench on revision
+A's RTL with ``+revision=A``. The first update of a round has no known request time, so its wait is a
+range. Revision A at the smallest spacing waits at most 103 cycles from a grant in the RTL, against the
+reference model's 128, which comes from the model's sweep of first-request offsets.
+
+The revision B rule was seen to fail in the four-state simulator on copies of the RTL outside the
+repository: with revision A's RTL (a wait of 103 cycles, over the bound), with the compare at 12 (no
+mask), with the compare and the saturation both at 12 (mask one cycle late, from cycle 4888), with the
+mask after 10, 4 or 2 cycles of waiting, and with revision B's RTL under ``+revision=A``. A mask that
+clears one cycle after the grant cannot be seen at any port, because the update holds its lane for 4
+cycles, and only the equivalence proof of the ECO netlist against the patched RTL catches it.
+
+No run reaches a block start while a lane is masked. In traffic of 15 valid cycles in 16 each block's
+backlog drains in the next block's first half, so a pending update is granted long before it has
+waited 12 cycles at the next first completion. A count of such block starts added to ``starvation`` read
+0 and was taken out again. Reaching the case needs traffic denser than the specification's framing,
+in which park overruns are specified. The first granted pair of a block, whatever its index, carries the
+block start in both revisions, which ``lane3_block_start`` shows in revision A.
+
+Not covered
+-----------
+
+The STATUS clear timing is tested on the frame-error bit only. A core reset with a transfer in flight is
+tested with a read of BLOCKS alone, not with a write to STATUS or a read of another status register. The
+faults that the reset, saturation and revision B runs were seen to fail on were run in the four-state
+simulator only. Revision B's bench does not run in CI, because a second compile of the bench would take
+CI past its time budget; it runs in ``make signoff``. Dense traffic beyond 15 in 16 on revision B is not
+checked, and in revision A's bench ``update_then_filter`` and ``lane3_block_start`` fail on a read in the
+cycle of a write but not on a bin overwritten earlier. The RTL assertion on the request spacing in
+``wleq_update_req`` compares with the live UPDATE_SPACING while the request logic uses a registered copy,
+so a write to UPDATE_SPACING in the cycle of a request gives a false assertion failure; the bench writes
+the register away from requests.

@@ -2,6 +2,10 @@ include = "signoff/wleq_cluster.limits.toml"
 name = "wleq_cluster-eco"
 design = "$eco/src/design.json"
 
+# The top's benches compile the whole cluster, and two tops are judged side
+# by side, so every tool gets three times its usual time
+patience = 3
+
 # Revision B's build folder
 [vars]
 eco = "build/wleq_cluster-eco"

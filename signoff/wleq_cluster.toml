@@ -1,6 +1,10 @@
 include = "signoff/wleq_cluster.limits.toml"
 design = "design.json"
 
+# The top's benches compile the whole cluster, and two tops are judged side
+# by side, so every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/wleq_cluster/synth/wleq_cluster.v"
 def = "build/wleq_cluster/final/wleq_cluster.def"
