@@ -132,9 +132,9 @@ by the module that holds them, and a second test in the same run by its ``then=`
      - minor
      - Revision A already holds the mask as a 4-bit register, ANDed into the arbiter through the kept
        cells ``u_mask_gate0`` to ``u_mask_gate3``. Revision B changes only the register's input.
-     - Sign-off of revision A's routed top (setup +46.8 ps) and of revision B
-       (``signoff/wleq_cluster-eco.toml``, setup +46.7 ps). The ECO's changed registers have 124 ps of
-       setup slack and the grant path did not change.
+     - Sign-off of revision A's routed top (setup +46.8 ps) and the timing checks of revision B's
+       sign-off (``signoff/wleq_cluster-eco.toml``, setup +46.7 ps). The ECO's changed registers have
+       124 ps of setup slack and the grant path did not change.
      - exists
    * - 13
      - The plan justified the park buffer's reuse for one half of its address space only. In the other

@@ -5,7 +5,7 @@ The WLEQ cluster is delivered as a hard block in ASAP7, 300.672 x 184.68 um, tha
 leaves M8 and M9 to the chip. It contains four copies of the lane partition and one update partition,
 placed inside the top level, and 23 register files. You place it 64 times. The outline, pins and
 constraints below come from the routed layout, which passed sign-off at every level in both modes in the
-first full sign-off from a clean checkout (run record 016).
+sign-off of release 1.0 from a clean checkout (run record 017), revision B included.
 
 
 Choosing a revision
@@ -246,7 +246,7 @@ of your own grid above M7 comes on top of both.
      - 61 mW
      - at most 2.53% (lane and top)
 
-The figures come from run record 016 and the sign-off figures recorded with it. The top's sign-off
+The figures come from run record 017 and the sign-off figures recorded with it. The top's sign-off
 counts each partition copy with the power of its own run, and the top's own share is the cluster's
 246.7 mW less those. The register files' power is the fixed figure given under Limits of the views,
 not a measurement.

@@ -13,7 +13,8 @@ The table has these columns.
 column     meaning
 ========== ============================================================
 run        record that the row belongs to
-level      ``wleq_lane``, ``wleq_update`` or ``wleq_cluster``
+level      ``wleq_lane``, ``wleq_update``, ``wleq_cluster`` or
+           ``wleq_cluster-eco`` (revision B's top)
 stage      last stage reached (``gplace`` is global placement, ``place``
            is detailed placement, ``cts`` the clock tree, ``grt``
            global routing, ``route`` detailed routing, ``final``

@@ -67,3 +67,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 016_first_full_signoff,wleq_lane,signoff,24.7,n/a,6.1,0,0,2906.4
 016_first_full_signoff,wleq_update,signoff,28.0,n/a,14.3,0,0,2958.3
 016_first_full_signoff,wleq_cluster,signoff,46.8,n/a,6.1,0,0,2350.1
+017_release_1_0,wleq_lane,signoff,24.7,n/a,6.1,0,0,2906.4
+017_release_1_0,wleq_update,signoff,28.0,n/a,14.3,0,0,2958.3
+017_release_1_0,wleq_cluster,signoff,46.8,n/a,6.1,0,0,2350.1
