@@ -72,7 +72,7 @@ after the session's time. They read the same final netlists and DEFs::
                     PASS flat_timing: setup_wns_ps 18.3 hold_wns_ps 7.8 core_skew_ps 37.1 (skew limit 100)
                     PASS slvt_share_pct 10.7 of 116658 cells (limit 32)
                     PASS routed-floorplan
-  make equiv-eco    eqcheck PASS: wleq_cluster netlist equals the RTL
+  make equiv-eco    PASS: wleq_cluster netlist equals the RTL
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +280,7 @@ top. Its ``except`` list names the spare flops, the renamed registers and five r
 the frozen check reported that it allowed 16 clock tree changes (the 8 renamed registers as sinks of the
 same leaf nets) and 21 placement changes.
 
-``make equiv-eco`` proved the final netlist equal to the resynthesized patched RTL (``eqcheck PASS``),
+``make equiv-eco`` proved the final netlist equal to the resynthesized patched RTL,
 and failed on a scratch ECO with one mask pin fed from the wrong net, on the ECO netlist against revision
 A's RTL, and on revision A's netlist against revision B's RTL. A stage with ``ECO_HOLD_TARGET=60`` stopped
 with FLW-977 (hold 48.6 ps on the changed registers), as the script stops instead of repairing.
