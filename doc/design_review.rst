@@ -97,11 +97,11 @@ by the module that holds them, and a second test in the same run by its ``then=`
      - minor
      - Block start and tag on ``pair_``.
      - ``then=lane3_block_start`` shows the first granted pair carrying the flag when an update holds lane
-       3 at a block's first completion, in both revisions. A revision B run with a lane masked at a block
-       start does not exist: at 15 valid cycles in 16 the backlog drains in the next block's first half,
-       so no update has waited 12 cycles at a first completion, and a count of such block starts in
-       ``test=starvation`` read 0.
-     - open for the masked case
+       3 at a block's first completion, in both revisions. In revision B, ``then=masked_block_start``
+       (``make eco-bench-block-start``) holds lane 2 busy before a first completion, a state that legal
+       traffic never reaches, so that revision B's wait counter masks lane 2. Pair 127 is then dispatched
+       first and carries the block start and tag on ``pair_`` and ``eq_``.
+     - exists
    * - 9
      - Mirror rows were saturated to 12 bits and then conjugated. A Q of -2100 saturates to -2048, and its
        12-bit negation wraps to -2048 instead of giving +2047.

@@ -234,9 +234,10 @@ otherwise starve updates in fast polarization-tracking traffic, because during a
 granted again as soon as it is free. Both revisions are delivered.
 
 The first pair of each block that is granted carries ``pair_block_start``, whatever its index, and every
-pair carries its block's tag on ``pair_block_tag``. Pairs complete from pair 127 down, but when a tap
-update holds lane 3 at that moment, pairs 126 to 124 are granted before 127, and the flag goes with pair
-126. Pairs are output in grant order, so the flag marks the first output pair of the block on
+pair carries its block's tag on ``pair_block_tag``. Pairs 126 and 127 complete first, and pair 126
+counts as the older, so it normally carries the flag. When a tap update holds lane 3 at that moment,
+pairs 126 to 124 are granted before 127, and the flag stays with pair 126. When lane 2 is held instead
+(busy with an update, or masked in revision B), pair 127 is granted first and carries the flag. Pairs are output in grant order, so the flag marks the first output pair of the block on
 ``eq_block_start``, and the update partition starts its capture on that same pair.
 
 In the trial RTL each lane keeps its own busy counter, reports it on ``lane_busy`` from a register and

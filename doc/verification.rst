@@ -283,7 +283,8 @@ Revision B
 Revision B's bench is the same testbench with ``eco/bench.patch`` applied and ``+revision=B`` on the
 runs whose expectations depend on the dispatcher rule (``eco/design.patch``). ``make eco-rtl`` writes the
 patched copy, and sign-off of ``signoff/wleq_cluster-eco.toml`` runs all twelve runs on revision B's RTL
-and netlists. The patch adds one run and makes two revision-aware.
+and netlists. The patch adds ``starvation`` to those runs, makes two runs revision-aware, and adds
+``masked_block_start``, which forces dispatcher state and therefore runs only in its own make target.
 
 ``starvation`` streams 15 valid cycles in 16 with tap updates at the smallest spacings, stepping
 UPDATE_SPACING from 32 to 35 every 8 blocks so that each request meets its lane in all four phases of the
@@ -322,12 +323,24 @@ mask after 10, 4 or 2 cycles of waiting, and with revision B's RTL under ``+revi
 clears one cycle after the grant cannot be seen at any port, because the update holds its lane for 4
 cycles, and only the equivalence proof of the ECO netlist against the patched RTL catches it.
 
-No run reaches a block start while a lane is masked. In traffic of 15 valid cycles in 16 each block's
-backlog drains in the next block's first half, so a pending update is granted long before it has
-waited 12 cycles at the next first completion. A count of such block starts added to ``starvation`` read
-0 and was taken out again. Reaching the case needs traffic denser than the specification's framing,
-in which park overruns are specified. The first granted pair of a block, whatever its index, carries the
-block start in both revisions, which ``lane3_block_start`` shows in revision A.
+Legal traffic never reaches a block start while a lane is masked. In traffic of 15 valid cycles in 16
+each block's backlog drains in the next block's first half, so every lane is idle before the next first
+completion and a pending update is granted in its first cycle. A count of such block starts added to
+``starvation`` read 0 and was taken out again.
+
+``masked_block_start`` (revision B only, ``make eco-bench-block-start``) reaches the case by forcing one
+register for a few cycles. From the request of pair 126's update until the cycle before the block's first
+completion, it holds lane 2's busy counter in the dispatcher at 1, and nothing else is forced. Revision
+B's own wait counter then sets the mask of lane 2, and the run checks cycle by cycle that at the first
+completion the update is pending, lane 2 is free and masked, and pair 127 is dispatched first with the
+block start and the block's tag on ``pair_``. It then checks that pair 127 is the block's first output
+with the block start and tag on ``eq_``, that the update is granted 3 cycles after the first completion,
+that the next tap round comes from the following block (no capture can open on a masked block, because
+an update is pending only while a round is running), that no output is unknown and that PARK_OVERRUNS
+stays 0. It fails under ``+revision=A``. It was seen to fail with the force removed, with the block
+start tied to pair 126 instead of the first dispatched pair, on revision A's RTL under ``+revision=B``,
+and with an unknown value on an idle ``eq_`` output. ``update_then_filter`` under revision B also moves
+the block start to pair 127, through a lane 2 that a granted update keeps busy.
 
 Not covered
 -----------
@@ -338,7 +351,9 @@ faults that the reset, saturation and revision B runs were seen to fail on were 
 simulator only. Revision B's bench does not run in CI, because a second compile of the bench would take
 CI past its time budget; it runs in ``make signoff``. Dense traffic beyond 15 in 16 on revision B is not
 checked, and in revision A's bench ``update_then_filter`` and ``lane3_block_start`` fail on a read in the
-cycle of a write but not on a bin overwritten earlier. The RTL assertion on the request spacing in
+cycle of a write but not on a bin overwritten earlier. The bench's check that ``eq_`` fields are 0
+while ``eq_valid`` is low compares with ``!=``, so it misses unknown values there; only
+``masked_block_start`` watches the outputs for unknown values. The RTL assertion on the request spacing in
 ``wleq_update_req`` compares with the live UPDATE_SPACING while the request logic uses a registered copy,
 so a write to UPDATE_SPACING in the cycle of a request gives a false assertion failure; the bench writes
 the register away from requests.

@@ -17,6 +17,14 @@
      end
 -    $display("cycle %0d: %0d updates granted, dense traffic starts", cycle, updates);
 +    else begin
++
++      // Let the round run without traffic up to pair 120
++      updates = 0;
++      while (updates < 120 && cycle < max_cycles - 8000) begin
++        repeat (200) @(negedge clk);
++        axi_get(ADDR_UPDATES, updates);
++      end
++      $display("cycle %0d: %0d updates granted, dense traffic starts", cycle, updates);
  
 -    // Dense blocks, two idle cycles once the update of pair 126 is due
 -    attempts = 0;
@@ -26,14 +34,6 @@
 -    while (!target_seen && attempts < 14) begin
 -      wait (block_count > started);
 -      started++;
-+      // Let the round run without traffic up to pair 120
-+      updates = 0;
-+      while (updates < 120 && cycle < max_cycles - 8000) begin
-+        repeat (200) @(negedge clk);
-+        axi_get(ADDR_UPDATES, updates);
-+      end
-+      $display("cycle %0d: %0d updates granted, dense traffic starts", cycle, updates);
-+
 +      // Dense blocks, two idle cycles once the update of pair 126 is due
 +      attempts = 0;
 +      dynamic_tail_gaps = 4;
@@ -98,6 +98,14 @@
      end
 -    $display("cycle %0d: %0d updates granted, dense traffic starts", cycle, updates);
 +    else begin
++
++      // Let the round run without traffic up to pair 120
++      updates = 0;
++      while (updates < 120 && cycle < max_cycles - 8000) begin
++        repeat (200) @(negedge clk);
++        axi_get(ADDR_UPDATES, updates);
++      end
++      $display("cycle %0d: %0d updates granted, dense traffic starts", cycle, updates);
  
 -    // Dense blocks, two idle cycles once the update of pair 127 is due
 -    attempts = 0;
@@ -107,14 +115,6 @@
 -    while (target_block < 0 && attempts < 14) begin
 -      wait (block_count > started);
 -      started++;
-+      // Let the round run without traffic up to pair 120
-+      updates = 0;
-+      while (updates < 120 && cycle < max_cycles - 8000) begin
-+        repeat (200) @(negedge clk);
-+        axi_get(ADDR_UPDATES, updates);
-+      end
-+      $display("cycle %0d: %0d updates granted, dense traffic starts", cycle, updates);
-+
 +      // Dense blocks, two idle cycles once the update of pair 127 is due
 +      attempts = 0;
 +      dynamic_tail_gaps = 4;
@@ -140,7 +140,7 @@
      end
  
      // Run until the capture of the target block shows in the taps
-@@ -3421,13 +3446,620 @@
+@@ -3421,10 +3446,762 @@
        for (int p = 124; p < 127; p++)
          if (!pair_seen[slot][p] || pair_out_cycle[slot][p] >= pair_out_cycle[slot][127])
            fail($sformatf("pair 127 out before pair %0d, so its lane was not held by the update", p));
@@ -684,9 +684,9 @@
 +    if (margin_first < 2 || margin_second < 2)
 +      fail("a park entry is overwritten before the cycle after its read");
 +    check_counters(STARVATION_BLOCKS, 0, 0);
-     finish_run();
-   endtask
- 
++    finish_run();
++  endtask
++
 +  // Update timed against a block's first completion
 +
 +  // Spacing that keeps the other updates out of the timed blocks, and how many updates ahead it is set
@@ -704,21 +704,11 @@
 +    return revision == "B";
 +  endfunction
 +
-+  // Bring the update of pair target to the free cycle ahead of a block's first completion
-+  // A dense block leaves a backlog in which every lane is granted once in 4 cycles up to 2 cycles before the
-+  // next block's first completion is on the pins, so lane 2 is free one cycle before it and lane 3 in that
-+  // cycle. Revision A holds an update through the backlog, but revision B grants it there once it has waited
-+  // 12 cycles, so the update must come due late in the backlog. The requests are slowed down so that no other
-+  // update is pending then, and the grant of the update before the target is read off UPDATES in idle time,
-+  // where every update is granted in its first pending cycle.
-+  task automatic time_target_update(int target);
++  // Slow the requests down ahead of pair target and find the cycles in which its update comes due
++  task automatic find_target_due(int target, output longint due_early, output longint due_late);
 +    logic [31:0] updates;
 +    longint read_before;
 +    longint read_after;
-+    longint due_early;
-+    longint due_late;
-+    longint second;
-+    longint start;
 +
 +    // Slow the requests down a few updates ahead of the target
 +    updates = 0;
@@ -740,6 +730,21 @@
 +      fail($sformatf("UPDATES reads %0d, not %0d, after the update before pair %0d", updates, target, target));
 +    due_early = read_before - COUNT_DELAY + 1 + TIMED_SPACING + REQUEST_DELAY;
 +    due_late = read_after - COUNT_DELAY + TIMED_SPACING + REQUEST_DELAY;
++  endtask
++
++  // Bring the update of pair target to the free cycle ahead of a block's first completion
++  // A dense block leaves a backlog in which every lane is granted once in 4 cycles up to 2 cycles before the
++  // next block's first completion is on the pins, so lane 2 is free one cycle before it and lane 3 in that
++  // cycle. Revision A holds an update through the backlog, but revision B grants it there once it has waited
++  // 12 cycles, so the update must come due late in the backlog. The requests are slowed down so that no other
++  // update is pending then, and the grant of the update before the target is read off UPDATES in idle time,
++  // where every update is granted in its first pending cycle.
++  task automatic time_target_update(int target);
++    longint due_early;
++    longint due_late;
++    longint second;
++    longint start;
++    find_target_due(target, due_early, due_late);
 +
 +    // Start a dense block and the target block after it
 +    second = (due_early + due_late) / 2 + TIMED_AHEAD;
@@ -758,10 +763,147 @@
 +                     second_cycle[target_block % HISTORY][126], second));
 +  endtask
 +
-   // Run selection
++  // Block start with a masked lane
++
++  // Pair 126 completes first in a block, so an update of it that is pending there masks lane 2 and pair 127
++  // is dispatched first. The first completion comes this many cycles after the update's latest due cycle.
++  localparam int MASKED_PAIR = 126;
++  localparam int MASKED_LANE = 2;
++  localparam int MASKED_AHEAD = 15;
++
++  // Output cycles with an unknown value
++  bit watch_unknown;
++  int unknown_outputs;
++  longint first_unknown;
++
++  always @(negedge clk)
++    if (watch_unknown && $isunknown({eq_valid, eq_block_start, eq_block_tag, eq_pair, eq_lower, eq_upper})) begin
++      if (unknown_outputs == 0)
++        first_unknown = cycle;
++      unknown_outputs++;
++    end
++
++  // Revision B with the update of pair 126 pending for 12 cycles at a block's first completion, so that its
++  // lane is masked there and the block start goes with pair 127
++  task automatic run_masked_block_start();
++    logic [31:0] updates;
++    longint due_early;
++    longint due_late;
++    longint second;
++    longint completion;
++    longint requested;
++    longint first;
++    int lead;
++    int slot;
++    max_cycles = cycle + 20000;
++    if (!expect_revision_b()) begin
++      $display("masked_block_start: the pair mask is set only by revision B's dispatcher, select it with +revision=B");
++      fail("masked_block_start does not run under revision A");
++      finish_run();
++      return;
++    end
++    start_run();
++    stimulus = STIM_QPSK;
++    axi_write(ADDR_NOMINAL_POWER, 3800);
++    core_reset_release();
++    wait_init();
++    unknown_outputs = 0;
++    watch_unknown = 1'b1;
++    queue_blocks(SETTLE_BLOCKS, plan());
++    wait_blocks_done();
++
++    // Start a block that completes its first pairs well after the update of pair 126 is due
++    find_target_due(MASKED_PAIR, due_early, due_late);
++    second = due_late + MASKED_AHEAD - 1;
++    completion = second + 1;
++    lead = 0;
++    for (int t = 0; t < 64 || (pattern_phase + lead) % 16 == 15; lead++)
++      if ((pattern_phase + lead) % 16 != 15)
++        t++;
++    $display("cycle %0d: update of pair %0d due in cycles %0d to %0d, target block's first completion in cycle %0d",
++             cycle, MASKED_PAIR, due_early, due_late, completion);
++    if (second - lead <= cycle + 2)
++      fail($sformatf("target block would start in cycle %0d, in the past", second - lead));
++    stream_earliest = second - lead;
++    target_block = block_count;
++    slot = target_block % HISTORY;
++    queue_blocks(7, plan());
++
++    // Hold lane 2 busy from the request up to the first completion
++    // Before a first completion every lane is idle in legal traffic, so the update is granted in its first
++    // pending cycle and never waits the 12 cycles that set the mask. The force stands in for a busy lane.
++    requested = -1;
++    while (cycle < completion - 1) begin
++      @(negedge clk);
++      if (requested < 0 && dut.u_dispatch.upd_req_valid && dut.u_dispatch.upd_req_pair == MASKED_PAIR) begin
++        requested = cycle;
++        force dut.u_dispatch.busy_count_q[MASKED_LANE] = 2'd1;
++      end
++    end
++    release dut.u_dispatch.busy_count_q[MASKED_LANE];
++    $display("cycle %0d: update of pair %0d requested in cycle %0d, lane %0d held busy up to here", cycle,
++             MASKED_PAIR, requested, MASKED_LANE);
++    if (requested < 0)
++      fail($sformatf("no request for pair %0d before the first completion, so the force missed", MASKED_PAIR));
++
++    // Check the first completion
++    @(negedge clk);
++    $display("cycle %0d: completion %0b, update pending %0b for pair %0d, mask %b, lane busy %b", cycle,
++             dut.u_dispatch.completion, dut.u_dispatch.update_pending_q, dut.u_dispatch.update_pair_q,
++             dut.u_dispatch.pair_mask_q, dut.u_dispatch.lane_busy);
++    if (second_cycle[slot][126] != second || !dut.u_dispatch.completion)
++      fail($sformatf("block %0d does not complete its first pairs in cycle %0d", target_block, completion));
++    if (!dut.u_dispatch.update_pending_q || dut.u_dispatch.update_pair_q != MASKED_PAIR)
++      fail($sformatf("no update of pair %0d pending at the first completion, so the force missed", MASKED_PAIR));
++    if (!dut.u_dispatch.pair_mask_q[MASKED_LANE] || dut.u_dispatch.lane_busy[MASKED_LANE])
++      fail($sformatf("lane %0d is not free and masked at the first completion, so the force missed", MASKED_LANE));
++
++    // Check the first dispatched pair on pair_
++    @(negedge clk);
++    $display("cycle %0d: pair_ valid %0b, pair %0d, block start %0b, tag %0d", cycle, dut.u_dispatch.pair_valid,
++             dut.u_dispatch.pair_index, dut.u_dispatch.pair_block_start, dut.u_dispatch.pair_block_tag);
++    if (!dut.u_dispatch.pair_valid || dut.u_dispatch.pair_index == MASKED_PAIR)
++      fail($sformatf("pair %0d, the first completed, is also the first dispatched, so no reorder was seen", MASKED_PAIR));
++    if (!dut.u_dispatch.pair_block_start || dut.u_dispatch.pair_index != 127
++        || dut.u_dispatch.pair_block_tag != block_tag[slot])
++      fail($sformatf("the block start and tag %0d of block %0d do not go with pair 127 on pair_", block_tag[slot],
++                     target_block));
++
++    // Check the block start on eq_
++    wait_cycle(second + LATENCY);
++    $display("cycle %0d: eq_ valid %0b, pair %0d, block start %0b, tag %0d", cycle, eq_valid, eq_pair,
++             eq_block_start, eq_block_tag);
++    if (!eq_valid || !eq_block_start || eq_pair != 127 || eq_block_tag != block_tag[slot])
++      fail($sformatf("pair 127 of block %0d is not out first with the block start and tag %0d", target_block,
++                     block_tag[slot]));
++
++    // Let the round end, so that the next capture opens on the block after the masked one
++    do
++      axi_get(ADDR_UPDATES, updates);
++    while (updates < MASKED_PAIR + 1 && cycle < max_cycles - 8000);
++    axi_write(ADDR_UPDATE_SPACING, 32);
++    wait_blocks_done();
++    first = pair_out_cycle[slot][127];
++    $display("masked_block_start: block %0d, pairs 124, 125 and 126 out %0d, %0d and %0d cycles after pair 127",
++             target_block, pair_out_cycle[slot][124] - first, pair_out_cycle[slot][125] - first,
++             pair_out_cycle[slot][126] - first);
++    if (first_out_cycle[slot] != first)
++      fail($sformatf("block %0d's first output is not pair 127", target_block));
++    if (pair_out_cycle[slot][126] - first != 7)
++      fail("the update of pair 126 was not granted 3 cycles after the first completion, with lanes 0, 1 and 3 busy");
++    $display("masked_block_start: %0d tap rounds, the last from block %0d", rounds_found, round_block);
++    if (round_block != target_block + 1)
++      fail($sformatf("tap round after the masked block from block %0d, not %0d", round_block, target_block + 1));
++    watch_unknown = 1'b0;
++    $display("masked_block_start: %0d output cycles with an unknown value", unknown_outputs);
++    if (unknown_outputs != 0)
++      fail($sformatf("unknown value on the outputs in %0d cycles, the first in cycle %0d", unknown_outputs,
++                     first_unknown));
++    axi_expect(ADDR_PARK_OVERRUNS, 0);
+     finish_run();
+   endtask
  
-   task automatic run_named(string name);
-@@ -3445,6 +4077,7 @@
+@@ -3445,6 +4222,7 @@
        "update_then_filter": run_update_then_filter();
        "malformed": run_malformed();
        "schedule": run_schedule();
@@ -769,3 +911,11 @@
        "tag_repeat": run_tag_repeat();
        "reset_stale_errors": run_reset_stale_errors();
        "reset_timing": run_reset_timing();
+@@ -3452,6 +4230,7 @@
+       "tap_limits": run_tap_limits();
+       "axi_reset_in_flight": run_axi_reset_in_flight();
+       "core_reset_read": run_core_reset_read();
++      "masked_block_start": run_masked_block_start();
+       default: begin
+         $display("BENCH FAIL: unknown test %s", name);
+         $finish;

@@ -45,3 +45,10 @@ eco-bench-reference: eco/bench.patch $(eco_copied)
 	sed -i "s#\"\(rtl\|tb\)/#\"$(ECO_REFERENCE)/src/\1/#" $(ECO_REFERENCE)/src/design.json
 	bash tools/sim_bench.sh --design $(ECO_REFERENCE)/src/design.json --build $(ECO_REFERENCE)/bench \
 	  "+test=starvation +revision=A"
+
+# Revision B's run with lane 2 masked at a block's first completion, which
+# the bench reaches by holding the lane busy for a few cycles
+.PHONY: eco-bench-block-start
+eco-bench-block-start: $(ECO_DESIGN_JSON)
+	bash tools/sim_bench.sh --design $(ECO_DESIGN_JSON) --build $(ECO_BUILD)/bench_block_start \
+	  "+test=update_then_filter +then=masked_block_start +revision=B"
