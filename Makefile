@@ -176,9 +176,13 @@ ci-place: $(call stamp,wleq_lane,gplace)
 
 # Continuous integration: function, trace, model, placement, equivalence, early sign-off
 CI := $(BUILD)/ci
-.PHONY: ci ci-function ci-trace ci-model ci-equiv ci-early
-ci: ci-model ci-trace ci-function ci-place ci-equiv ci-early
+.PHONY: ci ci-function ci-trace ci-model ci-equiv ci-early ci-eco
+ci: ci-model ci-trace ci-function ci-eco ci-place ci-equiv ci-early
 	@echo "CI PASS"
+
+# Revision B's bench on its patched RTL, and its starvation run on revision A
+ci-eco:
+	$(MAKE) --no-print-directory eco-bench eco-bench-block-start eco-bench-reference
 
 ci-function:
 	signoff run signoff/wleq_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI)/function

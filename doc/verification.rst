@@ -348,8 +348,8 @@ Not covered
 The STATUS clear timing is tested on the frame-error bit only. A core reset with a transfer in flight is
 tested with a read of BLOCKS alone, not with a write to STATUS or a read of another status register. The
 faults that the reset, saturation and revision B runs were seen to fail on were run in the four-state
-simulator only. Revision B's bench does not run in CI, because a second compile of the bench would take
-CI past its time budget; it runs in ``make signoff``. Dense traffic beyond 15 in 16 on revision B is not
+simulator only. Revision B's bench runs in CI only in the four-state simulator (``make ci-eco``, under
+a minute), while sign-off's two-state compile of it runs in ``make signoff``. Dense traffic beyond 15 in 16 on revision B is not
 checked, and in revision A's bench ``update_then_filter`` and ``lane3_block_start`` fail on a read in the
 cycle of a write but not on a bin overwritten earlier. The bench's check that ``eq_`` fields are 0
 while ``eq_valid`` is low compares with ``!=``, so it misses unknown values there; only
