@@ -125,8 +125,12 @@ of ``scan_out`` where the SDC makes them false. No model of the shift mode is pr
 paths are timed with the netlists, the SPEF and ``sdc/wleq_cluster.shift.sdc``.
 
 The cluster's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 483 ps at the
-slow corner, against about 315 ps at the latest register in the layout's own timing. Until that
-difference is understood, take the clock insertion delay from the Clocks section, not from the model.
+slow corner. That is the latest AXI4-Lite register, which ``clk`` reaches through the divider, the clock
+mux and the divided clock's own tree. In a timing session of the release record without derates, the
+core clock reached the divider at 261 ps, the divided clock's root at 384 to 397 ps and the AXI4-Lite
+registers at 461 to 483 ps, which is exactly the model's figure. The core clock's registers see the much
+shorter insertion delay given in the Clocks section, and your tree must be balanced to that figure, not
+to the model's.
 
 
 Clocks

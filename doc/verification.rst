@@ -330,7 +330,10 @@ completion and a pending update is granted in its first cycle. A count of such b
 
 ``masked_block_start`` (revision B only, ``make eco-bench-block-start``) reaches the case by forcing one
 register for a few cycles. From the request of pair 126's update until the cycle before the block's first
-completion, it holds lane 2's busy counter in the dispatcher at 1, and nothing else is forced. Revision
+completion, it holds lane 2's busy counter in the dispatcher at 1, and nothing else is forced. The force
+and the copies of the dispatcher's state that the run checks sit in a wrapper, ``eco/block_start_top.sv``,
+which is the top of this run only, so the bench that sign-off runs on the netlists never reaches inside
+the design. Without the wrapper the run fails. Revision
 B's own wait counter then sets the mask of lane 2, and the run checks cycle by cycle that at the first
 completion the update is pending, lane 2 is free and masked, and pair 127 is dispatched first with the
 block start and the block's tag on ``pair_``. It then checks that pair 127 is the block's first output

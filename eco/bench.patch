@@ -140,7 +140,7 @@
      end
  
      // Run until the capture of the target block shows in the taps
-@@ -3421,10 +3446,762 @@
+@@ -3421,10 +3446,776 @@
        for (int p = 124; p < 127; p++)
          if (!pair_seen[slot][p] || pair_out_cycle[slot][p] >= pair_out_cycle[slot][127])
            fail($sformatf("pair 127 out before pair %0d, so its lane was not held by the update", p));
@@ -776,6 +776,21 @@
 +  int unknown_outputs;
 +  longint first_unknown;
 +
++  // Dispatcher state for masked_block_start, written by the wrapper in eco/block_start_top.sv
++  // The bench itself never reaches inside the design, so that it also runs on the netlists.
++  bit probe_attached;
++  bit probe_hold;
++  longint probe_requested;
++  logic probe_completion;
++  logic probe_update_pending;
++  logic [6:0] probe_update_pair;
++  logic [3:0] probe_mask;
++  logic [3:0] probe_lane_busy;
++  logic probe_pair_valid;
++  logic [6:0] probe_pair_index;
++  logic probe_pair_block_start;
++  logic [3:0] probe_pair_block_tag;
++
 +  always @(negedge clk)
 +    if (watch_unknown && $isunknown({eq_valid, eq_block_start, eq_block_tag, eq_pair, eq_lower, eq_upper})) begin
 +      if (unknown_outputs == 0)
@@ -831,16 +846,16 @@
 +
 +    // Hold lane 2 busy from the request up to the first completion
 +    // Before a first completion every lane is idle in legal traffic, so the update is granted in its first
-+    // pending cycle and never waits the 12 cycles that set the mask. The force stands in for a busy lane.
-+    requested = -1;
-+    while (cycle < completion - 1) begin
++    // pending cycle and never waits the 12 cycles that set the mask. The held busy counter stands in for a
++    // busy lane.
++    if (!probe_attached)
++      fail("masked_block_start needs the dispatcher probe of eco/block_start_top.sv (make eco-bench-block-start)");
++    probe_requested = -1;
++    probe_hold = 1'b1;
++    while (cycle < completion - 1)
 +      @(negedge clk);
-+      if (requested < 0 && dut.u_dispatch.upd_req_valid && dut.u_dispatch.upd_req_pair == MASKED_PAIR) begin
-+        requested = cycle;
-+        force dut.u_dispatch.busy_count_q[MASKED_LANE] = 2'd1;
-+      end
-+    end
-+    release dut.u_dispatch.busy_count_q[MASKED_LANE];
++    probe_hold = 1'b0;
++    requested = probe_requested;
 +    $display("cycle %0d: update of pair %0d requested in cycle %0d, lane %0d held busy up to here", cycle,
 +             MASKED_PAIR, requested, MASKED_LANE);
 +    if (requested < 0)
@@ -849,23 +864,22 @@
 +    // Check the first completion
 +    @(negedge clk);
 +    $display("cycle %0d: completion %0b, update pending %0b for pair %0d, mask %b, lane busy %b", cycle,
-+             dut.u_dispatch.completion, dut.u_dispatch.update_pending_q, dut.u_dispatch.update_pair_q,
-+             dut.u_dispatch.pair_mask_q, dut.u_dispatch.lane_busy);
-+    if (second_cycle[slot][126] != second || !dut.u_dispatch.completion)
++             probe_completion, probe_update_pending, probe_update_pair, probe_mask, probe_lane_busy);
++    if (second_cycle[slot][126] != second || probe_completion !== 1'b1)
 +      fail($sformatf("block %0d does not complete its first pairs in cycle %0d", target_block, completion));
-+    if (!dut.u_dispatch.update_pending_q || dut.u_dispatch.update_pair_q != MASKED_PAIR)
++    if (probe_update_pending !== 1'b1 || probe_update_pair !== 7'(MASKED_PAIR))
 +      fail($sformatf("no update of pair %0d pending at the first completion, so the force missed", MASKED_PAIR));
-+    if (!dut.u_dispatch.pair_mask_q[MASKED_LANE] || dut.u_dispatch.lane_busy[MASKED_LANE])
++    if (probe_mask[MASKED_LANE] !== 1'b1 || probe_lane_busy[MASKED_LANE] !== 1'b0)
 +      fail($sformatf("lane %0d is not free and masked at the first completion, so the force missed", MASKED_LANE));
 +
 +    // Check the first dispatched pair on pair_
 +    @(negedge clk);
-+    $display("cycle %0d: pair_ valid %0b, pair %0d, block start %0b, tag %0d", cycle, dut.u_dispatch.pair_valid,
-+             dut.u_dispatch.pair_index, dut.u_dispatch.pair_block_start, dut.u_dispatch.pair_block_tag);
-+    if (!dut.u_dispatch.pair_valid || dut.u_dispatch.pair_index == MASKED_PAIR)
++    $display("cycle %0d: pair_ valid %0b, pair %0d, block start %0b, tag %0d", cycle, probe_pair_valid,
++             probe_pair_index, probe_pair_block_start, probe_pair_block_tag);
++    if (probe_pair_valid !== 1'b1 || probe_pair_index === 7'(MASKED_PAIR))
 +      fail($sformatf("pair %0d, the first completed, is also the first dispatched, so no reorder was seen", MASKED_PAIR));
-+    if (!dut.u_dispatch.pair_block_start || dut.u_dispatch.pair_index != 127
-+        || dut.u_dispatch.pair_block_tag != block_tag[slot])
++    if (probe_pair_block_start !== 1'b1 || probe_pair_index !== 7'd127
++        || probe_pair_block_tag !== block_tag[slot])
 +      fail($sformatf("the block start and tag %0d of block %0d do not go with pair 127 on pair_", block_tag[slot],
 +                     target_block));
 +
@@ -903,7 +917,7 @@
      finish_run();
    endtask
  
-@@ -3445,6 +4222,7 @@
+@@ -3445,6 +4236,7 @@
        "update_then_filter": run_update_then_filter();
        "malformed": run_malformed();
        "schedule": run_schedule();
@@ -911,7 +925,7 @@
        "tag_repeat": run_tag_repeat();
        "reset_stale_errors": run_reset_stale_errors();
        "reset_timing": run_reset_timing();
-@@ -3452,6 +4230,7 @@
+@@ -3452,6 +4244,7 @@
        "tap_limits": run_tap_limits();
        "axi_reset_in_flight": run_axi_reset_in_flight();
        "core_reset_read": run_core_reset_read();

@@ -47,8 +47,16 @@ eco-bench-reference: eco/bench.patch $(eco_copied)
 	  "+test=starvation +revision=A"
 
 # Revision B's run with lane 2 masked at a block's first completion, which
-# the bench reaches by holding the lane busy for a few cycles
+# the bench reaches by holding the lane busy for a few cycles. The wrapper that
+# holds it reaches inside the dispatcher, so it is the top of this run only and
+# stays out of the bench that sign-off runs on the netlists.
+ECO_PROBE_DESIGN := $(ECO_BUILD)/bench_block_start/design.json
+
 .PHONY: eco-bench-block-start
-eco-bench-block-start: $(ECO_DESIGN_JSON)
-	bash tools/sim_bench.sh --design $(ECO_DESIGN_JSON) --build $(ECO_BUILD)/bench_block_start \
+eco-bench-block-start: $(ECO_DESIGN_JSON) eco/block_start_top.sv
+	mkdir -p $(dir $(ECO_PROBE_DESIGN))
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["bench"]["files"].append("eco/block_start_top.sv"); d["bench"]["top"] = "wleq_block_start_top"; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_DESIGN_JSON) $(ECO_PROBE_DESIGN)
+	bash tools/sim_bench.sh --design $(ECO_PROBE_DESIGN) --build $(ECO_BUILD)/bench_block_start \
 	  "+test=update_then_filter +then=masked_block_start +revision=B"
