@@ -180,8 +180,12 @@ CI := $(BUILD)/ci
 ci: ci-model ci-trace ci-function ci-eco ci-place ci-equiv ci-early
 	@echo "CI PASS"
 
-# Revision B's bench on its patched RTL, and its starvation run on revision A
+# Revision B's design and bench on its patched RTL, and its starvation run on
+# revision A. The design check also stops a bench that reaches inside the
+# design, which would not build on the netlists.
 ci-eco:
+	$(MAKE) --no-print-directory eco-rtl
+	signoff run signoff/wleq_cluster-eco.toml --only lock,design --out $(CI)/design_eco
 	$(MAKE) --no-print-directory eco-bench eco-bench-block-start eco-bench-reference
 
 ci-function:
