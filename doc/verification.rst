@@ -266,8 +266,8 @@ Target          Figure                    Check
                                           estimated parasitics and ideal clocks, and fails.
 ``slvt-share``  ``slvt_share_pct``        SLVT cells over all standard cells except taps, fillers and
                                           decaps, each lane counted four times, at most 32%.
-``routed-       pass or fail of each      every level's final DEF: no cell, wire, via or supply shape
-floorplan``     level                     on M1 to M5 or V1 to V5 inside the keep-out, no shape above
+routed-         pass or fail of each      every level's final DEF: no cell, wire, via or supply shape
+floorplan       level                     on M1 to M5 or V1 to V5 inside the keep-out, no shape above
                                           the level's top layer, partition utilization, channel
                                           widths, pin sides and macro orientation
 =============== ========================= ==========================================================

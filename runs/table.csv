@@ -70,3 +70,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 017_release_1_0,wleq_lane,signoff,24.7,n/a,6.1,0,0,2906.4
 017_release_1_0,wleq_update,signoff,28.0,n/a,14.3,0,0,2958.3
 017_release_1_0,wleq_cluster,signoff,46.8,n/a,6.1,0,0,2350.1
+018_release_1_0_both,wleq_lane,signoff,24.7,n/a,6.1,0,0,2906.4
+018_release_1_0_both,wleq_update,signoff,28.0,n/a,14.3,0,0,2958.3
+018_release_1_0_both,wleq_cluster,signoff,46.8,n/a,6.1,0,0,2350.1
+018_release_1_0_both,wleq_cluster-eco,signoff,46.7,n/a,6.1,0,0,2349.9
