@@ -20,6 +20,19 @@ foreach layer_name {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$box_dbu
 }
 
+# Open M6 and M7 over part of the keep-out for the monitor's own wires and
+# supply, which would otherwise be enclosed by the top's signal routes and
+# straps on their way above M7
+if {[info exists ::env(MONITOR_OPENING)]} {
+  lassign $::env(MONITOR_OPENING) left bottom right top
+  set opening [list [expr {$x0 + $left}] [expr {$y0 + $bottom}] [expr {$x0 + $right}] [expr {$y0 + $top}]]
+  set opening_dbu [lmap value $opening {expr {round($value * $dbu)}}]
+  foreach layer_name {M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$opening_dbu
+  }
+  puts [format "Monitor opening: %.3f %.3f %.3f %.3f, M6 and M7 blocked" {*}$opening]
+}
+
 # Cut the rows that cross it, so that no cell or follow-pin rail lands inside
 lassign $box_dbu bx0 by0 bx1 by1
 foreach row [$block getRows] {

@@ -1,6 +1,7 @@
 # Layout picture of a routed level
 
 import os
+import re
 import struct
 import zlib
 
@@ -132,6 +133,43 @@ for y in range(height):
                     round(((color >> shift) & 0xff) * (1 - alpha) + ((over >> shift) & 0xff) * alpha) << shift
                     for shift in (0, 8, 16))
         picture.set_pixel(x, y, color & 0xfff0f0f0)
+
+# Mark the spare cells, each a white dot and each group in a cyan frame,
+# since at this scale a cell is smaller than a pixel
+spares = {}
+units = 1000.0
+with open(def_file) as handle:
+    for line in handle:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        match = re.match(r"\s*-\s+(spare_(\S+)_[a-z0-9]+_\d+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if match:
+            spares.setdefault(match.group(2), []).append((int(match.group(3)) / units, int(match.group(4)) / units))
+
+
+def pixel(x, y):
+    return (round((x - frame.left) / frame.width() * (width - 1)),
+            round((frame.top - y) / frame.height() * (height - 1)))
+
+
+for group, places in sorted(spares.items()):
+    points = [pixel(x, y) for x, y in places]
+    left, right = min(p[0] for p in points) - 3, max(p[0] for p in points) + 3
+    bottom, top_edge = max(p[1] for p in points) + 3, min(p[1] for p in points) - 3
+    for x in range(left, right + 1):
+        for y in (top_edge, bottom):
+            if 0 <= x < width and 0 <= y < height:
+                picture.set_pixel(x, y, 0xff00f0f0)
+    for y in range(top_edge, bottom + 1):
+        for x in (left, right):
+            if 0 <= x < width and 0 <= y < height:
+                picture.set_pixel(x, y, 0xff00f0f0)
+    for px, py in points:
+        for x in range(px - 1, px + 2):
+            for y in range(py - 1, py + 2):
+                if 0 <= x < width and 0 <= y < height:
+                    picture.set_pixel(x, y, 0xfff0f0f0)
+    print(f"layout_image: {len(places)} spare cells of the {group} group marked")
 
 # Write the PNG with the name of its generator in a text chunk after the header
 data = bytes(picture.to_png_data())

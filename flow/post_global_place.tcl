@@ -1,6 +1,6 @@
 # After the first global placement
 
-if {[info exists ::env(SPARE_CELLS)]} {
+if {[info exists ::env(SPARE_GROUPS)]} {
   source $::env(FLOW_DIR)/spares.tcl
 }
 

@@ -282,6 +282,16 @@ if {$top} {
 } else {
   lassign {0 0 0 0} x0 y0 x1 y1
 }
+# Opening on M6 and M7 over the keep-out for the monitor's own connections
+set opening {}
+if {$top && [setting MONITOR_OPENING] != ""} {
+  lassign [setting MONITOR_OPENING] left bottom right upper
+  set opening [list [expr {$x0 + round($left * $dbu)}] [expr {$y0 + round($bottom * $dbu)}] \
+    [expr {$x0 + round($right * $dbu)}] [expr {$y0 + round($upper * $dbu)}]]
+}
+set opening_low [[$tech findLayer M6] getRoutingLevel]
+set opening_high [[$tech findLayer M7] getRoutingLevel]
+
 proc overlaps {box} {
   return [expr {[$box xMin] < $::x1 && [$box xMax] > $::x0 && [$box yMin] < $::y1 && [$box yMax] > $::y0}]
 }
@@ -295,7 +305,19 @@ set inside [dict create signal 0 supply 0 pin 0]
 set inside_nets [dict create signal {} supply {} pin {}]
 set above 0
 set above_nets {}
+set in_opening [dict create signal 0 supply 0 pin 0]
+set opening_nets [dict create signal {} supply {} pin {}]
 proc note_shape {name kind low high xmin ymin xmax ymax} {
+  if {$::opening != {} && $low <= $::opening_high && $high >= $::opening_low} {
+    lassign $::opening ox0 oy0 ox1 oy1
+    if {$xmin < $ox1 && $xmax > $ox0 && $ymin < $oy1 && $ymax > $oy0} {
+      dict incr ::in_opening $kind
+      set names [dict get $::opening_nets $kind]
+      if {[llength $names] < 5 && $name ni $names} {
+        dict lappend ::opening_nets $kind $name
+      }
+    }
+  }
   if {$high > $::max_level} {
     incr ::above
     if {[llength $::above_nets] < 5 && $name ni $::above_nets} {
@@ -460,6 +482,29 @@ if {$top} {
       } else {
         lappend cells [$inst getName]
       }
+    }
+  }
+  # Monitor opening: blocked on M6 and M7 before routing, and free of wires,
+  # straps, vias and pins on those layers once routed
+  result opening.defined [expr {$opening != {}}] "MONITOR_OPENING set for the top"
+  if {$opening != {}} {
+    lassign $opening ox0 oy0 ox1 oy1
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box xMin] <= $ox0 && [$box xMax] >= $ox1 && [$box yMin] <= $oy0 && [$box yMax] >= $oy1} {
+        lappend blocked [[$box getTechLayer] getName]
+      }
+    }
+    if {$routed && $layers == {}} {
+      puts "check_floorplan: SKIP opening.routing: no routing blockages in the final DEF, wires counted below"
+    } else {
+      result opening.routing [expr {"M6" in $blocked && "M7" in $blocked}] \
+        "routing blockages on M6 and M7 over [um $ox0] [um $oy0] [um $ox1] [um $oy1], found on [join [lsort -unique $blocked]]"
+    }
+    dict for {kind label} {signal "signal wires and vias" supply "supply wires and vias" pin "port shapes"} {
+      result opening.$kind [expr {[dict get $in_opening $kind] == 0}] \
+        "[dict get $in_opening $kind] $label on M6-M7 inside the monitor opening [join [dict get $opening_nets $kind]]"
     }
   }
   result keepout.partitions [expr {$partitions == {}}] "[llength $partitions] partitions overlap it [join $partitions]"

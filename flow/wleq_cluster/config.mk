@@ -12,10 +12,25 @@ export SCAN_CHAINS = 16
 # Pair mask gates that the revision B change edits
 export KEEP_CELLS = u_dispatch.u_mask_gate*
 
-# Spare cells beside the dispatcher
-export SPARE_NEAR = u_dispatch
+# Opening on M6 and M7 for the process monitor, in um from the keep-out's
+# lower-left corner. It lies between two pairs of M7 straps and cuts one
+# pair of M6 straps, as doc/integration.rst derives.
+export MONITOR_OPENING = 6 6 15 15
+
+# Spare cell field, by module, with the reasons in flow/spares.tcl
 export SPARE_TIE = TIELOx1_ASAP7_75t_R L
-export SPARE_CELLS = SDFHx1_ASAP7_75t_R:4 NAND2x1_ASAP7_75t_R:8 NOR2x1_ASAP7_75t_R:8 XOR2x1_ASAP7_75t_R:4 INVx1_ASAP7_75t_R:8
+export SPARE_TIE_LOADS = 16
+export SPARE_GROUPS = u_dispatch u_pair_bus u_merge u_axi_regs
+export SPARE_CELLS_u_dispatch = SDFHx1_ASAP7_75t_R:8 NAND2x1_ASAP7_75t_R:14 NOR2x1_ASAP7_75t_R:14 \
+  INVx1_ASAP7_75t_R:12 XOR2x1_ASAP7_75t_R:8 NOR3x1_ASAP7_75t_R:8 NAND3x1_ASAP7_75t_R:4 \
+  AOI21x1_ASAP7_75t_R:4 OAI21x1_ASAP7_75t_R:4 AOI22x1_ASAP7_75t_R:2 OAI22x1_ASAP7_75t_R:2 \
+  XNOR2x1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:4
+SPARE_GROUP_CELLS = SDFHx1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:4 NOR2x1_ASAP7_75t_R:4 INVx1_ASAP7_75t_R:4 \
+  XOR2x1_ASAP7_75t_R:2 NOR3x1_ASAP7_75t_R:2 NAND3x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:2 \
+  OAI21x1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:1
+export SPARE_CELLS_u_pair_bus = $(SPARE_GROUP_CELLS)
+export SPARE_CELLS_u_merge = $(SPARE_GROUP_CELLS)
+export SPARE_CELLS_u_axi_regs = $(SPARE_GROUP_CELLS)
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
