@@ -101,18 +101,25 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
 reason = "the slave answers every transfer with OKAY, as the interface document specifies, so both response codes are tied to 0"
 
-# Against revision A's routed top
+# Against revision A's routed top. Revision B is a metal-only change: it
+# rewires spare cells of revision A's field and the mask register's D pins,
+# and adds, removes, moves or resizes no cell, filler and taps included.
 [frozen]
 start = "build/wleq_cluster/final/wleq_cluster.def"
-keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = [
-  "spare_sdfhx1_*", "u_dispatch.update_wait_q*", "u_dispatch.pair_mask_q*",
-  "load_slew10137", "load_slew10137_10795", "load_slew10138", "load_slew10139", "load_slew10139_10796",
-]
-reason = "revision B is a functional ECO from spare cells on the routed top. The four spare flops become update_wait_q and the pair_mask_q flops take the names that synthesis gives them in revision B, on the same clock leaves and places, so each shows as removed under its old name. The tie cells on their D pins, and the buffers and tie cells of the spare gates' inputs that the used gates no longer need, are removed. No other start cell moves."
+keep = ["clock_tree", "pins", "pin_order", "outline", "placement", "base_layers"]
+reason = "revision B rewires revision A's spare cells on metal and via layers only, so that wafers of revision A's base layers can be finished as either revision"
 
 # Size of the ECO
 [[goal]]
 figure = "eco_cells_added_and_moved"
 value = "cells_added + cells_moved"
 max = 150
+
+# Metal-only: no cell removed or resized
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
