@@ -161,5 +161,6 @@ equiv-eco: $(ECO_SYNTH)/wleq_cluster.v
 	  EQ_LIBS="$(SS_LIB_FILES) $(MACRO_LIB_FILES)" EQ_CLOCKS="$(EQ_CLOCKS)" \
 	  EQ_CONSTANTS="$(EQ_CONSTANTS_ECO)" EQ_SCAN_OUTPUTS="$(EQ_SCAN_OUTPUTS)" \
 	  EQ_HELD_PINS="$(EQ_HELD_PINS_ECO)" EQ_STAGES=$(ECO_SYNTH)/stages EQ_WORK=$(ECO_BUILD)/eqcheck \
+	  EQ_RENAME_MAP=$(or $(RENAME_MAP),$(ECO_BUILD)/final/registers.txt) EQ_RENAME_NETLIST=$(ECO_SYNTH)/wleq_cluster.v \
 	  EQ_EXTRA="$(EQ_EXTRA_wleq_cluster)" EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
 	  bash tools/eqcheck/run.sh

@@ -84,6 +84,27 @@ for held in os.environ["EQ_HELD_PINS"].split():
     if tied == 0:
         sys.exit(f"eqcheck: no pin {held} in {top}")
     print(f"tied {tied} pins {held} low")
+
+# Give registers that a metal-only ECO built from spare flops the names that
+# synthesis gives them in the netlist of the hints (EQ_RENAME_MAP lines hold
+# the RTL name and the instance name), so that the checker can pair them
+rename_map = os.environ.get("EQ_RENAME_MAP", "")
+if rename_map:
+    synthesized = open(os.environ["EQ_RENAME_NETLIST"]).read()
+    for line in open(rename_map):
+        if not line.strip():
+            continue
+        register, instance = line.split()
+        names = sorted(set(re.findall(r"\\(%s\$\S*)\s" % re.escape(register), synthesized)))
+        if len(names) != 1:
+            sys.exit(f"eqcheck: {len(names)} registers named {register} in the synthesized netlist")
+        escaped = instance if re.fullmatch(r"[A-Za-z_]\w*", instance) else "\\" + instance + " "
+        body, count = re.subn(r"(^\s*\w+\s+)" + re.escape(escaped.rstrip()) + r"(\s*\()",
+                              lambda match: match.group(1) + "\\" + names[0] + " " + match.group(2), body,
+                              flags=re.M)
+        if count != 1:
+            sys.exit(f"eqcheck: instance {instance} found {count} times in {top}")
+        print(f"renamed {instance} to {names[0]}")
 open(target, "w").write(text[:start.start()] + body + text[end:])
 PYTHON
 
