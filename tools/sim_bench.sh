@@ -61,16 +61,21 @@ for run in "${runs[@]}"; do
   echo "sim_bench: $run"
   start=$(date +%s)
   # shellcheck disable=SC2086
+  # A run passes only on a clean exit, the bench's pass line and no error
+  # line, since a failed RTL assertion prints ERROR and leaves the bench's
+  # own verdict alone
+  status=0
   poppy sim -f "$build/files.f" --top "$top" --seed "$seed" --cache "$build/cache" \
-    $run +period_ns="$period" > "$log" 2>&1 || true
+    $run +period_ns="$period" > "$log" 2>&1 || status=$?
   seconds=$(( $(date +%s) - start ))
   last=$(grep -E 'BENCH (PASS|FAIL)' "$log" | tail -1 || true)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log" \
+      && ! grep -q '^ERROR' "$log"; then
     passed=$((passed + 1))
     echo "sim_bench: $run passed in $seconds s"
   else
     failed=$((failed + 1))
-    echo "sim_bench: $run FAILED in $seconds s, see $log"
+    echo "sim_bench: $run FAILED in $seconds s (exit code $status), see $log"
     grep -E '^ERROR|BENCH FAIL|rror' "$log" | head -5 || true
   fi
 done
