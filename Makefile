@@ -163,6 +163,7 @@ views: $(foreach l,$(LEVELS),$(call stamp,$(l),views))
 # both revisions under build/views
 include eco/eco.mk
 include eco/layout.mk
+include tests/tests.mk
 VIEW_REVISIONS ?= revision_a revision_b
 include flow/views.mk
 
@@ -176,8 +177,8 @@ ci-place: $(call stamp,wleq_lane,gplace)
 
 # Continuous integration: function, trace, model, placement, equivalence, early sign-off
 CI := $(BUILD)/ci
-.PHONY: ci ci-function ci-trace ci-model ci-equiv ci-early ci-eco
-ci: ci-model ci-trace ci-function ci-eco ci-place ci-equiv ci-early
+.PHONY: ci ci-function ci-trace ci-units ci-model ci-equiv ci-early ci-eco
+ci: ci-model ci-trace ci-units ci-function ci-eco ci-place ci-equiv ci-early
 	@echo "CI PASS"
 
 # Revision B's design and bench on its patched RTL, and its starvation run on
@@ -186,13 +187,17 @@ ci: ci-model ci-trace ci-function ci-eco ci-place ci-equiv ci-early
 ci-eco:
 	$(MAKE) --no-print-directory eco-rtl
 	signoff run signoff/wleq_cluster-eco.toml --only lock,design --out $(CI)/design_eco
-	$(MAKE) --no-print-directory eco-bench eco-bench-block-start eco-bench-reference
+	$(MAKE) --no-print-directory eco-bench eco-bench-block-start eco-bench-reference eco-mask-clear-late
 
 ci-function:
 	signoff run signoff/wleq_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI)/function
 
 ci-trace:
 	tests/trace/check_trace.sh
+
+# Unit testbenches and checks that must fail on their bad inputs
+ci-units:
+	$(MAKE) --no-print-directory update-req-spacing
 
 ci-model:
 	mkdir -p $(CI)

@@ -60,3 +60,32 @@ eco-bench-block-start: $(ECO_DESIGN_JSON) eco/block_start_top.sv
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_DESIGN_JSON) $(ECO_PROBE_DESIGN)
 	bash tools/sim_bench.sh --design $(ECO_PROBE_DESIGN) --build $(ECO_BUILD)/bench_block_start \
 	  "+test=update_then_filter +then=masked_block_start +revision=B"
+
+# Revision B with the pair mask cleared one cycle late, a fault that the
+# bench's own checks miss. The starvation run on it must end with the mask
+# checks of the dispatcher failing, and the target fails if they stay quiet.
+ECO_MASK_LATE := $(ECO_BUILD)/mask_clear_late
+ECO_MASK_PATCH := tests/cases/mask_clear_late.patch
+ECO_MASK_RUN := +test=malformed +then=starvation +revision=B
+ECO_MASK_MESSAGE := in the cycle after the update grant
+
+.PHONY: eco-mask-clear-late
+eco-mask-clear-late: $(ECO_DESIGN_JSON) $(ECO_MASK_PATCH)
+	rm -rf $(ECO_MASK_LATE)
+	mkdir -p $(ECO_MASK_LATE)
+	cp -r $(ECO_SRC) $(ECO_MASK_LATE)/src
+	patch -d $(ECO_MASK_LATE)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(ECO_MASK_PATCH)
+	sed -i "s#\"$(ECO_SRC)/#\"$(ECO_MASK_LATE)/src/#" $(ECO_MASK_LATE)/src/design.json
+	@bench=0; bash tools/sim_bench.sh --design $(ECO_MASK_LATE)/src/design.json --build $(ECO_MASK_LATE)/bench \
+	  "$(ECO_MASK_RUN)" || bench=$$?; \
+	log=$$(ls $(ECO_MASK_LATE)/bench/logs/*.log 2> /dev/null | head -1 || true); \
+	fired=$$(grep -c '$(ECO_MASK_MESSAGE)' "$$log" 2> /dev/null || true); \
+	errors=$$(grep -c '^ERROR' "$$log" 2> /dev/null || true); \
+	if [ "$$bench" -ne 0 ] && [ "$${fired:-0}" -gt 0 ]; then \
+	  grep -m 2 '$(ECO_MASK_MESSAGE)' "$$log"; \
+	  echo "eco-mask-clear-late: PASS, the mask clear check failed $$fired times on the late clear ($$errors errors in all)"; \
+	elif [ "$$bench" -eq 0 ]; then \
+	  echo "eco-mask-clear-late: FAIL, the run passed on a mask that clears one cycle late"; exit 1; \
+	else \
+	  echo "eco-mask-clear-late: FAIL, the run failed without the mask clear check, see $${log:-$(ECO_MASK_LATE)/bench}"; exit 1; \
+	fi

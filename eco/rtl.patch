@@ -45,3 +45,27 @@
      end
    end
  
+@@ -407,4 +422,23 @@
+     ) else $error("block queue of lane %0d overflows", lane);
+   end
+ 
++  // Check the mask set after 12 waiting cycles
++  mask_set: assert property (
++    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
++    update_pending_q && !grant_update && update_wait_q == 4'd11 |=> pair_mask_q == 4'd1 << $past(update_lane)
++  ) else $error("pair mask %b after an update of lane %0d waited 12 cycles", $sampled(pair_mask_q), $sampled(update_lane));
++
++  // Check the mask clear after the grant
++  // A mask that clears one cycle late passes the bench's own checks, so this assertion is what stops it.
++  mask_clear: assert property (
++    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
++    grant_update |=> pair_mask_q == '0
++  ) else $error("pair mask %b in the cycle after the update grant", $sampled(pair_mask_q));
++
++  // Check the mask has a waiting update
++  mask_cause: assert property (
++    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
++    pair_mask_q != '0 |-> $past(update_pending_q && !grant_update && update_wait_q == 4'd11)
++  ) else $error("pair mask %b without an update that waited 12 cycles", $sampled(pair_mask_q));
++
+ endmodule

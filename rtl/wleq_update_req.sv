@@ -227,10 +227,12 @@ module wleq_update_req (
   ) else $error("grant without an outstanding request");
 
   // Check spacing after grant
+  // The request was raised on spacing_minus_one, which follows the configuration a cycle behind, so compare
+  // with the value of two cycles before the request. A write in the request cycle governs only the next one.
   request_spacing: assert property (
     @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
-    !(upd_req_valid) || (elapsed >= cfg_update_spacing)
-  ) else $error("request %0d cycles after the previous grant", elapsed);
+    !(upd_req_valid) || (elapsed >= $past(cfg_update_spacing, 2))
+  ) else $error("request %0d cycles after the previous grant, spacing %0d", $sampled(elapsed), $past(cfg_update_spacing, 2));
 
   // Check ascending pairs
   request_order: assert property (
