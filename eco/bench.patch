@@ -1,6 +1,6 @@
 --- a/tb/wleq_cluster_tb.sv
 +++ b/tb/wleq_cluster_tb.sv
-@@ -2413,32 +2413,41 @@
+@@ -2446,32 +2446,41 @@
      queue_blocks(SETTLE_BLOCKS, plan());
      wait_blocks_done();
  
@@ -64,7 +64,7 @@
      if (target_block >= 0) begin
        slot = target_block % HISTORY;
        second = second_cycle[slot][126];
-@@ -2452,9 +2461,13 @@
+@@ -2485,9 +2494,13 @@
                 pair_out_cycle[slot][126] - pair_out_cycle[(target_block - 1) % HISTORY][2]);
        if (pair_out_cycle[slot][126] - second != LATENCY + 2 || pair_out_cycle[slot][127] - second != LATENCY)
          fail("pair 126 was not granted 4 cycles after an update grant on its lane");
@@ -78,7 +78,7 @@
      finish_run();
    endtask
  
-@@ -3382,29 +3395,41 @@
+@@ -3417,29 +3430,41 @@
      queue_blocks(SETTLE_BLOCKS, plan());
      wait_blocks_done();
  
@@ -140,7 +140,7 @@
      end
  
      // Run until the capture of the target block shows in the taps
-@@ -3421,10 +3446,776 @@
+@@ -3456,10 +3481,783 @@
        for (int p = 124; p < 127; p++)
          if (!pair_seen[slot][p] || pair_out_cycle[slot][p] >= pair_out_cycle[slot][127])
            fail($sformatf("pair 127 out before pair %0d, so its lane was not held by the update", p));
@@ -400,8 +400,10 @@
 +    $display("starvation: %0d UPDATES reads, %0d tap updates granted", sample_cycle.size(), data[15:0]);
 +
 +    // List the completed pairs of each lane in completion order, the older pair of a cycle first
++    // Keep the loops over the blocks rolled, which Verilator would unroll into megabytes of C++
 +    for (int lane = 0; lane < 4; lane++)
 +      lane_count[lane] = 0;
++    /*verilator unroll_disable*/
 +    for (int block = 0; block < STARVATION_BLOCKS; block++)
 +      for (int t = 64; t < 128; t++)
 +        for (int younger = 0; younger < 2; younger++) begin
@@ -414,6 +416,7 @@
 +    // Take the grant cycle of every pair, 17 cycles before its output
 +    for (int c = 0; c < STARVATION_SPAN; c++)
 +      grant_lane[c] = -1;
++    /*verilator unroll_disable*/
 +    for (int block = 0; block < STARVATION_BLOCKS; block++) begin
 +      slot = block % HISTORY;
 +      first_out[block] = STARVATION_SPAN;
@@ -655,6 +658,7 @@
 +    longest_latency = 0;
 +    margin_first = 1 << 30;
 +    margin_second = 1 << 30;
++    /*verilator unroll_disable*/
 +    for (int block = 0; block < STARVATION_BLOCKS; block++)
 +      for (pair = 0; pair < 128; pair++) begin
 +        slot = block % HISTORY;
@@ -698,6 +702,7 @@
 +
 +  // Tell whether the run expects revision B's dispatcher
 +  function automatic bit expect_revision_b();
++    /*verilator no_inline_task*/
 +    string revision;
 +    revision = "A";
 +    void'($value$plusargs("revision=%s", revision));
@@ -706,6 +711,7 @@
 +
 +  // Slow the requests down ahead of pair target and find the cycles in which its update comes due
 +  task automatic find_target_due(int target, output longint due_early, output longint due_late);
++    /*verilator no_inline_task*/
 +    logic [31:0] updates;
 +    longint read_before;
 +    longint read_after;
@@ -740,6 +746,7 @@
 +  // update is pending then, and the grant of the update before the target is read off UPDATES in idle time,
 +  // where every update is granted in its first pending cycle.
 +  task automatic time_target_update(int target);
++    /*verilator no_inline_task*/
 +    longint due_early;
 +    longint due_late;
 +    longint second;
@@ -917,19 +924,19 @@
      finish_run();
    endtask
  
-@@ -3445,6 +4236,7 @@
-       "update_then_filter": run_update_then_filter();
-       "malformed": run_malformed();
-       "schedule": run_schedule();
-+      "starvation": run_starvation();
-       "tag_repeat": run_tag_repeat();
-       "reset_stale_errors": run_reset_stale_errors();
-       "reset_timing": run_reset_timing();
-@@ -3452,6 +4244,7 @@
-       "tap_limits": run_tap_limits();
-       "axi_reset_in_flight": run_axi_reset_in_flight();
-       "core_reset_read": run_core_reset_read();
-+      "masked_block_start": run_masked_block_start();
+@@ -3481,6 +4279,7 @@
+       "update_then_filter": fork run_update_then_filter(); join
+       "malformed": fork run_malformed(); join
+       "schedule": fork run_schedule(); join
++      "starvation": fork run_starvation(); join
+       "tag_repeat": fork run_tag_repeat(); join
+       "reset_stale_errors": fork run_reset_stale_errors(); join
+       "reset_timing": fork run_reset_timing(); join
+@@ -3488,6 +4287,7 @@
+       "tap_limits": fork run_tap_limits(); join
+       "axi_reset_in_flight": fork run_axi_reset_in_flight(); join
+       "core_reset_read": fork run_core_reset_read(); join
++      "masked_block_start": fork run_masked_block_start(); join
        default: begin
          $display("BENCH FAIL: unknown test %s", name);
          $finish;

@@ -50,3 +50,35 @@ checks:
 	$(foreach check,$(CHECKS),$(check_$(check)) || failed="$$failed $(check)";) \
 	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
 	echo "PASS checks"
+
+# Bench with one bit of eq_lower forced to X while eq_valid is low. The run
+# must fail on the four-state idle check of eq_ and on nothing else, so the
+# target fails if the run passes or fails for another reason.
+BENCH_EQ_X_DESIGN ?= design.json
+BENCH_EQ_X_DIR ?= $(or $(CHECKS_DIR),$(or $(BUILD),build)/checks)/bench_eq_x
+BENCH_EQ_X_MESSAGE := eq_ fields not 0 while eq_valid is 0
+
+.PHONY: bench-eq-x
+bench-eq-x: $(BENCH_EQ_X_DESIGN) tests/xcheck/eq_x_top.sv
+	rm -rf $(BENCH_EQ_X_DIR)
+	mkdir -p $(BENCH_EQ_X_DIR)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["bench"]["files"].append("tests/xcheck/eq_x_top.sv"); d["bench"]["top"] = "wleq_eq_x_top"; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(BENCH_EQ_X_DESIGN) $(BENCH_EQ_X_DIR)/design.json
+	@bench=0; bash tools/sim_bench.sh --design $(BENCH_EQ_X_DIR)/design.json --build $(BENCH_EQ_X_DIR) \
+	  "+test=latency" || bench=$$?; \
+	log=$(BENCH_EQ_X_DIR)/logs/test=latency.log; \
+	if [ ! -s $$log ]; then echo "bench-eq-x: FAIL, no run log $$log"; exit 1; fi; \
+	forced=$$(grep -c '^eq_x_top: eq_lower' $$log || true); \
+	missed=$$(grep -c '^eq_x_top: .*missed' $$log || true); \
+	fired=$$(grep -c '^ERROR.*$(BENCH_EQ_X_MESSAGE)' $$log || true); \
+	other=$$(grep '^ERROR' $$log | grep -vc '$(BENCH_EQ_X_MESSAGE)' || true); \
+	grep '^eq_x_top' $$log || true; \
+	if [ "$$forced" -eq 0 ] || [ "$$missed" -ne 0 ]; then \
+	  echo "bench-eq-x: FAIL, the X was not held on eq_lower while eq_valid was low"; exit 1; \
+	elif [ "$$bench" -eq 0 ]; then \
+	  echo "bench-eq-x: FAIL, the run passed with an unknown bit on eq_lower"; exit 1; \
+	elif [ "$$fired" -eq 0 ] || [ "$$other" -ne 0 ]; then \
+	  echo "bench-eq-x: FAIL, the run failed, but not on the eq_ idle check alone, see $$log"; exit 1; \
+	fi; \
+	echo "bench-eq-x: PASS, the eq_ idle check failed the run $$fired times on the unknown bit"
