@@ -239,7 +239,10 @@ puts [format "Clock tree: divider on %s (%.1f ps, %.1f um away), now at %.1f ps 
 # registers and the axi_clk_out pin follow it. Feed the mux from the tree
 # net that clocks those registers SHIFT_CLOCK_LAG after the core registers'
 # mean, since the shift constraints time the pin as data against that mean
-# and its hold needs the lag. DIVIDER_BUFFER_DELAY stands for the mux.
+# and its hold needs the lag. DIVIDER_BUFFER_DELAY stands for the mux. Only
+# nets that come no earlier than the target qualify: an earlier one takes
+# the lag away and the pin misses hold, while a later one only adds to the
+# AXI inputs' hold, which repair pads.
 set mux [$block findInst u_clocks.u_axi_clk_mux]
 set mux_output [get_pins u_clocks.u_axi_clk_mux/Y]
 set axi_mean [mean_arrival [own_register_arrivals axi_clk $corner]]
@@ -251,12 +254,18 @@ set best {}
 dict for {net_name entry} $core_parents {
   set driver [lindex $entry 0]
   set arrival [clock_arrival clk [get_pins [$driver getName]/Y] $corner]
+  if {$arrival < $target} {
+    continue
+  }
   set box [$driver getBBox]
   set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
-  set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
+  set cost [expr {$arrival - $target + 0.2 * $distance}]
   if {$best == {} || $cost < [lindex $best 1]} {
     set best [list $net_name $cost $arrival $distance]
   }
+}
+if {$best == {}} {
+  utl::error FLW 968 "No tree net reaches the AXI clock mux's target of [format %.1f $target] ps."
 }
 lassign $best net_name cost arrival distance
 [$mux findITerm B1] disconnect
@@ -264,6 +273,12 @@ lassign $best net_name cost arrival distance
 estimate_parasitics -placement
 puts [format "Clock tree: AXI clock mux fed in the shift mode from %s (%.1f ps, %.1f um away) for a target of %.1f ps" \
   $net_name $arrival $distance $target]
+
+# Ask hold repair on the AXI inputs for the lag that this net gives, which
+# is the target's or more
+set shift_lag [expr {$::env(SHIFT_CLOCK_LAG) + $arrival - $target}]
+set_input_delay -clock axi_clk_out -min [expr {-($shift_lag + 10)}] [get_ports -filter "direction == input" s_axi_*]
+puts [format "Clock tree: AXI registers %.1f ps after the core registers' mean in the shift mode" $shift_lag]
 
 # Drive the forwarded AXI clock's port buffer from the net of the AXI tree
 # that brings the pin nearest the mean arrival at the AXI registers, since
