@@ -25,14 +25,17 @@ one for each build.
        lane
      - ``build/views/revision_a``
    * - B
-     - revision A with the update wait rule, made as an ECO on the routed top. Once a tap update has
-       waited 12 cycles, pairs are held off its lane until the grant.
+     - revision A with the update wait rule, made as a metal-only ECO on the routed top. Once a tap
+       update has waited 12 cycles, pairs are held off its lane until the grant.
      - ``build/views/revision_b``
 
-Revision B changes only cells of the top level. Its partitions are revision A's, so the partitions'
-LEF, Liberty, netlists, SPEF and port budget SDC are copied from the same partition builds into both
-folders. The views that differ are the cluster's GDS, netlist, SPEF, Liberty models and SDC. Because the pins do not move, you can swap one revision for the other without touching
-the chip's floorplan or routing to the cluster. The specification gives the behaviour of both rules
+Revision B rewires spare cells of revision A's top on metal and via layers only. Every cell, filler
+and tap of revision A stays in its place, so the two revisions share their base layers, and wafers of one
+base can be finished as either revision as late as the metal masks. The change touches the wiring of 48
+signal nets on M1 to M7. Its partitions are revision A's, so the partitions' LEF, Liberty, netlists, SPEF
+and port budget SDC are copied from the same partition builds into both folders. The views that differ
+are the cluster's GDS, netlist, SPEF, Liberty models and SDC. Because the pins do not move, you can swap
+one revision for the other without touching the chip's floorplan or routing to the cluster. The specification gives the behaviour of both rules
 and their rates.
 
 
@@ -106,6 +109,118 @@ delay in them with the sign-off configuration's budgets and stops on a differenc
 is 566 ps of external delay on every port in ``func`` (615 ps on the update partition's ``err_``
 inputs) and 6 ns in ``shift``. The specification's Budgets section derives them.
 
+AXI4-Lite timing on the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's Liberty models time the AXI4-Lite ports against the forwarded clock, as the interface
+document does. ``axi_clk_out`` has an arc from ``clk`` of the rising_edge type, which covers the divider
+register, the clock mux and the tree to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``axi_clk_out`` rising
+     - ``clk`` to ``axi_clk_out`` falling
+   * - slow
+     - 487 ps
+     - 500 ps
+   * - typical
+     - 349 ps
+     - 355 ps
+   * - fast
+     - 270 ps
+     - 273 ps
+
+The figures are for an ideal edge on ``clk`` and 5.76 fF on the pin. Every ``s_axi_`` input has its
+setup and hold and every ``s_axi_`` output its delay against the rising edge of ``axi_clk_out``. These
+tables are looked up by the slew at ``axi_clk_out``, which stands for its load, so they stay right for
+whatever load your master and wiring put on the pin, up to its limit of 92.16 fF. The setup and hold figures hold the cluster's 5%
+on-chip variation, as the models' other checks do. ``s_axi_bresp`` and ``s_axi_rresp`` are constant,
+and ``s_axi_wdata[31:16]`` and ``s_axi_wstrb[3:2]`` reach no register, so these pins have no arcs.
+
+To time the interface on a model, you define a clock on the ``clk`` pin and a generated clock at the
+instance's ``axi_clk_out`` pin, divided by 2 from the instance's ``clk`` pin, and make both propagated.
+The generated clock must be defined there, because no clock passes the arc from ``clk`` by itself. Then
+you give the ``s_axi_`` ports the budgets of the interface document (945 ps each way) against the
+generated clock. ``scripts/model_die.v`` is a die with one cluster and all its ports brought out, and
+``scripts/model_die.sdc`` holds these constraints, with the uncertainty, derates, input drivers and
+output loads of the cluster's own SDC.
+
+``make model-timing`` times that die on the models of a revision at the slow and fast corners. It then
+times the same views flat with the cluster's own SDC, one corner a session, and compares the worst slack
+of each port group. It fails on a negative slack, a missing corner, a missing arc, a port still related
+to ``clk``, or a difference of more than 5 ps between the model and flat timing. ``MODEL_TIMING_REVISION``
+chooses the revision (``revision_a`` by default) and ``MODEL_TIMING_CORNERS`` the corners. It reads the
+views that ``make views`` wrote and builds none.
+
+A port group is the inputs or the outputs of one AXI4-Lite channel (AW inputs are ``s_axi_awvalid`` and
+``s_axi_awaddr``). The table gives the worst slack of each group as ``make model-timing`` printed it for
+revision A's models, written by the views stage's command from the routed layout of release 1.1, and
+for flat timing of the same views. Revision B gives the same figures. Each cell holds the model's slack,
+then the flat one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - AW inputs
+     - 160.2 / 160.3 ps
+     - 167.9 / 167.6 ps
+     - 559.6 / 559.7 ps
+     - 80.0 / 79.8 ps
+   * - AW output
+     - 654.4 / 651.6 ps
+     - 167.6 / 164.8 ps
+     - 790.8 / 789.1 ps
+     - 73.6 / 71.8 ps
+   * - W inputs
+     - 233.4 / 233.5 ps
+     - 174.0 / 173.9 ps
+     - 593.1 / 593.2 ps
+     - 77.4 / 77.3 ps
+   * - W output
+     - 656.4 / 653.7 ps
+     - 166.0 / 163.2 ps
+     - 791.8 / 790.1 ps
+     - 72.8 / 71.0 ps
+   * - B input
+     - 519.8 / 519.9 ps
+     - 230.8 / 230.7 ps
+     - 719.6 / 719.7 ps
+     - 102.6 / 102.5 ps
+   * - B outputs
+     - 661.8 / 659.1 ps
+     - 160.0 / 157.2 ps
+     - 794.2 / 792.5 ps
+     - 69.7 / 68.0 ps
+   * - AR inputs
+     - 399.5 / 399.8 ps
+     - 191.4 / 191.3 ps
+     - 667.6 / 667.8 ps
+     - 88.0 / 87.9 ps
+   * - AR output
+     - 648.5 / 645.8 ps
+     - 167.6 / 164.8 ps
+     - 786.5 / 784.8 ps
+     - 75.4 / 73.7 ps
+   * - R input
+     - 483.9 / 484.3 ps
+     - 254.4 / 254.1 ps
+     - 705.3 / 705.7 ps
+     - 113.6 / 113.5 ps
+   * - R outputs
+     - 650.3 / 647.5 ps
+     - 126.9 / 124.1 ps
+     - 790.1 / 788.4 ps
+     - 56.4 / 54.7 ps
+
+The inputs agree within 0.5 ps, and the outputs differ for the reason given under Limits of the views.
+
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
@@ -117,12 +232,9 @@ macro. The static IR drop figures rest on that power too. The register files hav
 holds their 23 cells empty, and you must merge the real macros' layouts into them before your own
 checks.
 
-The cluster's Liberty models leave out two things that the cluster's own SDC holds. The forwarded clock
-``axi_clk_out`` has no arc, and the AXI4-Lite ports are related to ``clk`` instead of ``axi_clk_out``.
-Time the AXI4-Lite interface with ``sdc/wleq_cluster.func.sdc`` or with the budgets of the interface
-document. Path exceptions with ``-to`` are also left out of the model, which keeps the functional arcs
-of ``scan_out`` where the SDC makes them false. No model of the shift mode is produced, so the scan
-paths are timed with the netlists, the SPEF and ``sdc/wleq_cluster.shift.sdc``.
+The cluster's Liberty models leave out path exceptions with ``-to``, which keeps the functional arcs of
+``scan_out`` where the SDC makes them false. No model of the shift mode is produced, so the scan paths
+are timed with the netlists, the SPEF and ``sdc/wleq_cluster.shift.sdc``.
 
 The cluster's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 483 ps at the
 slow corner. That is the latest AXI4-Lite register, which ``clk`` reaches through the divider, the clock
@@ -130,7 +242,13 @@ mux and the divided clock's own tree. In a timing session of the release record 
 core clock reached the divider at 261 ps, the divided clock's root at 384 to 397 ps and the AXI4-Lite
 registers at 461 to 483 ps, which is exactly the model's figure. The core clock's registers see the much
 shorter insertion delay given in the Clocks section, and your tree must be balanced to that figure, not
-to the model's.
+to the model's. Your AXI4-Lite master is clocked from ``axi_clk_out``, whose own arc is described above.
+
+The output delays against ``axi_clk_out`` are nominal, and your derates scale each of them as one piece.
+Flat timing derates the branch of the AXI clock tree that leads to the pin (27 ps at the slow corner,
+from its last buffer shared with the registers) against the registers' branch instead. The models
+therefore show the AXI4-Lite outputs 10% of that branch better than flat timing does, 2.7 ps at the slow
+corner and 1.7 ps at the fast corner, in setup and hold alike.
 
 
 Clocks
@@ -262,10 +380,24 @@ Process monitor keep-out
 The keep-out for your process monitor is a 30 x 30 um square from (160.336, 40) to (190.336, 70) in the
 cluster's coordinates, 10 um east of the die's center line in the south half. It holds no cells of the
 cluster and no wires on M1 to M5, and the LEF abstract leaves it open on those layers and the implant
-layers. The cluster routes 114 signal nets over it on M6 and M7, among them the pair and grant buses to
-``u_lane1``. Its supply straps cross it too, five pairs on M6 and three pairs on M7. No opening in M6 and
-M7 is reserved over the keep-out for the monitor's own connections, so you must agree their route with
-the cluster's layout before you place the monitor.
+layers. The cluster routes 126 signal nets over it on M6 and M7, among them the pair and grant buses to
+``u_lane1``, and its supply straps cross it on both layers.
+
+Inside the keep-out, an opening from (166.336, 46) to (175.336, 55) is free on M6 and M7 for the
+monitor's own signals and supply, so that they can reach your routing and grid above M7. The abstract
+leaves it open on M6 and M7, and blocks no cut layer. Place the monitor so that its pins lie under the opening,
+and stack its connections straight up through it.
+
+The opening is 9 x 9 um. Its width is the space between two of the cluster's M7 strap pairs (at x = 165.1
+and 175.9 um), so no M7 strap is cut. Its height takes in one M6 strap pair (at y = 50.2 um), which the
+cluster's grid cuts around it, and stops short of the pairs at y = 45.2 and 55.6 um. At the 64 nm pitch of
+M6 and M7 it holds 140 tracks each way. A VDD and a VSS strap at the cluster's own M7 width (0.544 um) take
+about 18 of them, and the rest are left for the monitor's signals. A larger opening would cut M7 straps
+or a second M6 pair and push more of the cluster's nets around the keep-out.
+
+The routed floorplan check (``make routed-floorplan``) fails on any wire, strap, via or pin of the
+cluster on M6 or M7 inside the opening. On the layout of release 1.0, which had no opening, it reported
+196 signal shapes and 2 supply shapes there.
 
 
 Pins

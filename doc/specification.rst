@@ -224,7 +224,9 @@ synthesis and sits on a scan chain, but its next state is constant 0. The mask e
 eligibility of each lane through the kit cells ``u_mask_gate0`` to ``u_mask_gate3`` (eligible = pending
 and not masked), which are kept by name.
 
-**Revision B** is the later functional change, made as an ECO on the routed top. A counter counts the
+**Revision B** is the later functional change, made as a metal-only ECO on revision A's routed top. It
+rewires spare cells and the mask register's input and adds, removes, moves or resizes no cell, so wafers
+of revision A's base layers can be finished as either revision. A counter counts the
 cycles in which the pending update has waited without a grant. Once it has waited 12 cycles, the mask bit
 of its lane is set, so pairs of that lane are masked from the update's 13th pending cycle up to and
 including the cycle of its grant. The mask register is therefore loaded at the end of the 12th pending
@@ -766,8 +768,41 @@ middle channel to the east edge.
 The process monitor keep-out is 30 x 30 um with its lower-left corner at (160.336, 40), which is die width
 / 2 + 10 um. It lies inside the top region, between the dispatcher and ``u_lane1``, and holds no cells and no
 routing on M1 to M5. The pair and grant buses to ``u_lane1`` pass north of it or over it on M6 and M7.
-Spare cells (flops, NAND, NOR, XOR and inverters) are placed next to the dispatcher from the first
-placement, for the revision B change.
+An opening of 9 x 9 um on M6 and M7, from (166.336, 46) to (175.336, 55), is kept free over the keep-out
+for the monitor's own signals and supply, as the integration notes describe.
+
+Spare cells are placed after the first global placement, in four groups where the top's logic lies, so
+that a metal-only fix anywhere in the top finds them within a short wire. The dispatcher's group is sized
+from the update wait rule of revision B, which needs 4 flops, 7 NAND2, 7 NOR2, 6 inverters, 4 XOR2 and
+4 NOR3, and holds that twice over, so that one later fix of the same size still finds its gates there.
+The other groups hold a smaller share of the same kinds. Every spare input is tied low, with one tie
+cell for at most 16 inputs so that no repair buffers the tie nets, and every output is left free. The
+spare flops are scan flops on the core clock and scan enable, so that they sit on a clock leaf and a scan
+chain like the design's own flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Placed around (um)
+     - Cells
+   * - dispatcher
+     - (155.6, 67.9)
+     - 8 SDFHx1, 14 NAND2x1, 14 NOR2x1, 12 INVx1, 8 XOR2x1, 8 NOR3x1, 4 NAND3x1, 4 AOI21x1, 4 OAI21x1,
+       2 AOI22x1, 2 OAI22x1, 2 XNOR2x1, 4 BUFx2 (86)
+   * - pair bus
+     - (146.1, 68.1)
+     - 2 SDFHx1, 4 NAND2x1, 4 NOR2x1, 4 INVx1, 2 XOR2x1, 2 NOR3x1, 2 NAND3x1, 2 AOI21x1, 2 OAI21x1,
+       1 BUFx2 (25)
+   * - gradient merge
+     - (198.1, 61.3)
+     - as the pair bus (25)
+   * - AXI registers
+     - (151.4, 29.8)
+     - as the pair bus (25)
+
+The field is 161 cells and 23 tie cells. Each group is centered on the module's cell nearest the mean
+place of its cells after global placement, and detailed placement legalizes it.
 
 Partitions route on M1 to M6 and have their supply pins on M6 straps. The top routes on M1 to M7, and its
 M7 straps connect to the partitions' M6 pins.

@@ -73,8 +73,11 @@ set_clock_latency -source 0 [all_clocks]
 
 # Liberty of the functional mode at this corner, and the abstract once.
 # The model keeps scan_en and scan_mode at 0, because the shift mode clocks
-# the AXI registers from clk and no one model holds both modes.
-log_cmd write_timing_model -scene $view_corner $::env(VIEW_LIBERTY)
+# the AXI registers from clk and no one model holds both modes. The writer's
+# output is kept apart until the AXI4-Lite ports are moved onto the forwarded
+# clock.
+log_cmd write_timing_model -scene $view_corner $::env(VIEW_WORK)/wleq_cluster_${view_corner}.raw.lib
+source $::env(FLOW_DIR)/forwarded_clock.tcl
 if {![env_var_exists_and_non_empty VIEW_LEF]} {
   exit
 }
@@ -96,25 +99,48 @@ set box [lindex $keepout 0]
 set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 lassign [lmap value $edges {expr {double($value) / $dbu}}] x0 y0 x1 y1
 set routing_layers {}
+set openings {}
 foreach obstruction [$block getObstructions] {
   set shape [$obstruction getBBox]
-  if {[$obstruction getInstance] == "NULL" && [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] == $edges} {
+  if {[$obstruction getInstance] != "NULL"} {
+    continue
+  }
+  set shape_edges [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  if {$shape_edges == $edges} {
     lappend routing_layers [[$shape getTechLayer] getName]
+  } elseif {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax]
+            && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+    dict lappend openings [lmap value $shape_edges {expr {double($value) / $dbu}}] [[$shape getTechLayer] getName]
   }
 }
 if {$routing_layers == {}} {
   utl::error FLW 978 "The keep-out has no routing blockages in the database."
 }
-set open_layers $routing_layers
+
+# Layers to open and the box on each: the keep-out on its routing layers and
+# the implants, and the monitor's opening on M6 and M7 and the cuts that
+# join them to M5 and M8, so that the monitor can reach above the cluster
+set open_boxes {}
+set required {}
+foreach layer $routing_layers {
+  dict set open_boxes $layer [list $x0 $y0 $x1 $y1]
+  lappend required $layer
+}
 foreach layer [[$block getTech] getLayers] {
   if {[$layer getType] == "IMPLANT"} {
-    lappend open_layers [$layer getName]
+    dict set open_boxes [$layer getName] [list $x0 $y0 $x1 $y1]
   }
 }
+dict for {opening layers} $openings {
+  foreach layer [concat $layers V5 V6 V7] {
+    dict set open_boxes $layer $opening
+  }
+  lappend required {*}$layers
+}
 
-# Open the keep-out in the abstract on those layers and the implants. The
-# abstract blocks every used layer over the whole die, and would read the
-# keep-out's own blockages as the cluster's shapes.
+# Open those boxes in the abstract. The abstract blocks every used layer
+# over the whole die, and would read the cluster's own blockages as its
+# shapes.
 set handle [open $::env(VIEW_LEF)]
 set lines [split [read $handle] \n]
 close $handle
@@ -129,25 +155,42 @@ foreach line $lines {
     set obstructions 0
   }
   regexp {^\s*LAYER (\S+) ;} $line -> layer
-  if {$obstructions && $layer in $open_layers
-      && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent left bottom right top]
-      && $left <= $x0 && $bottom <= $y0 && $right >= $x1 && $top >= $y1} {
-    foreach {a b c d} [list $left $bottom $right $y0 $left $y1 $right $top $left $y0 $x0 $y1 $x1 $y0 $right $y1] {
-      if {$c > $a && $d > $b} {
-        lappend text [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $a $b $c $d]
+  if {$obstructions && [dict exists $open_boxes $layer]
+      && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent left bottom right top]} {
+    lassign [dict get $open_boxes $layer] bx0 by0 bx1 by1
+    if {$left <= $bx0 && $bottom <= $by0 && $right >= $bx1 && $top >= $by1} {
+      foreach {a b c d} [list $left $bottom $right $by0 $left $by1 $right $top $left $by0 $bx0 $by1 $bx1 $by0 $right $by1] {
+        if {$c > $a && $d > $b} {
+          lappend text [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $a $b $c $d]
+        }
       }
+      lappend opened $layer
+      continue
     }
-    lappend opened $layer
-    continue
   }
   lappend text $line
 }
-foreach layer $routing_layers {
+foreach layer $required {
   if {$layer ni $opened} {
-    utl::error FLW 979 "The abstract has no obstruction on $layer to open over the keep-out."
+    utl::error FLW 979 "The abstract has no obstruction on $layer to open over the keep-out or the monitor's opening."
   }
 }
 set handle [open $::env(VIEW_LEF) w]
 puts -nonewline $handle [join $text \n]
 close $handle
-puts [format "Keep-out %.3f %.3f %.3f %.3f opened in the abstract on %s" $x0 $y0 $x1 $y1 [join [lsort -unique $opened] {, }]]
+dict for {opening layers} $openings {
+  set done {}
+  foreach layer [concat $layers V5 V6 V7] {
+    if {$layer in $opened} {
+      lappend done $layer
+    }
+  }
+  puts [format "Monitor opening %.3f %.3f %.3f %.3f opened in the abstract on %s" {*}$opening [join $done {, }]]
+}
+set done {}
+foreach layer [lsort -unique $opened] {
+  if {[dict get $open_boxes $layer] == [list $x0 $y0 $x1 $y1]} {
+    lappend done $layer
+  }
+}
+puts [format "Keep-out %.3f %.3f %.3f %.3f opened in the abstract on %s" $x0 $y0 $x1 $y1 [join $done {, }]]
