@@ -214,7 +214,8 @@ ci-early: ci-place synth-wleq_update synth-wleq_cluster
 # Sign-off of both revisions from the committed files: each level to GDS and
 # its views, revision B's change on the routed top, the command on every
 # configuration (both modes are in each), then the project's own checks on
-# each revision. The partitions run side by side, then both tops, whose
+# each revision, the ECO's equivalence proof and the AXI4-Lite timing of
+# each revision's models. The partitions run side by side, then both tops, whose
 # levels check reads the partitions' runs. Every run goes on after a failure,
 # and the target fails at the end if any did. SIGNOFF_ARGS=--record renews
 # the figures in runs/signoff.csv after a change that moves them.
@@ -239,6 +240,9 @@ signoff: views eco-views
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory checks-eco || failed="$$failed checks-eco"; \
 	$(MAKE) --no-print-directory equiv-eco EQ_THREADS=$(NUM_CORES) || failed="$$failed equiv-eco"; \
+	for revision in $(VIEW_REVISIONS); do \
+	  $(MAKE) --no-print-directory model-timing MODEL_TIMING_REVISION=$$revision || failed="$$failed model-timing-$$revision"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "make signoff: every level of both revisions and every check passed"
 

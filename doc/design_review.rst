@@ -6,7 +6,9 @@ below, each with a case that fails. The plan was fixed for all of them, and the 
 every fix. A serious fault breaks the function or misses a target in normal operation, and a minor one
 affects a corner case, a margin or the layout. The last column says whether the covering test or run
 exists yet, not whether it passes. Bench runs are named by their ``test=`` argument, and RTL assertions
-by the module that holds them, and a second test in the same run by its ``then=`` argument. A later change to the architecture gets the same review.
+by the module that holds them, and a second test in the same run by its ``then=`` argument. A later change
+to the architecture gets the same review. Findings 14 to 21 came from later reviews of the design and
+its tests, and findings 22 to 26 from the review of release 1.0, which release 1.1 closes.
 
 .. list-table::
    :header-rows: 1
@@ -263,4 +265,52 @@ or the layout. Each now has a check or a run that was seen to fail on a faulty c
      - Every survivor of every level is listed in the verification notes with the run that now catches
        it or the reason that none can. The partition benches gained ``tap_limits`` and ``tag_repeat``.
      - The mutant checks of the three sign-off configurations.
+     - exists
+   * - 22
+     - The cluster routed 114 signal nets and eight strap pairs over the process monitor keep-out on M6
+       and M7, so a monitor enclosed by the cluster on M1 to M5 had no way up to the die's routing.
+     - serious
+     - A 9 x 9 um opening over the keep-out is kept free on M6 and M7 by routing blockages, and the
+       power grid cuts one M6 strap pair around it. The abstract leaves it open, and the integration
+       notes size it.
+     - The routed floorplan check (``make routed-floorplan``, part of ``make checks``), which counts
+       wires, straps, vias and pins on M6 and M7 inside the opening. It fails on the layout of release
+       1.0 (196 signal and 2 supply shapes) and passes on the layout of release 1.1 (run record 019).
+     - exists
+   * - 23
+     - The cluster's Liberty models gave ``axi_clk_out`` no arc and related the AXI4-Lite ports to
+       ``clk``, so a die-level timing run on a model timed that interface against the wrong clock.
+     - serious
+     - The views stage measures the arc from ``clk`` to ``axi_clk_out`` and every AXI4-Lite port's
+       setup, hold and delay against it, in each corner's own session, and writes them into the model.
+     - ``make model-timing`` (part of ``make signoff``), which times a die with the model against the
+       interface budget on a generated clock at ``axi_clk_out`` and compares with flat timing. It fails
+       on the models of release 1.0 and on a model without the arc (run record 019).
+     - exists
+   * - 24
+     - Revision B's mask clearing one cycle after the grant was visible only to the equivalence proof
+       of the ECO netlist, so a patched RTL with that fault would pass every run and be proved equal to
+       a netlist with the same fault.
+     - minor
+     - Assertions in revision B's ``wleq_dispatch`` check the mask's set and clear cycles against the
+       wait counter and the grant, and a failed assertion fails a simulator run.
+     - ``make eco-mask-clear-late`` (in CI), which must see the new check fail on a copy of revision B
+       that clears the mask one cycle late. All revision B runs pass without the fault.
+     - exists
+   * - 25
+     - The bench's check that the ``eq_`` fields are 0 while ``eq_valid`` is low used a two-state
+       compare and missed an unknown value.
+     - minor
+     - Four-state compares, and an unknown ``eq_valid`` fails too.
+     - ``make bench-eq-x`` (in CI), which forces an X on ``eq_lower`` while ``eq_valid`` is low and must
+       see the check fail. The earlier compare passed the same run.
+     - exists
+   * - 26
+     - The request-spacing assertion in ``wleq_update_req`` compared with the live UPDATE_SPACING, so a
+       register write in the request cycle failed it falsely.
+     - minor
+     - It compares with the value that governed the request, two cycles before it. The assertion is not
+       synthesized, and the netlists were seen to be unchanged.
+     - ``make update-req-spacing`` (in CI), a unit testbench that writes the register in a request cycle:
+       the earlier compare fails, the current one passes.
      - exists

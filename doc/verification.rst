@@ -321,7 +321,15 @@ repository: with revision A's RTL (a wait of 103 cycles, over the bound), with t
 mask), with the compare and the saturation both at 12 (mask one cycle late, from cycle 4888), with the
 mask after 10, 4 or 2 cycles of waiting, and with revision B's RTL under ``+revision=A``. A mask that
 clears one cycle after the grant cannot be seen at any port, because the update holds its lane for 4
-cycles, and only the equivalence proof of the ECO netlist against the patched RTL catches it.
+cycles. Revision B's patch therefore adds three assertions to ``wleq_dispatch`` that check the mask
+register against the wait counter and the grant cycle by cycle: the mask is set to the waiting update's
+lane in the cycle after the counter reads 11 without a grant, it is 0 in the cycle after a grant, and it
+is never set otherwise. ``make eco-mask-clear-late`` (in CI) applies a deliberate fault that clears the
+mask one cycle late (``tests/cases/mask_clear_late.patch``) to a copy of revision B and runs
+``starvation``. The bench's own checks pass on that copy, and the new check fails the run 71 times.
+Scratch copies with a wrong lane decode and with the mask set a cycle early failed the other two
+assertions. The runs of the simulator count a run as failed on a non-zero exit or an ``ERROR`` line, so
+any RTL assertion fails its run.
 
 Legal traffic never reaches a block start while a lane is masked. In traffic of 15 valid cycles in 16
 each block's backlog drains in the next block's first half, so every lane is idle before the next first
@@ -354,9 +362,24 @@ faults that the reset, saturation and revision B runs were seen to fail on were 
 simulator only. Revision B's bench runs in CI only in the four-state simulator (``make ci-eco``, under
 a minute), while sign-off's two-state compile of it runs in ``make signoff``. Dense traffic beyond 15 in 16 on revision B is not
 checked, and in revision A's bench ``update_then_filter`` and ``lane3_block_start`` fail on a read in the
-cycle of a write but not on a bin overwritten earlier. The bench's check that ``eq_`` fields are 0
-while ``eq_valid`` is low compares with ``!=``, so it misses unknown values there; only
-``masked_block_start`` watches the outputs for unknown values. The RTL assertion on the request spacing in
-``wleq_update_req`` compares with the live UPDATE_SPACING while the request logic uses a registered copy,
-so a write to UPDATE_SPACING in the cycle of a request gives a false assertion failure; the bench writes
-the register away from requests.
+cycle of a write but not on a bin overwritten earlier. Sign-off runs the bench in two-state
+Verilator, where the four-state checks of idle ``eq_`` outputs cannot see an unknown value. The
+wait counter of revision B is checked against the pending cycles only through the starvation run's wait
+bound.
+
+Idle outputs and the request spacing
+------------------------------------
+
+The bench checks on every falling edge that ``eq_valid`` is 0 or 1 and that every ``eq_`` field is 0
+while ``eq_valid`` is 0, both with four-state compares. ``make bench-eq-x`` (in CI) forces bit 5 of the
+bench's ``eq_lower`` to X for four cycles while ``eq_valid`` is low, through a wrapper of the bench
+(``tests/xcheck/eq_x_top.sv``) that reaches into the bench only. The run fails four times on the idle
+check and on nothing else, and the target passes only then. With the earlier two-state compare the same
+run passed.
+
+The assertion on the request spacing in ``wleq_update_req`` compares the distance from the previous
+grant with the UPDATE_SPACING of two cycles before the request, which the spacing register held when
+the request was raised, so a write in the request cycle no longer fails it. ``make update-req-spacing``
+(in CI) runs a unit testbench of ``wleq_update_req`` that writes the register in a request cycle: the
+earlier live compare fails there, the current one passes, and a unit that raises its requests a cycle
+early fails the current one.
