@@ -2,36 +2,36 @@ name,figure,value
 wleq_cluster,bench_cycles,49673
 wleq_cluster,bench_sustained_pairs_per_16_cycles,15
 wleq_cluster,bench_uncontended_latency_cycles,18
-wleq_cluster,cell_area_um2,2350.08
+wleq_cluster,cell_area_um2,2397.89
 wleq_cluster,core_area_um2,54484.4
 wleq_cluster,die_area_um2,55528.1
 wleq_cluster,excepted_endpoints,56
 wleq_cluster,exceptions,11
-wleq_cluster,hold_slack_ns,0.006121
+wleq_cluster,hold_slack_ns,0.011526
 wleq_cluster,max_delays_ns,0.943
 wleq_cluster,period_ns,0.943
-wleq_cluster,power_mw,246.742
-wleq_cluster,setup_slack_ns,0.046788
+wleq_cluster,power_mw,246.994
+wleq_cluster,setup_slack_ns,0.037199
 wleq_cluster,synth_cells,8976
-wleq_cluster,timed_endpoints,14783
-wleq_cluster,wire_length_um,223583
+wleq_cluster,timed_endpoints,14803
+wleq_cluster,wire_length_um,224104
 wleq_cluster-eco,bench_cycles,49673
 wleq_cluster-eco,bench_sustained_pairs_per_16_cycles,15
 wleq_cluster-eco,bench_uncontended_latency_cycles,18
-wleq_cluster-eco,cell_area_um2,2349.93
+wleq_cluster-eco,cell_area_um2,2397.89
 wleq_cluster-eco,core_area_um2,54484.4
 wleq_cluster-eco,die_area_um2,55528.1
-wleq_cluster-eco,eco_cells_added_and_moved,12
+wleq_cluster-eco,eco_cells_added_and_moved,0
 wleq_cluster-eco,excepted_endpoints,56
 wleq_cluster-eco,exceptions,11
-wleq_cluster-eco,hold_slack_ns,0.006083
+wleq_cluster-eco,hold_slack_ns,0.011526
 wleq_cluster-eco,max_delays_ns,0.943
 wleq_cluster-eco,period_ns,0.943
-wleq_cluster-eco,power_mw,246.874
-wleq_cluster-eco,setup_slack_ns,0.046681
+wleq_cluster-eco,power_mw,247.126
+wleq_cluster-eco,setup_slack_ns,0.03721
 wleq_cluster-eco,synth_cells,8934
-wleq_cluster-eco,timed_endpoints,14799
-wleq_cluster-eco,wire_length_um,223882
+wleq_cluster-eco,timed_endpoints,14819
+wleq_cluster-eco,wire_length_um,224465
 wleq_lane,bench_cycles,49673
 wleq_lane,bench_sustained_pairs_per_16_cycles,15
 wleq_lane,cell_area_um2,2906.44

@@ -74,3 +74,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 018_release_1_0_both,wleq_update,signoff,28.0,n/a,14.3,0,0,2958.3
 018_release_1_0_both,wleq_cluster,signoff,46.8,n/a,6.1,0,0,2350.1
 018_release_1_0_both,wleq_cluster-eco,signoff,46.7,n/a,6.1,0,0,2349.9
+019_metal_only_revision_b,wleq_cluster,final,59.6,0.0,11.1,0,0,2476.6
+019_metal_only_revision_b,wleq_cluster,signoff,53.7,n/a,-2.8,0,0,2376.7
+019_metal_only_revision_b,wleq_cluster,final,47.2,0.0,12.2,0,0,2475.4
+019_metal_only_revision_b,wleq_cluster,signoff,56.0,n/a,3.0,0,0,n/a
+019_metal_only_revision_b,wleq_cluster,final,28.5,0.0,11.6,0,0,2497.8
+019_metal_only_revision_b,wleq_cluster,signoff,37.2,n/a,11.5,0,0,2397.9
+019_metal_only_revision_b,wleq_cluster-eco,final,28.1,0.0,11.6,0,0,2497.8
+019_metal_only_revision_b,wleq_cluster-eco,signoff,37.2,n/a,11.5,0,0,2397.9
+019_metal_only_revision_b,wleq_lane,signoff,24.7,n/a,6.1,0,0,2906.4
+019_metal_only_revision_b,wleq_update,signoff,28.0,n/a,14.3,0,0,2958.3
