@@ -5,7 +5,7 @@ The WLEQ cluster is delivered as a hard block in ASAP7, 300.672 x 184.68 um, tha
 leaves M8 and M9 to the chip. It contains four copies of the lane partition and one update partition,
 placed inside the top level, and 23 register files. You place it 64 times. The outline, pins and
 constraints below come from the routed layout, which passed sign-off at every level in both modes in the
-sign-off of release 1.0 from a clean checkout (run record 017), revision B included.
+sign-off of release 1.1 from a clean checkout (run record 020), revision B included.
 
 
 Choosing a revision
@@ -346,7 +346,7 @@ of your own grid above M7 comes on top of both.
    * - lane partition
      - 4
      - 43.1 mW
-     - 172.2 mW (69.8%)
+     - 172.2 mW (69.7%)
      - 10 mW
      - 1.34%
    * - update partition
@@ -357,20 +357,20 @@ of your own grid above M7 comes on top of both.
      - 0.87%
    * - top level, own cells
      - 1
-     - 25.4 mW
-     - 25.4 mW (10.3%)
+     - 25.6 mW
+     - 25.6 mW (10.4%)
      - 6 mW
      - 1.19%
    * - cluster
      -
      -
-     - 246.7 mW
+     - 247.0 mW
      - 61 mW
      - at most 2.53% (lane and top)
 
-The figures come from run record 017 and the sign-off figures recorded with it. The top's sign-off
-counts each partition copy with the power of its own run, and the top's own share is the cluster's
-246.7 mW less those. The register files' power is the fixed figure given under Limits of the views,
+The figures come from the sign-off of release 1.1 (run record 020) and the figures recorded with it.
+The top's sign-off counts each partition copy with the power of its own run, and the top's own share is
+the cluster's 247.0 mW less those. The register files' power is the fixed figure given under Limits of the views,
 not a measurement.
 
 

@@ -906,8 +906,8 @@ multiplier takes two pipeline stages and a four-input adder tree one.
 Results
 -------
 
-The first synthesis and the reference model have given the figures below. The others are entered from
-the run named when that run exists.
+The first synthesis and the reference model gave the first figures. The figures below come from the
+sign-off of release 1.1 from a clean checkout (run record 020) and the project's checks in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -917,26 +917,28 @@ the run named when that run exists.
      - Measured
    * - sustained throughput
      - 15 pairs per 16 cycles
-     - 15.000 in revision A and 14.997 in revision B in the reference model's schedule run, testbench
-       not run yet
+     - 15.000 in both revisions (``test=workload``, and ``test=starvation`` in revision B); 15.000 in
+       revision A and 14.997 in revision B in the reference model's schedule run
    * - uncontended latency
      - 18 cycles
-     - 18 in the reference model's schedule run, testbench not run yet
+     - 18 (``test=latency``)
    * - setup and hold, all modes and corners
      - met
-     - no routed layout yet
+     - setup slack +24.7 ps (lane), +28.0 ps (update), +37.2 ps (top, both revisions); hold slack
+       +6.1, +14.3 and +11.5 ps; flat over all levels +18.3 ps setup and +11.1 ps hold
    * - core skew, flat
      - 100 ps
-     - no routed layout yet
+     - 40.7 ps
    * - static IR drop, top and partition
      - 1.5% each
-     - no routed layout yet
+     - top 1.19%, lane 1.34%, update 0.87%
    * - SLVT share
      - 32%
-     - 12.3% after the first synthesis, final netlist not produced yet
+     - 10.5% of the routed cells
    * - cells (cluster)
      - 111,000 planned
-     - 85,701 after the first synthesis (synthesis count, ``COMPLEX_MULTS`` = 4)
+     - 85,777 after synthesis and 117,074 placed, spares included
    * - park overwrite margin
      - at least 2 cycles
-     - 7 cycles in revision A and 4 in revision B in the reference model's schedule run
+     - 7 cycles in revision A and 4 in revision B in the reference model's schedule run; at least 4
+       cycles in revision B's ``test=starvation``

@@ -84,3 +84,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 019_metal_only_revision_b,wleq_cluster-eco,signoff,37.2,n/a,11.5,0,0,2397.9
 019_metal_only_revision_b,wleq_lane,signoff,24.7,n/a,6.1,0,0,2906.4
 019_metal_only_revision_b,wleq_update,signoff,28.0,n/a,14.3,0,0,2958.3
+020_release_1_1,wleq_lane,signoff,24.7,n/a,6.1,0,0,2906.4
+020_release_1_1,wleq_update,signoff,28.0,n/a,14.3,0,0,2958.3
+020_release_1_1,wleq_cluster,signoff,37.2,n/a,11.5,0,0,2397.9
+020_release_1_1,wleq_cluster-eco,signoff,37.2,n/a,11.5,0,0,2397.9
