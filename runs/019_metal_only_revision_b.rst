@@ -1,5 +1,5 @@
 Revision B as a metal-only change, and the release review's findings
-===================================================================
+====================================================================
 
 Revision B of release 1.0 added four NOR3x1 cells and removed tie cells and tie buffers, so it needed
 base layers of its own, and only four of the 32 spare gates beside the dispatcher were left unused. This
