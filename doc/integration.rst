@@ -236,11 +236,11 @@ The cluster's Liberty models leave out path exceptions with ``-to``, which keeps
 ``scan_out`` where the SDC makes them false. No model of the shift mode is produced, so the scan paths
 are timed with the netlists, the SPEF and ``sdc/wleq_cluster.shift.sdc``.
 
-The cluster's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 483 ps at the
+The cluster's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 488 ps at the
 slow corner. That is the latest AXI4-Lite register, which ``clk`` reaches through the divider, the clock
-mux and the divided clock's own tree. In a timing session of the release record without derates, the
+mux and the divided clock's own tree. In a timing session of release 1.0's layout without derates, the
 core clock reached the divider at 261 ps, the divided clock's root at 384 to 397 ps and the AXI4-Lite
-registers at 461 to 483 ps, which is exactly the model's figure. The core clock's registers see the much
+registers at 461 to 483 ps, which was exactly that release's model figure of 483 ps. The core clock's registers see the much
 shorter insertion delay given in the Clocks section, and your tree must be balanced to that figure, not
 to the model's. Your AXI4-Lite master is clocked from ``axi_clk_out``, whose own arc is described above.
 
@@ -248,7 +248,14 @@ The output delays against ``axi_clk_out`` are nominal, and your derates scale ea
 Flat timing derates the branch of the AXI clock tree that leads to the pin (27 ps at the slow corner,
 from its last buffer shared with the registers) against the registers' branch instead. The models
 therefore show the AXI4-Lite outputs 10% of that branch better than flat timing does, 2.7 ps at the slow
-corner and 1.7 ps at the fast corner, in setup and hold alike.
+corner and 1.7 ps at the fast corner, in setup and hold alike. A later layout with a branch of more than
+about 50 ps there would exceed the 5 ps that ``make model-timing`` allows.
+
+The AXI4-Lite tables cover a ``clk`` slew of 0 to 160 ps, 2.88 to 92.16 fF on ``axi_clk_out``, input
+slews of 0 to 160 ps and output loads of 2.88 to 92.16 fF. The die-level run reads the early output
+delays from the timing groups that the model writer marks with ``sdf_cond``, its own convention, and
+was tried with one timer only. The model step's own stops for a slew that does not grow with the load,
+a path found at only some sweep points and a missing pin group were never seen to fire.
 
 
 Clocks

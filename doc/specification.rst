@@ -230,7 +230,8 @@ of revision A's base layers can be finished as either revision. A counter counts
 cycles in which the pending update has waited without a grant. Once it has waited 12 cycles, the mask bit
 of its lane is set, so pairs of that lane are masked from the update's 13th pending cycle up to and
 including the cycle of its grant. The mask register is therefore loaded at the end of the 12th pending
-cycle, and it clears at the end of the grant cycle. Revision B changes only the mask register's input
+cycle, and it clears at the end of the grant cycle. Simulation assertions in revision B's
+``wleq_dispatch`` check both cycles and that the mask is never set otherwise. Revision B changes only the mask register's input
 logic (the counter, a compare and a lane decode), which is off the one-cycle grant path. Filtering can
 otherwise starve updates in fast polarization-tracking traffic, because during a backlog every lane is
 granted again as soon as it is free. Both revisions are delivered.

@@ -365,7 +365,9 @@ checked, and in revision A's bench ``update_then_filter`` and ``lane3_block_star
 cycle of a write but not on a bin overwritten earlier. Sign-off runs the bench in two-state
 Verilator, where the four-state checks of idle ``eq_`` outputs cannot see an unknown value. The
 wait counter of revision B is checked against the pending cycles only through the starvation run's wait
-bound.
+bound. The partitions' design files list the cluster's RTL for their benches without
+``rtl/wleq_axi_reset_sync.sv``, which Verilator finds through its include path, so sign-off runs them,
+but the four-state simulator cannot compile them from the list alone. No make target runs them there.
 
 Idle outputs and the request spacing
 ------------------------------------
