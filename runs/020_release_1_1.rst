@@ -48,7 +48,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 94f8c3e with an empty environment (``env -i``, ``HOME`` empty) ended
-with ``CI PASS`` after 10 minutes 33 seconds, while the release run shared the machine.
+with ``CI PASS`` after 10 minutes 33 seconds, while the release run shared the machine. On a clean clone
+of 5416a06, whose changes after the release commit are in the documents only, it passed in 7 minutes
+22 seconds alone.
 
 What was not run
 ----------------
