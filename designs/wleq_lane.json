@@ -27,6 +27,7 @@
     "top": "wleq_cluster_tb",
     "files": [
       "rtl/wleq_reset_sync.sv",
+      "rtl/wleq_axi_reset_sync.sv",
       "rtl/wleq_ram_128x64.sv",
       "rtl/wleq_err_park.sv",
       "rtl/wleq_capture.sv",

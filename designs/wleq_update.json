@@ -29,6 +29,7 @@
     "top": "wleq_cluster_tb",
     "files": [
       "rtl/wleq_reset_sync.sv",
+      "rtl/wleq_axi_reset_sync.sv",
       "rtl/wleq_ram_64x64.sv",
       "rtl/wleq_lane_ctrl.sv",
       "rtl/wleq_tap_update.sv",

@@ -51,6 +51,12 @@ checks:
 	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
 	echo "PASS checks"
 
+# Elaborate each level from its own design and bench lists, with no
+# include path, so that a file missing from a list fails here
+.PHONY: sim-lists
+sim-lists:
+	bash tools/sim_lists.sh $(BUILD)/sim_lists
+
 # Bench with one bit of eq_lower forced to X while eq_valid is low. The run
 # must fail on the four-state idle check of eq_ and on nothing else, so the
 # target fails if the run passes or fails for another reason.
@@ -82,3 +88,4 @@ bench-eq-x: $(BENCH_EQ_X_DESIGN) tests/xcheck/eq_x_top.sv
 	  echo "bench-eq-x: FAIL, the run failed, but not on the eq_ idle check alone, see $$log"; exit 1; \
 	fi; \
 	echo "bench-eq-x: PASS, the eq_ idle check failed the run $$fired times on the unknown bit"
+
