@@ -89,3 +89,21 @@ bench-eq-x: $(BENCH_EQ_X_DESIGN) tests/xcheck/eq_x_top.sv
 	fi; \
 	echo "bench-eq-x: PASS, the eq_ idle check failed the run $$fired times on the unknown bit"
 
+# Power tables of the four sign-off runs. Sign-off's layouts are OpenROAD
+# databases, which the router does not read, so the clock-pin runs take
+# openroad. Those runs are kept beside the tables and redone when a sign-off
+# run is newer.
+POWER_TABLES_RUNS = wleq_lane wleq_update wleq_cluster wleq_cluster-eco
+POWER_TABLES_DIR ?= $(or $(CHECKS_DIR),$(or $(BUILD),build)/checks)
+POWER_TABLES_EXE ?= openroad
+
+.PHONY: power-tables
+power-tables:
+	@mkdir -p $(POWER_TABLES_DIR)/power_tables
+	@tables=$(POWER_TABLES_DIR)/power_tables.rst; \
+	PNR_EXE=$(POWER_TABLES_EXE) $(CHECKS_PYTHON) scripts/power_tables.py $(POWER_TABLES_RUNS) \
+	  --signoff-dir $(or $(BUILD),build)/signoff --build $(or $(BUILD),build) \
+	  --netlist wleq_cluster-eco=$(or $(ECO_BUILD),$(or $(BUILD),build)/wleq_cluster-eco)/final/wleq_cluster.v \
+	  --clock-pins-dir $(POWER_TABLES_DIR)/power_tables > $$tables.part || { rm -f $$tables.part; exit 1; }; \
+	mv $$tables.part $$tables; \
+	echo "power-tables: wrote $$tables"
