@@ -66,9 +66,13 @@ that made it. No view is kept in the repository.
      - ``lef/wleq_lane.lef``, ``lef/wleq_update.lef``
      - the partition's own views stage
      - ``lane-views``, ``update-views``
-   * - Liberty model of the cluster at slow, typical and fast
+   * - Liberty model of the cluster at slow, typical and fast, functional mode
      - ``lib/wleq_cluster_CORNER.lib``
      - one session a corner, with the partitions' models of that corner loaded as macros
+     - ``views-revision_a``, ``views-revision_b``
+   * - Liberty model of the cluster at slow, typical and fast, shift mode
+     - ``lib/wleq_cluster_shift_CORNER.lib``
+     - one session a corner, as the functional model but from the shift mode's constraints
      - ``views-revision_a``, ``views-revision_b``
    * - Liberty model of each partition at slow, typical and fast
      - ``lib/wleq_lane_CORNER.lib``, ``lib/wleq_update_CORNER.lib``
@@ -95,9 +99,20 @@ that made it. No view is kept in the repository.
 The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Each
 Liberty model is written in a session with that corner alone, from constraints without a driving cell
 on the inputs, so that the fast model gives the fast clock-to-output and the clock port's driver is not
-counted into every arc. The cluster's models describe the functional mode, with ``scan_en`` and
-``scan_mode`` held at 0. The partitions' models keep the shift arcs, because the top times its chains
+counted into every arc. The partitions' models keep the shift arcs, because the top times its chains
 through them.
+
+The cluster has a Liberty model for each mode, because the two modes clock the AXI4-Lite registers
+differently. Time your functional mode with ``wleq_cluster_CORNER.lib``, which holds ``scan_en`` and
+``scan_mode`` at 0 and times the AXI4-Lite ports against ``axi_clk_out`` as described below. Time the
+scan shift with ``wleq_cluster_shift_CORNER.lib``, in a session of its own with your shift constraints,
+``scan_mode`` and ``scan_en`` at 1 and the tester's clock on ``clk``. That model is written from the
+cluster's shift constraints (``sdc/wleq_cluster.shift.sdc``). The clock mux passes ``clk`` to the
+AXI4-Lite registers, so every arc of the shift model, the AXI4-Lite ports' included, is related to
+``clk``, and ``axi_clk_out`` follows ``clk`` through a combinational arc. Load only one of the two
+models for an instance in a session. The top's shift model needs nothing more from the partitions'
+models. These carry the shift arcs of their chain ends, and their functional arcs as well, which
+can only make the shift model more pessimistic.
 
 The kit has one set of extraction rules for every corner, so the three SPEF files of a level hold the
 same extraction. Use each with its corner's Liberty.
@@ -148,17 +163,19 @@ generated clock. ``scripts/model_die.v`` is a die with one cluster and all its p
 output loads of the cluster's own SDC.
 
 ``make model-timing`` times that die on the models of a revision at the slow and fast corners. It then
-times the same views flat with the cluster's own SDC, one corner a session, and compares the worst slack
-of each port group. It fails on a negative slack, a missing corner, a missing arc, a port still related
-to ``clk``, or a difference of more than 5 ps between the model and flat timing. ``MODEL_TIMING_REVISION``
-chooses the revision (``revision_a`` by default) and ``MODEL_TIMING_CORNERS`` the corners. It reads the
-views that ``make views`` wrote and builds none.
+times the same views flat with the cluster's own SDC, one corner a session, and compares the slack of
+every AXI4-Lite port, setup and hold, on the model with its flat slack. A model must never read a port
+better than flat timing does, so the target fails where a port's slack on the model exceeds the flat one
+by more than 0.01 ps, the rounding of the model's tables. It also fails where the model reads a port
+more than 2 ps worse than flat timing, on a negative slack, a missing corner, a missing arc, and a port
+still related to ``clk``. ``MODEL_TIMING_REVISION`` chooses the revision (``revision_a`` by default) and
+``MODEL_TIMING_CORNERS`` the corners. It reads the views that ``make views`` wrote and builds none.
 
 A port group is the inputs or the outputs of one AXI4-Lite channel (AW inputs are ``s_axi_awvalid`` and
 ``s_axi_awaddr``). The table gives the worst slack of each group as ``make model-timing`` printed it for
 revision A's models, written by the views stage's command from the routed layout of release 1.1, and
-for flat timing of the same views. Revision B gives the same figures. Each cell holds the model's slack,
-then the flat one.
+for flat timing of the same views. Revision B gives the same figures within 0.1 ps. Each cell holds the
+model's slack, then the flat one.
 
 .. list-table::
    :header-rows: 1
@@ -169,57 +186,59 @@ then the flat one.
      - Setup, fast
      - Hold, fast
    * - AW inputs
-     - 160.2 / 160.3 ps
-     - 167.9 / 167.6 ps
-     - 559.6 / 559.7 ps
-     - 80.0 / 79.8 ps
+     - 160.1 / 160.3 ps
+     - 166.9 / 167.6 ps
+     - 559.5 / 559.7 ps
+     - 79.0 / 79.8 ps
    * - AW output
-     - 654.4 / 651.6 ps
-     - 167.6 / 164.8 ps
-     - 790.8 / 789.1 ps
-     - 73.6 / 71.8 ps
+     - 651.5 / 651.6 ps
+     - 164.7 / 164.8 ps
+     - 789.0 / 789.1 ps
+     - 71.7 / 71.8 ps
    * - W inputs
-     - 233.4 / 233.5 ps
-     - 174.0 / 173.9 ps
-     - 593.1 / 593.2 ps
-     - 77.4 / 77.3 ps
+     - 233.3 / 233.5 ps
+     - 173.0 / 173.9 ps
+     - 593.0 / 593.2 ps
+     - 76.4 / 77.3 ps
    * - W output
-     - 656.4 / 653.7 ps
-     - 166.0 / 163.2 ps
-     - 791.8 / 790.1 ps
-     - 72.8 / 71.0 ps
+     - 653.6 / 653.7 ps
+     - 163.1 / 163.2 ps
+     - 790.0 / 790.1 ps
+     - 70.9 / 71.0 ps
    * - B input
-     - 519.8 / 519.9 ps
-     - 230.8 / 230.7 ps
-     - 719.6 / 719.7 ps
-     - 102.6 / 102.5 ps
+     - 519.7 / 519.9 ps
+     - 229.8 / 230.7 ps
+     - 719.5 / 719.7 ps
+     - 101.6 / 102.5 ps
    * - B outputs
-     - 661.8 / 659.1 ps
-     - 160.0 / 157.2 ps
-     - 794.2 / 792.5 ps
-     - 69.7 / 68.0 ps
+     - 659.0 / 659.1 ps
+     - 157.1 / 157.2 ps
+     - 792.4 / 792.5 ps
+     - 67.9 / 68.0 ps
    * - AR inputs
-     - 399.5 / 399.8 ps
-     - 191.4 / 191.3 ps
-     - 667.6 / 667.8 ps
-     - 88.0 / 87.9 ps
+     - 399.4 / 399.8 ps
+     - 190.4 / 191.3 ps
+     - 667.5 / 667.8 ps
+     - 87.0 / 87.9 ps
    * - AR output
-     - 648.5 / 645.8 ps
-     - 167.6 / 164.8 ps
-     - 786.5 / 784.8 ps
-     - 75.4 / 73.7 ps
+     - 645.7 / 645.8 ps
+     - 164.7 / 164.8 ps
+     - 784.7 / 784.8 ps
+     - 73.6 / 73.7 ps
    * - R input
-     - 483.9 / 484.3 ps
-     - 254.4 / 254.1 ps
-     - 705.3 / 705.7 ps
-     - 113.6 / 113.5 ps
+     - 483.8 / 484.3 ps
+     - 253.4 / 254.1 ps
+     - 705.2 / 705.7 ps
+     - 112.6 / 113.5 ps
    * - R outputs
-     - 650.3 / 647.5 ps
-     - 126.9 / 124.1 ps
-     - 790.1 / 788.4 ps
-     - 56.4 / 54.7 ps
+     - 647.5 / 647.5 ps
+     - 124.0 / 124.1 ps
+     - 788.4 / 788.4 ps
+     - 54.6 / 54.7 ps
 
-The inputs agree within 0.5 ps, and the outputs differ for the reason given under Limits of the views.
+On every port the model reads 0.06 to 1.25 ps less slack than flat timing at these two corners, and
+0.05 to 1.17 ps less at the typical corner (``MODEL_TIMING_CORNERS=typical``). The margins behind that
+are given under Limits of the views.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -233,8 +252,9 @@ holds their 23 cells empty, and you must merge the real macros' layouts into the
 checks.
 
 The cluster's Liberty models leave out path exceptions with ``-to``, which keeps the functional arcs of
-``scan_out`` where the SDC makes them false. No model of the shift mode is produced, so the scan paths
-are timed with the netlists, the SPEF and ``sdc/wleq_cluster.shift.sdc``.
+``scan_out`` where the SDC makes them false. ``make model-timing`` compares the functional models'
+AXI4-Lite ports with flat timing. The shift models and the other ports of the functional models hold
+the model writer's arcs as written, which no target of the build compares with flat timing.
 
 The cluster's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 488 ps at the
 slow corner. That is the latest AXI4-Lite register, which ``clk`` reaches through the divider, the clock
@@ -244,18 +264,32 @@ registers at 461 to 483 ps, which was exactly that release's model figure of 483
 shorter insertion delay given in the Clocks section, and your tree must be balanced to that figure, not
 to the model's. Your AXI4-Lite master is clocked from ``axi_clk_out``, whose own arc is described above.
 
-The output delays against ``axi_clk_out`` are nominal, and your derates scale each of them as one piece.
-Flat timing derates the branch of the AXI clock tree that leads to the pin (27 ps at the slow corner,
-from its last buffer shared with the registers) against the registers' branch instead. The models
-therefore show the AXI4-Lite outputs 10% of that branch better than flat timing does, 2.7 ps at the slow
-corner and 1.7 ps at the fast corner, in setup and hold alike. A later layout with a branch of more than
-about 50 ps there would exceed the 5 ps that ``make model-timing`` allows.
+The output delays against ``axi_clk_out`` are flat timing's derated delays, divided by the cluster's
+derates (1.05 late, 0.95 early). Your derates scale each delay as one piece, while flat timing derates
+the registers' branch of the AXI clock tree late and the branch to the pin early, so with the cluster's
+derates the die reads flat timing's figures. Use those derates on the model. A wider derate of yours
+scales the whole delay but not the pin's branch, and then reads the outputs better than flat timing with
+the same derate, by about 0.27 ps for each added percent at the slow corner (the branch from the last
+buffer shared with the registers is 27 ps there).
+
+Every AXI4-Lite table carries a margin of 0.1 ps against flat timing, and the inputs' hold tables carry
+1.0 ps. The model step times the top on the partitions' models, whose clock pins load the tree as
+lumped capacitances, and that read the ports up to 0.03 ps better than flat timing at equal slews. An
+input pin is one lumped capacitance to your timer, which puts a ramp from your driver on it. Flat timing
+drives the wires behind the pin from the driver itself, and with the BUFx4 of the cluster's constraints
+read an input's hold up to 0.64 ps worse than the model without its margin (``s_axi_wdata[9]``, slow
+corner). The same effect leaves the model's setup up to 1.15 ps worse than flat timing.
+``make model-timing`` checks the margins with that driver only.
 
 The AXI4-Lite tables cover a ``clk`` slew of 0 to 160 ps, 2.88 to 92.16 fF on ``axi_clk_out``, input
 slews of 0 to 160 ps and output loads of 2.88 to 92.16 fF. The die-level run reads the early output
 delays from the timing groups that the model writer marks with ``sdf_cond``, its own convention, and
-was tried with one timer only. The model step's own stops for a slew that does not grow with the load,
-a path found at only some sweep points and a missing pin group were never seen to fire.
+was tried with one timer only.
+
+``make model-stops`` runs the model step at revision A's slow corner on four bad inputs, and passes
+only when each ends on its own stop: an unknown mode (FLW-0974), loads on ``axi_clk_out`` given in
+falling order (FLW-0980), a raw model without the pin group of ``s_axi_bready`` (FLW-0982), and
+constraints whose cell and net derates differ (FLW-0985).
 
 
 Clocks

@@ -13,8 +13,18 @@ set clock_loads {2.88 5.76 11.52 23.04 46.08 92.16}
 set data_slews {0 10 20 40 80 160}
 set data_loads {2.88 5.76 23.04 46.08 92.16}
 
-# Read the model writer's output and the capacitance of each pin in it
-set handle [open $::env(VIEW_WORK)/wleq_cluster_${view_corner}.raw.lib]
+# Take other loads on axi_clk_out only where the stop test gives them
+if {[env_var_exists_and_non_empty VIEW_CLOCK_LOADS]} {
+  set clock_loads $::env(VIEW_CLOCK_LOADS)
+}
+
+# Read the model writer's output and the capacitance of each pin in it. The
+# stop test gives a damaged copy in its place.
+set raw_liberty $::env(VIEW_WORK)/wleq_cluster_${view_corner}.raw.lib
+if {[env_var_exists_and_non_empty VIEW_RAW_LIBERTY]} {
+  set raw_liberty $::env(VIEW_RAW_LIBERTY)
+}
+set handle [open $raw_liberty]
 set lines [split [read $handle] \n]
 close $handle
 set pin_capacitance {}
@@ -62,6 +72,16 @@ proc port_slack {port property} {
   return $value
 }
 
+# Margins of the AXI4-Lite tables, in ps. This session times the top on the
+# partitions' models, whose clock pins load the tree as lumped capacitances,
+# and read the ports up to 0.03 ps better than flat timing at equal slews.
+# An input pin is one lumped capacitance to the chip's timer, which drives
+# it with a ramp into the tables. Flat timing drives the wires inside from
+# the real driver, and with the constraints' BUFx4 read an input's hold up
+# to 0.64 ps worse than the model did (s_axi_wdata[9], slow corner).
+set table_margin 0.1
+set input_hold_margin 1.0
+
 # Measure setup and hold of the inputs with the constraints' derates, as the
 # model writer does for its own checks. The die's derates never reach a check
 # value, so the cluster's variation has to be inside it.
@@ -75,16 +95,36 @@ foreach load $clock_loads {
       foreach edge {rise fall} {
         set setup [port_slack $port slack_max_$edge]
         set hold [port_slack $port slack_min_$edge]
-        dict lappend figures $name,setup_$edge [expr {$setup eq "" ? "" : $period - $setup}]
-        dict lappend figures $name,hold_$edge [expr {$hold eq "" ? "" : -$hold}]
+        dict lappend figures $name,setup_$edge [expr {$setup eq "" ? "" : $period - $setup + $table_margin}]
+        dict lappend figures $name,hold_$edge [expr {$hold eq "" ? "" : $input_hold_margin - $hold}]
       }
     }
   }
 }
 
-# Measure the outputs and the forwarded clock without derates, as the model
-# writer's delays are, since the die derates every delay of the model
-unset_timing_derate
+# Take the design's derates from the constraints
+set handle [open $sdc_file]
+set sdc_lines [split [read $handle] \n]
+close $handle
+set derates {}
+foreach line $sdc_lines {
+  if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([0-9.]+)\s*$} $line -> side kind value]} {
+    dict set derates $side,$kind $value
+  }
+}
+foreach side {early late} {
+  set cell [expr {[dict exists $derates $side,cell] ? [dict get $derates $side,cell] : 1.0}]
+  set net [expr {[dict exists $derates $side,net] ? [dict get $derates $side,net] : 1.0}]
+  if {$cell != $net} {
+    utl::error FLW 985 "The $side derates of cells ($cell) and nets ($net) differ, so no one factor takes an output delay back to flat timing."
+  }
+  set derate($side) $cell
+}
+
+# Measure the outputs with the derates, and divide each figure by the derate
+# that the die applies to it. The die derates an output delay as one piece,
+# while flat timing derates the register's clock branch late and the pin's
+# branch early, so a nominal delay reads better at the die than flat.
 set related_slews {}
 foreach load $clock_loads {
   set_total_load $pin_capacitance $load $forwarded
@@ -96,8 +136,8 @@ foreach load $clock_loads {
       foreach edge {rise fall} {
         set late [port_slack $port slack_max_$edge]
         set early [port_slack $port slack_min_$edge]
-        dict lappend figures $name,late_$edge [expr {$late eq "" ? "" : $period - $late}]
-        dict lappend figures $name,early_$edge $early
+        dict lappend figures $name,late_$edge [expr {$late eq "" ? "" : ($period - $late) / $derate(late) + $table_margin}]
+        dict lappend figures $name,early_$edge [expr {$early eq "" ? "" : $early / $derate(early) - $table_margin}]
         if {$load == [lindex $clock_loads 0]} {
           dict lappend figures $name,slew_$edge [get_property $port slew_max_$edge]
         }
@@ -114,8 +154,10 @@ for {set index 1} {$index < [llength $related_slews]} {incr index} {
   }
 }
 
-# Measure clk to axi_clk_out. The pin falls at the clk edge half a forwarded
-# period after the one that raises it.
+# Measure clk to axi_clk_out without derates, as the model writer's delays
+# are. The pin falls at the clk edge half a forwarded period after the one
+# that raises it.
+unset_timing_derate
 foreach slew $clock_slews {
   set_input_transition $slew [get_ports clk]
   foreach load $clock_loads {
@@ -141,16 +183,13 @@ proc table {kind template values columns} {
   return [list "        $kind\($template\) \{" [table_values $values $columns] "        \}"]
 }
 
-# One table of a port, left out where no path makes that edge, and refused
-# where only some of the sweep points have one
+# One table of a port, left out where no path makes that edge. The sweep
+# changes only slews and loads, so a port has its path at every point or at
+# none.
 proc port_table {figures name key kind template columns} {
   set values [dict get $figures $name,$key]
-  set timed [lsearch -all -not -exact $values ""]
-  if {[llength $timed] == 0} {
+  if {[lindex $values 0] eq ""} {
     return {}
-  }
-  if {[llength $timed] != [llength $values]} {
-    utl::error FLW 981 "$name has a $key path at some sweep points only."
   }
   return [table $kind $template $values $columns]
 }

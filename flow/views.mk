@@ -57,8 +57,10 @@ $(call view_stamp,$(1),copy): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	      >> $(call view_work,$(1))/copy.files && ) true'
 
 # Liberty model of the cluster at each corner, in a session of its own with
-# the partitions' views of that corner, and the cluster's abstract once
+# the partitions' views of that corner, and the cluster's abstract once. The
+# shift mode's models follow in sessions of their own.
 $(foreach c,$(VIEW_CORNERS),$(call cluster_model,$(1),$(2),$(3),$(c)))
+$(foreach c,$(VIEW_CORNERS),$(call cluster_shift_model,$(1),$(2),$(3),$(c)))
 
 # Constraints of each level and mode on the routed tree. A partition's give
 # the port budgets that the top leaves it.
@@ -66,7 +68,7 @@ $(foreach l,$(LEVELS),$(foreach m,$(VIEW_MODES),$(call level_sdc,$(1),$(2),$(3),
 
 # List of the views with the command behind each
 $(call view_stamp,$(1),manifest): $(call view_stamp,$(1),copy) \
-  $(foreach c,$(VIEW_CORNERS),$(call view_stamp,$(1),model_$(c))) \
+  $(foreach c,$(VIEW_CORNERS),$(call view_stamp,$(1),model_$(c)) $(call view_stamp,$(1),model_shift_$(c))) \
   $(foreach l,$(LEVELS),$(foreach m,$(VIEW_MODES),$(call view_stamp,$(1),sdc_$(l)_$(m)))) FORCE
 	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(MANIFEST_VIEWS_TCL) -- \
 	  tclsh $(MANIFEST_VIEWS_TCL) $(1) $(call view_out,$(1)) $(call view_work,$(1))
@@ -81,7 +83,7 @@ $(call view_stamp,$(1),model_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(FORWARDED_CLOCK_TCL) \
 	  $(call LEVEL_CONFIGS,wleq_cluster) $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(call view_out,$(1))/lib $(call view_out,$(1))/lef $(call view_work,$(1)) && \
-	  $(call view_run,wleq_cluster,$(CLUSTER_VIEWS_TCL),model_$(4),$(1)) CORNERS=$(4) \
+	  $(call view_run,wleq_cluster,$(CLUSTER_VIEWS_TCL),model_$(4),$(1)) CORNERS=$(4) VIEW_MODE=func \
 	    VIEW_DATABASE=$(abspath $(2)/6_final.odb) VIEW_PARASITICS=$(abspath $(2)/6_final.spef) \
 	    VIEW_SDC=$(CURDIR)/constraints/wleq_cluster.func.sdc VIEW_WORK=$(call view_work,$(1)) \
 	    VIEW_PARTITION_LIBS="$(foreach p,$(PARTITIONS),$(abspath $(call final,$(p))_$(4).lib))" \
@@ -91,6 +93,22 @@ $(call view_stamp,$(1),model_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	    > $(call view_work,$(1))/model_$(4).files$(if $(filter slow,$(4)), && \
 	  echo "lef/wleq_cluster.lef write_abstract_lef -bloat_occupied_layers in $(CLUSTER_VIEWS_TCL) with the keep-out opened below M6 and the monitor opening on M6 and M7" \
 	    >> $(call view_work,$(1))/model_$(4).files)'
+
+endef
+
+define cluster_shift_model
+$(call view_stamp,$(1),model_shift_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.shift.sdc \
+	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) \
+	  $(call LEVEL_CONFIGS,wleq_cluster) $(THREADS_KEY) -- \
+	  bash -c 'mkdir -p $(call view_out,$(1))/lib $(call view_work,$(1)) && \
+	  $(call view_run,wleq_cluster,$(CLUSTER_VIEWS_TCL),model_shift_$(4),$(1)) CORNERS=$(4) VIEW_MODE=shift \
+	    VIEW_DATABASE=$(abspath $(2)/6_final.odb) VIEW_PARASITICS=$(abspath $(2)/6_final.spef) \
+	    VIEW_SDC=$(CURDIR)/constraints/wleq_cluster.shift.sdc VIEW_WORK=$(call view_work,$(1)) \
+	    VIEW_PARTITION_LIBS="$(foreach p,$(PARTITIONS),$(abspath $(call final,$(p))_$(4).lib))" \
+	    VIEW_LIBERTY=$(call view_out,$(1))/lib/wleq_cluster_shift_$(4).lib && \
+	  echo "lib/wleq_cluster_shift_$(4).lib write_timing_model -scene $(4) in $(CLUSTER_VIEWS_TCL), $(4) corner alone, shift mode from constraints/wleq_cluster.shift.sdc" \
+	    > $(call view_work,$(1))/model_shift_$(4).files'
 
 endef
 
@@ -126,3 +144,41 @@ model-timing:
 	  MACRO_LIB_FILES="$(MACRO_LIB_FILES)" python3 scripts/model_timing.py \
 	  --views $(call view_out,$(MODEL_TIMING_REVISION)) --corners $(MODEL_TIMING_CORNERS) \
 	  --out $(call view_work,$(MODEL_TIMING_REVISION))/model_timing
+
+# The model step's own stops, each fired by a bad input of its own on
+# revision A's slow corner. Every case has to end on its stop and message.
+# The damaged Liberty is revision A's raw model without the pin group of
+# s_axi_bready, and the damaged SDC derates the nets later than the cells.
+MODEL_STOPS_WORK = $(call view_work,model_stops)
+MODEL_STOPS_RAW = $(call view_work,revision_a)/wleq_cluster_slow.raw.lib
+
+define model_stop
+	@echo "model-stops: $(1), expecting FLW-$(2) ($(3))"
+	@rm -rf $(MODEL_STOPS_WORK)/$(1) && mkdir -p $(MODEL_STOPS_WORK)/$(1)
+	@if $(call view_run,wleq_cluster,$(CLUSTER_VIEWS_TCL),model_stop,model_stops/$(1)) CORNERS=slow \
+	    VIEW_DATABASE=$(abspath $(REVISION_A_RESULTS)/6_final.odb) VIEW_PARASITICS=$(abspath $(REVISION_A_RESULTS)/6_final.spef) \
+	    VIEW_WORK=$(MODEL_STOPS_WORK)/$(1) VIEW_LIBERTY=$(MODEL_STOPS_WORK)/$(1)/wleq_cluster_slow.lib \
+	    VIEW_PARTITION_LIBS="$(foreach p,$(PARTITIONS),$(abspath $(call final,$(p))_slow.lib))" \
+	    $(4) > $(MODEL_STOPS_WORK)/$(1).out 2>&1; then \
+	  echo "FAIL model-stops: $(1) ran through, see $(MODEL_STOPS_WORK)/$(1).out"; exit 1; \
+	fi
+	@grep -F "[ERROR FLW-$(2)] $(3)" $(MODEL_STOPS_WORK)/$(1)/model_stop.log || \
+	  { echo "FAIL model-stops: $(1) stopped without FLW-$(2), see $(MODEL_STOPS_WORK)/$(1)/model_stop.log"; exit 1; }
+
+endef
+
+.PHONY: model-stops
+model-stops: $(call view_stamp,revision_a,model_slow)
+	@mkdir -p $(MODEL_STOPS_WORK)
+	sed '/^    pin("s_axi_bready") {$$/,/^    }$$/d' $(MODEL_STOPS_RAW) > $(MODEL_STOPS_WORK)/no_bready.raw.lib
+	sed 's/^set_timing_derate -late -net_delay 1.05$$/set_timing_derate -late -net_delay 1.10/' \
+	  constraints/wleq_cluster.func.sdc > $(MODEL_STOPS_WORK)/net_derate.sdc
+	@if cmp -s $(MODEL_STOPS_RAW) $(MODEL_STOPS_WORK)/no_bready.raw.lib || \
+	  cmp -s constraints/wleq_cluster.func.sdc $(MODEL_STOPS_WORK)/net_derate.sdc; then \
+	  echo "FAIL model-stops: a bad input came out unchanged"; exit 1; \
+	fi
+	$(call model_stop,mode,0974,No cluster model of the mode capture,VIEW_MODE=capture VIEW_SDC=$(CURDIR)/constraints/wleq_cluster.func.sdc)
+	$(call model_stop,loads,0980,The slew of axi_clk_out does not grow with its load,VIEW_MODE=func VIEW_SDC=$(CURDIR)/constraints/wleq_cluster.func.sdc VIEW_CLOCK_LOADS="5.76 2.88 1.44")
+	$(call model_stop,pin,0982,No pin group in the model for s_axi_bready,VIEW_MODE=func VIEW_SDC=$(CURDIR)/constraints/wleq_cluster.func.sdc VIEW_RAW_LIBERTY=$(MODEL_STOPS_WORK)/no_bready.raw.lib)
+	$(call model_stop,derate,0985,The late derates of cells (1.05) and nets (1.1) differ,VIEW_MODE=func VIEW_SDC=$(MODEL_STOPS_WORK)/net_derate.sdc)
+	@echo "PASS model-stops: FLW-0974, FLW-0980, FLW-0982 and FLW-0985 each stopped the model step on its own bad input"

@@ -79,7 +79,10 @@ def main():
     parser.add_argument("--views", required=True, help="views folder of one revision")
     parser.add_argument("--out", required=True, help="folder of the logs")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
-    parser.add_argument("--tolerance", type=float, default=5.0, help="largest model to flat difference, ps")
+    parser.add_argument("--rounding", type=float, default=0.01,
+                        help="largest slack that the model may read over flat timing, ps")
+    parser.add_argument("--pessimism", type=float, default=2.0,
+                        help="largest slack that the model may read under flat timing, ps")
     args = parser.parse_args()
     views = Path(args.views).resolve()
     folder = Path(args.out).resolve()
@@ -93,6 +96,7 @@ def main():
     print(f"model_timing: views {views}")
     faults = []
     table = []
+    differences = []
     try:
         for corner in args.corners:
             if corner not in CORNERS:
@@ -155,6 +159,16 @@ def main():
             if not any(math.isfinite(values[1]) for values in model_ports.values()):
                 faults.append(f"{corner}: no AXI4-Lite port is timed on the model")
 
+            # Model less flat slack of each port, so that a positive one is the
+            # model's optimism
+            for name, (_, setup, hold) in flat_ports.items():
+                if name not in model_ports:
+                    continue
+                _, model_setup, model_hold = model_ports[name]
+                for check, model_value, flat_value in (("setup", model_setup, setup), ("hold", model_hold, hold)):
+                    if math.isfinite(model_value) and math.isfinite(flat_value):
+                        differences.append((corner, name, check, model_value - flat_value))
+
             # Worst slack of each port group
             flat_groups = group_slacks(flat_ports)
             for name, (setup, hold) in group_slacks(model_ports).items():
@@ -165,34 +179,45 @@ def main():
         print("FAIL model_timing: cannot run")
         return 1
 
-    # Table of the groups
-    print(f"  {'corner':<8} {'ports':<7} {'setup model':>11} {'flat':>7} {'diff':>5} "
-          f"{'hold model':>10} {'flat':>7} {'diff':>5}  (ps)")
-    largest = 0.0
+    # Each port's difference against the limits
+    optimism = max((difference for *_, difference in differences), default=math.nan)
+    pessimism = max((-difference for *_, difference in differences), default=math.nan)
+    if not differences:
+        faults.append("no port timed both on the model and flat")
+    for corner, name, check, difference in differences:
+        if difference > args.rounding:
+            faults.append(f"{corner}: {name} {check} {difference:+.2f} ps on the model, optimistic "
+                          f"beyond the rounding of {args.rounding:.2f}")
+        elif -difference > args.pessimism:
+            faults.append(f"{corner}: {name} {check} {difference:+.2f} ps on the model, pessimistic "
+                          f"beyond {args.pessimism:.1f}")
+
+    # Table of the groups, the difference being the model's slack less the
+    # flat one
+    print(f"  {'corner':<8} {'ports':<7} {'setup model':>11} {'flat':>7} {'diff':>6} "
+          f"{'hold model':>10} {'flat':>7} {'diff':>6}  (ps)")
     worst = math.inf
     for corner, name, setup, flat_setup, hold, flat_hold in table:
         cells = []
         for model_value, flat_value in ((setup, flat_setup), (hold, flat_hold)):
             timed = math.isfinite(model_value) and math.isfinite(flat_value)
             difference = model_value - flat_value if timed else math.nan
-            if timed:
-                largest = max(largest, abs(difference))
             worst = min(worst, model_value, flat_value)
             if model_value < 0 or flat_value < 0:
                 faults.append(f"{corner}: {name} negative slack")
             cells.append((model_value, flat_value, difference))
         (setup, flat_setup, setup_diff), (hold, flat_hold, hold_diff) = cells
-        print(f"  {corner:<8} {name:<7} {setup:>11.1f} {flat_setup:>7.1f} {setup_diff:>+5.1f} "
-              f"{hold:>10.1f} {flat_hold:>7.1f} {hold_diff:>+5.1f}")
-    if largest > args.tolerance:
-        faults.append(f"model and flat differ by {largest:.1f} ps (tolerance {args.tolerance:.0f})")
-    figures = f"worst_slack_ps {worst:.1f} largest_difference_ps {largest:.1f}"
+        print(f"  {corner:<8} {name:<7} {setup:>11.1f} {flat_setup:>7.1f} {setup_diff:>+6.2f} "
+              f"{hold:>10.1f} {flat_hold:>7.1f} {hold_diff:>+6.2f}")
+    figures = (f"worst_slack_ps {worst:.1f} ports {len(differences)} largest_optimism_ps {optimism:+.2f} "
+               f"largest_pessimism_ps {pessimism:+.2f}")
+    limits = f"(rounding {args.rounding:.2f}, pessimism bound {args.pessimism:.1f})"
     if faults:
         for fault in sorted(set(faults)):
             print(f"  {fault}")
-        print(f"FAIL model_timing: {figures}")
+        print(f"FAIL model_timing: {figures} {limits}")
         return 1
-    print(f"PASS model_timing: {figures} (tolerance {args.tolerance:.0f})")
+    print(f"PASS model_timing: {figures} {limits}")
     return 0
 
 
