@@ -566,6 +566,17 @@ result is undefined then.
      - 1
      - smoothed power per pair, read and written back for every dispatched pair
 
+Each port of a register file is clocked only in the cycles that use it. The wrapper puts a clock gate
+(``wleq_clock_gate``) in front of ``rclk`` and one in front of ``wclk``, enabled by the port's own
+read or write enable, so the macro sees the same reads and writes as with a free clock. The kit's view
+of the macro charges its clock-pin energy on every edge, whether or not the port is enabled, and the
+ports are idle in most cycles. The lanes' banks read in 47% of cycles and write in 0.5%, and the
+update partition's capture and error park memories are enabled in under 1%. The park memories at the
+top keep a free clock (``CLOCK_GATING`` set to 0 in ``wleq_park``), because both their ports run in
+93% of cycles. The layout moves each of these gates beside its clock pin and hangs it on the branch of
+the clock tree that drives the nearest register leaf, so the register file is clocked at the
+registers' depth. Run record 021 gives the measured enable duties.
+
 
 Clocks, resets and modes
 ------------------------
@@ -701,7 +712,9 @@ region runs at 32%, which leaves room for the channel registers and the buffers 
 
 The flow's outline step reads all three synthesized netlists, sizes each partition's core at 52% (cells,
 scan flop growth, 5% for the clock tree and port buffers, and macros) and picks the one partition height
-that puts the grid at 1.6:1. Channels are 11.664 um between columns (27 sites) and 11.88 um between rows
+that puts the grid at 1.6:1. The partitions' core widths were sized that way once and are now fixed in their
+flow settings (``PARTITION_CORE_WIDTH``), so that a later netlist changes only the utilization that a
+partition starts from, never the outline or the die. Channels are 11.664 um between columns (27 sites) and 11.88 um between rows
 (44 rows), the largest steps of those grids under 12 um. With four real multipliers per complex product
 the first synthesis gives these outlines (run ``010_complex_mults_4`` in ``runs/``).
 

@@ -19,6 +19,7 @@ export CLOCK_WIRE_LAYER = M5
 export CLOCK_SKEW_LIMIT = 35
 export CLOCK_LEAF_FANOUT = 20
 export REGFILE_CLOCK_PINS = wclk rclk
+export REGFILE_GATE_CELL = ICGx5_ASAP7_75t_SL
 
 # Output ports that logic drives directly get a buffer of this kind
 export PORT_BUFFER = BUFx4_ASAP7_75t_R

@@ -35,19 +35,23 @@ set area [netlist_area $masters]
 puts [format "Outline: %d flops, cells %.1f um2, scan adds %.1f um2, macros %.1f um2" \
   [dict get $area flops] [dict get $area cells] [dict get $area scan] [dict get $area macros]]
 
-# Size a partition to its utilization at the common partition height, which
-# the outline step chose from all partitions for a die near 1.6:1
+# Give a partition its released core width at the common partition height,
+# which the outline step chose from all partitions for a die near 1.6:1. The
+# width was sized once to the starting utilization and is now part of the
+# outline that the top and the die area depend on, so a later netlist only
+# changes the utilization that it starts from.
 set margin $::env(PARTITION_MARGIN)
 set x_grid 0.432
 if {$::env(FLOORPLAN_KIND) == "partition"} {
   source $::env(OUTLINE_FILE)
   set core_area [core_area_of $area]
   set core_h [expr {$partition_height - 2 * $margin}]
-  set core_w [snap_up [expr {$core_area / $core_h}] $x_grid]
+  set core_w $::env(PARTITION_CORE_WIDTH)
   set die_w [expr {$core_w + 2 * $margin}]
   set die_h $partition_height
-  puts [format "Outline: core %.1f um2 at %.0f%%, die %.3f x %.3f um" \
-    $core_area [expr {100 * $::env(PARTITION_UTILIZATION)}] $die_w $die_h]
+  set start [expr {100 * $::env(PARTITION_UTILIZATION) * $core_area / ($core_w * $core_h)}]
+  puts [format "Outline: core %.1f um2 at %.0f%% would be %.3f um wide, the fixed %.3f um starts at %.1f%%, die %.3f x %.3f um" \
+    $core_area [expr {100 * $::env(PARTITION_UTILIZATION)}] [expr {$core_area / $core_h}] $core_w $start $die_w $die_h]
 }
 
 # Build the die from the blocks: lanes in the corners, update and the top region in the middle column

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/clock_check.tcl
 set block [ord::get_db_block]
 
 # Walk the ungated tree from the clock port through its buffers. A register
-# file has no clock gate, so it must hang on no branch behind one.
+# file or its own clock gate must hang on no branch behind another gate.
 set dbu [$block getDbUnitsPerMicron]
 set parents {}
 set leaves {}
@@ -96,6 +96,46 @@ dict for {inst_name pin_names} $pins_by_macro {
   puts [format "Clock tree: %s (%s) on %s beside the leaf %s, %.1f um away" \
     [$buffer getName] [join $pin_names {, }] [$parent getName] [$driver getName] [expr {double($distance) / $dbu}]]
 }
+# Hang each register file's clock gate on the net that drives the nearest
+# register leaf. The gate then stands where a leaf buffer would, and its
+# register file is clocked at the registers' depth. The gate moves to its
+# clock pin at a size and threshold flavor that drive the pin about as fast
+# as a leaf buffer. The RTL's smallest gate missed the slew limit there by
+# 0.19 ns at the slow corner, a four-times RVT gate put the pin 30 to 45 ps
+# behind the latest register, and the larger DC gates load the tree's
+# branch with nearly three times the clock pin capacitance.
+set gate_master [[ord::get_db] findMaster $::env(REGFILE_GATE_CELL)]
+foreach gate_name $::regfile_gates {
+  set gate [$block findInst $gate_name]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] != $gate} {
+      lassign [$iterm getAvgXY] found x y
+    }
+  }
+  $gate swapMaster $gate_master
+  $gate setLocation $x $y
+  set best {}
+  foreach leaf_name [dict keys $leaves] {
+    lassign [dict get $parents $leaf_name] driver parent
+    if {[load_count $parent] >= $::env(CLOCK_LEAF_FANOUT)} {
+      continue
+    }
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best == {} || $distance < [lindex $best 1]} {
+      set best [list $leaf_name $distance]
+    }
+  }
+  if {$best == {}} {
+    utl::error FLW 951 "No branch of the clock tree has room for the clock gate $gate_name."
+  }
+  lassign $best leaf_name distance
+  lassign [dict get $parents $leaf_name] driver parent
+  [$gate findITerm CLK] connect $parent
+  puts [format "Clock tree: %s (%s) on %s beside the leaf %s, %.1f um away" \
+    $gate_name [$gate_master getName] [$parent getName] [$driver getName] [expr {double($distance) / $dbu}]]
+}
+
 # Give each output port a buffer of its own where logic drives it directly,
 # and keep every port buffer out of later repair, which may rebuild it as an
 # inverter. The scan outputs were joined to the chains' last flops after the

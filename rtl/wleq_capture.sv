@@ -188,6 +188,7 @@ module wleq_capture (
   // Store upper bins
   wleq_ram_128x64 u_ram_upper (
     .clk           (clk),
+    .scan_en       (scan_en),
     .reset         (reset),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -200,6 +201,7 @@ module wleq_capture (
   // Store lower bins with power
   wleq_ram_128x64 u_ram_lower (
     .clk           (clk),
+    .scan_en       (scan_en),
     .reset         (reset),
     .read_enable   (read_enable),
     .read_address  (read_address),

@@ -3,6 +3,7 @@
 module wleq_err_park (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        err_a_valid,
   input  logic [47:0] err_a_data,
@@ -120,6 +121,7 @@ module wleq_err_park (
 
   wleq_ram_128x64 u_ram_a (
     .clk           (clk),
+    .scan_en       (scan_en),
     .reset         (reset),
     .read_enable   (read_enable),
     .read_address  (read_address_a),
@@ -131,6 +133,7 @@ module wleq_err_park (
 
   wleq_ram_128x64 u_ram_b (
     .clk           (clk),
+    .scan_en       (scan_en),
     .reset         (reset),
     .read_enable   (read_enable),
     .read_address  (read_address_b),

@@ -129,6 +129,7 @@ module wleq_lane (
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     wleq_ram_64x64 u_bank (
       .clk           (clk),
+      .scan_en       (scan_en),
       .reset         (lane_reset),
       .read_enable   (read_enable),
       .read_address  (read_address),

@@ -42,8 +42,13 @@ module wleq_park
   assign macro_read_a = read_enable & ~(write_enable & (read_address_a == write_address));
   assign macro_read_b = read_enable & ~(write_enable & (read_address_b == write_address));
 
-  wleq_ram_128x64 u_park_a (
+  // Keep the park's clocks free. Both ports run in nine cycles of ten, so
+  // gates would save little against their cost in the top's tree.
+  wleq_ram_128x64 #(
+    .CLOCK_GATING (1'b0)
+  ) u_park_a (
     .clk           (clk),
+    .scan_en       (1'b0),
     .reset         (reset),
     .read_enable   (macro_read_a),
     .read_address  (read_address_a),
@@ -53,8 +58,11 @@ module wleq_park
     .write_data    ({16'd0, write_data_a})
   );
 
-  wleq_ram_128x64 u_park_b (
+  wleq_ram_128x64 #(
+    .CLOCK_GATING (1'b0)
+  ) u_park_b (
     .clk           (clk),
+    .scan_en       (1'b0),
     .reset         (reset),
     .read_enable   (macro_read_b),
     .read_address  (read_address_b),

@@ -210,6 +210,7 @@ module wleq_power (
 
   wleq_ram_128x64 u_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .reset         (reset),
     .read_enable   (read_enable),
     .read_address  (read_address),

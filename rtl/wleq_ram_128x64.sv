@@ -1,7 +1,10 @@
 // 128 x 64 register file
 
-module wleq_ram_128x64 (
+module wleq_ram_128x64 #(
+  parameter bit CLOCK_GATING = 1'b1
+) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
@@ -11,9 +14,35 @@ module wleq_ram_128x64 (
   input  logic [63:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Clock each port only in the cycles that use it, where the ports are idle
+  // in most cycles. The macro draws its clock pins' energy on every edge,
+  // enabled or not.
+  if (CLOCK_GATING) begin : gen_gates
+    wleq_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (read_enable),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    wleq_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (write_enable),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+  end
+  else begin : gen_free
+    assign read_clk  = clk;
+    assign write_clk = clk;
+  end
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),

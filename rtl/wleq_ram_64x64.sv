@@ -2,6 +2,7 @@
 
 module wleq_ram_64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
@@ -11,9 +12,28 @@ module wleq_ram_64x64 (
   input  logic [63:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Clock each port only in the cycles that use it. The macro draws its
+  // clock pins' energy on every edge, enabled or not.
+  wleq_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  wleq_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),

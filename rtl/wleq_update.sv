@@ -212,6 +212,7 @@ module wleq_update (
   wleq_err_park u_err_park (
     .clk              (clk),
     .reset            (reset_q),
+    .scan_en          (scan_en),
     .err_a_valid      (err_a_valid_q),
     .err_a_data       (err_a_data_q),
     .err_b_valid      (err_b_valid_q),

@@ -2,6 +2,7 @@
 
 export DESIGN_NAME = wleq_lane
 export FLOORPLAN_KIND = partition
+export PARTITION_CORE_WIDTH = 84.672
 export REGFILES = fakeregfile_64x64
 export MACRO_GAP = 8
 

@@ -2,6 +2,7 @@
 
 export DESIGN_NAME = wleq_update
 export FLOORPLAN_KIND = partition
+export PARTITION_CORE_WIDTH = 97.200
 export REGFILES = fakeregfile_128x64
 # Macro pitch of 16.416 um, a multiple of the 0.432 um common to the site and
 # the M3 and M5 track pitches. At 16.36 um the register files' pin edges fell
