@@ -51,6 +51,12 @@ checks:
 	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
 	echo "PASS checks"
 
+# Revision B's power within 0.5 mW of revision A's, from both tops'
+# sign-off runs
+.PHONY: power-revisions
+power-revisions:
+	python3 scripts/power_match.py $(or $(BUILD),build)/signoff/wleq_cluster $(or $(BUILD),build)/signoff/wleq_cluster-eco --within 0.5
+
 # Elaborate each level from its own design and bench lists, with no
 # include path, so that a file missing from a list fails here
 .PHONY: sim-lists

@@ -123,3 +123,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Release power, 10% below the 247.0 mW of the release before it
+[[goal]]
+figure = "power_mw"
+max = 222.3

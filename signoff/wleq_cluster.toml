@@ -94,3 +94,8 @@ reason = "every register is at most 16 bits wide, so the upper half of the write
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
 reason = "the slave answers every transfer with OKAY, as the interface document specifies, so both response codes are tied to 0"
+
+# Release power, 10% below the 247.0 mW of the release before it
+[[goal]]
+figure = "power_mw"
+max = 222.3
