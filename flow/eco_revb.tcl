@@ -273,7 +273,7 @@ foreach bit {0 1 2 3} {
 
 # Destroy the wires of every net whose pins changed, so that the router
 # takes them up again. A tie net keeps its dont_touch through the edit.
-set rerouted 0
+set rerouted {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net == "NULL"} {
@@ -283,10 +283,48 @@ foreach name [dict keys $touched] {
   if {$wire != "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  lappend rerouted $net
 }
+
+# List the rewired nets, against which the wiring difference judges the rest
+set handle [open $::env(RESULTS_DIR)/5_5_revb_nets.txt w]
+foreach net $rerouted {
+  puts $handle [$net getName]
+}
+close $handle
+
+# Route the rewired nets no higher than ECO_TOP_LAYER. Masks above it still
+# change where one of these nets had wire there in revision A.
+set top_layer $::env(ECO_TOP_LAYER)
+if {[[$db getTech] findLayer $top_layer] == "NULL"} {
+  utl::error FLW 981 "ECO: no layer $top_layer for ECO_TOP_LAYER."
+}
+set_net_routing -layers $::env(MIN_ROUTING_LAYER)-$top_layer [get_nets [lmap net $rerouted {$net getName}]]
+puts "ECO: [llength $rerouted] nets routed on $::env(MIN_ROUTING_LAYER) to $top_layer"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_revb_drc.rpt -verbose 1
+
+# Hold every other routed net as a special net while the router runs. The
+# router moves neighbours and clock trunks to make way, whatever their wire
+# type or dont_touch, but it leaves special wiring alone.
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] != "NULL" && ![dict exists $touched [$net getName]]} {
+    $net setSpecial
+    lappend held $net
+  }
+}
+puts "ECO: [llength $held] routed nets held"
+set drc_report $::env(REPORTS_DIR)/5_5_revb_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+foreach net $held {
+  $net clearSpecial
+}
+
+# Stop on any violation left, which the held wires can cause where the
+# router would otherwise have moved them
+if {[file size $drc_report] > 0} {
+  utl::error FLW 982 "ECO: the route left violations, see 5_5_revb_drc.rpt."
+}
 if {![design_is_routed -verbose]} {
   utl::error FLW 978 "ECO: the design has unrouted nets."
 }
@@ -340,7 +378,7 @@ foreach name [dict keys $start] {
   }
 }
 puts "ECO: cells added $added, removed $removed, moved $moved, resized $resized"
-puts "ECO: nets rewired $rerouted"
+puts "ECO: nets rewired [llength $rerouted]"
 if {$added + $removed + $moved + $resized > 0} {
   utl::error FLW 980 "ECO: the change is not metal-only."
 }
