@@ -202,7 +202,7 @@ def signoff_libs(folder):
     for lib in re.findall(r'"([^"]+)"', match.group(1)):
         local = folder / "power" / Path(lib).name
         lib = local if Path(lib).name.startswith("macro") else Path(lib)
-        libs.append(str(need_file(lib)))
+        libs.append(str(need_file(lib).resolve()))
     return libs
 
 
