@@ -8,7 +8,8 @@ affects a corner case, a margin or the layout. The last column says whether the 
 exists yet, not whether it passes. Bench runs are named by their ``test=`` argument, and RTL assertions
 by the module that holds them, and a second test in the same run by its ``then=`` argument. A later change
 to the architecture gets the same review. Findings 14 to 21 came from later reviews of the design and
-its tests, and findings 22 to 26 from the review of release 1.0, which release 1.1 closes.
+its tests, findings 22 to 26 from the review of release 1.0, which release 1.1 closes, and findings 27
+to 31 from the review of release 1.1. Rows 32 to 34 hold the checks of release 1.2's power reduction.
 
 .. list-table::
    :header-rows: 1
@@ -313,4 +314,82 @@ or the layout. Each now has a check or a run that was seen to fail on a faulty c
        synthesized, and the netlists were seen to be unchanged.
      - ``make update-req-spacing`` (in CI), a unit testbench that writes the register in a request cycle:
        the earlier compare fails, the current one passes.
+     - exists
+   * - 27
+     - The cluster's Liberty models read the AXI4-Lite outputs up to 2.8 ps better than flat timing. The
+       die derated a nominal output delay as one piece, where flat timing derates the pin's clock branch
+       early and the registers' branch late. The inputs' hold read up to 0.64 ps better, because a
+       Liberty pin is one lumped capacitance to the driver. ``make model-timing`` allowed 5 ps either
+       way.
+     - serious
+     - The output tables hold flat timing's derated delays divided by the cluster's derates. Every
+       AXI4-Lite table carries 0.1 ps, and the inputs' hold tables 1.0 ps, against flat timing.
+     - ``make model-timing`` (part of ``make signoff``), which fails on any port that the model reads
+       more than 0.01 ps better than flat timing, or more than 2 ps worse. It fails on release 1.1's
+       models (+2.81 ps) and on a copy with one output arc 0.3 ps short (+0.25 ps).
+     - exists
+   * - 28
+     - The cluster had Liberty models of the functional mode only, so a chip's scan shift could not be
+       timed on them.
+     - minor
+     - The views stage writes ``lib/wleq_cluster_shift_CORNER.lib`` at slow, typical and fast, one corner
+       a session, from the shift mode's constraints. The partitions' models already keep their shift
+       arcs.
+     - ``make views`` writes and lists them. No target compares them with flat timing, and a one-off
+       comparison read some shift ports up to 2 ps better than flat timing (``doc/integration.rst``).
+     - exists
+   * - 29
+     - The model step's stops for a slew that does not grow with its load, a path at some sweep points
+       only and a missing pin group had never been seen to fire.
+     - minor
+     - The second was removed, since the sweep changes only slews and loads. Stops for an unknown mode
+       and for unequal cell and net derates were added.
+     - ``make model-stops`` (part of ``make signoff``), which passes only when FLW-0974, 0980, 0982 and
+       0985 each end the model step on their own bad input. It fails when FLW-0982 is disabled.
+     - exists
+   * - 30
+     - The partitions' design files did not list ``rtl/wleq_axi_reset_sync.sv`` for their benches, so
+       the four-state simulator compiled them only through its include path.
+     - minor
+     - Both lists name the file.
+     - ``make sim-lists`` (in CI), which elaborates every level and its bench from its lists alone,
+       with no include path. It fails on release 1.1's lists.
+     - exists
+   * - 31
+     - Revision B's ECO routed its 48 nets on M1 to M7 and changed 12 of the 13 metal and via masks from
+       V1 to M7, so a metal-only revision cost nearly the whole metal mask set. Nothing counted the masks,
+       and a wire that the router moved on a net outside the change would have gone unseen.
+     - minor
+     - The ECO routes the rewired nets on layers up to ``ECO_TOP_LAYER`` (M3), and every other routed net
+       is held as a special net while the router runs. Masks from V3 to M6 still change, because the old
+       wires of the rewired nets reached M6.
+     - Revision B's views stage (``flow/eco_wires.py``), which counts the masks by a layer-by-layer XOR
+       of both GDS files and fails on a changed wire outside the ECO's nets, on new shapes above
+       ``ECO_TOP_LAYER`` and on a mask that differs where the DEFs do not. It fails on a route with
+       nothing held and on the layout of release 1.1. Run record 022 gives 10 masks from V1 to M6, with
+       M1, V6 and M7 unchanged, on release 1.1's layout and again on release 1.2's.
+     - exists
+   * - 32
+     - Release 1.1 drew 247.0 mW at TT on the sustained workload, and the die's budget asks for 10% less.
+       The register files' clock pins took 131.2 mW of it, charged on every edge while the lanes' banks
+       write in 0.5% of cycles and four of the update partition's memories are enabled in under 1%.
+     - serious
+     - A clock gate in front of each register file port, enabled by the port's own enable. The top's
+       park memories, enabled in 93% of cycles, keep a free clock.
+     - ``power_mw`` goals of at most 222.3 mW in both tops' sign-off configurations, and run records
+       021 (measurement), 023 and 024. Function: the locked bench, the port trace, coverage and mutants.
+     - exists
+   * - 33
+     - Revision B must stay within 0.5 mW of revision A, which sign-off measures only level by level.
+     - minor
+     - None needed. Revision B's change adds no cell and touches no register file.
+     - ``make power-revisions`` (part of ``make signoff``), which compares both tops' sign-off power. It
+       fails on release 1.1's revision A against release 1.2's revision B.
+     - exists
+   * - 34
+     - The floorplan sized each partition from its netlist, so the gates' extra cells took the lane's core
+       over a 0.432 um step (84.672 to 85.104 um), which would have moved the die past its area goal.
+     - minor
+     - The partitions' core widths are fixed at release 1.1's values in their flow settings.
+     - Sign-off's ``die_area_um2`` goal at the top and the routed floorplan check. Run record 023.
      - exists

@@ -5,7 +5,7 @@ The WLEQ cluster is delivered as a hard block in ASAP7, 300.672 x 184.68 um, tha
 leaves M8 and M9 to the chip. It contains four copies of the lane partition and one update partition,
 placed inside the top level, and 23 register files. You place it 64 times. The outline, pins and
 constraints below come from the routed layout, which passed sign-off at every level in both modes in the
-sign-off of release 1.1 from a clean checkout (run record 020), revision B included.
+sign-off of release 1.2 from a clean checkout (run record 024), revision B included.
 
 
 Choosing a revision
@@ -32,7 +32,8 @@ one for each build.
 Revision B rewires spare cells of revision A's top on metal and via layers only. Every cell, filler
 and tap of revision A stays in its place, so the two revisions share their base layers, and wafers of one
 base can be finished as either revision as late as the metal masks. The change touches the wiring of 48
-signal nets on M1 to M7. Its partitions are revision A's, so the partitions' LEF, Liberty, netlists, SPEF
+signal nets. It draws new wires on M1 to M3 only and takes old ones away up to M6, so it changes the 10
+masks from V1 to M6 and leaves M1, V6 and M7 as they are. Its partitions are revision A's, so the partitions' LEF, Liberty, netlists, SPEF
 and port budget SDC are copied from the same partition builds into both folders. The views that differ
 are the cluster's GDS, netlist, SPEF, Liberty models and SDC. Because the pins do not move, you can swap
 one revision for the other without touching the chip's floorplan or routing to the cluster. The specification gives the behaviour of both rules
@@ -173,7 +174,7 @@ still related to ``clk``. ``MODEL_TIMING_REVISION`` chooses the revision (``revi
 
 A port group is the inputs or the outputs of one AXI4-Lite channel (AW inputs are ``s_axi_awvalid`` and
 ``s_axi_awaddr``). The table gives the worst slack of each group as ``make model-timing`` printed it for
-revision A's models, written by the views stage's command from the routed layout of release 1.1, and
+revision A's models, written by the views stage's command from the routed layout of release 1.2, and
 for flat timing of the same views. Revision B gives the same figures within 0.1 ps. Each cell holds the
 model's slack, then the flat one.
 
@@ -186,58 +187,58 @@ model's slack, then the flat one.
      - Setup, fast
      - Hold, fast
    * - AW inputs
-     - 160.1 / 160.3 ps
-     - 166.9 / 167.6 ps
-     - 559.5 / 559.7 ps
-     - 79.0 / 79.8 ps
+     - 284.9 / 285.1 ps
+     - 155.0 / 155.9 ps
+     - 616.9 / 617.1 ps
+     - 74.2 / 75.2 ps
    * - AW output
-     - 651.5 / 651.6 ps
-     - 164.7 / 164.8 ps
-     - 789.0 / 789.1 ps
-     - 71.7 / 71.8 ps
+     - 656.2 / 656.3 ps
+     - 161.4 / 161.5 ps
+     - 791.2 / 791.3 ps
+     - 70.4 / 70.5 ps
    * - W inputs
-     - 233.3 / 233.5 ps
-     - 173.0 / 173.9 ps
-     - 593.0 / 593.2 ps
-     - 76.4 / 77.3 ps
+     - 251.0 / 251.2 ps
+     - 168.5 / 169.5 ps
+     - 584.0 / 584.2 ps
+     - 73.4 / 74.4 ps
    * - W output
-     - 653.6 / 653.7 ps
-     - 163.1 / 163.2 ps
-     - 790.0 / 790.1 ps
-     - 70.9 / 71.0 ps
+     - 657.9 / 658.0 ps
+     - 160.1 / 160.2 ps
+     - 792.0 / 792.1 ps
+     - 69.7 / 69.8 ps
    * - B input
-     - 519.7 / 519.9 ps
-     - 229.8 / 230.7 ps
-     - 719.5 / 719.7 ps
-     - 101.6 / 102.5 ps
+     - 542.6 / 542.8 ps
+     - 195.1 / 196.0 ps
+     - 729.1 / 729.2 ps
+     - 86.0 / 87.0 ps
    * - B outputs
-     - 659.0 / 659.1 ps
-     - 157.1 / 157.2 ps
-     - 792.4 / 792.5 ps
-     - 67.9 / 68.0 ps
+     - 662.2 / 662.3 ps
+     - 159.5 / 159.7 ps
+     - 795.2 / 795.3 ps
+     - 69.9 / 70.0 ps
    * - AR inputs
-     - 399.4 / 399.8 ps
-     - 190.4 / 191.3 ps
-     - 667.5 / 667.8 ps
-     - 87.0 / 87.9 ps
+     - 340.2 / 340.4 ps
+     - 181.2 / 182.1 ps
+     - 642.2 / 642.5 ps
+     - 84.0 / 85.0 ps
    * - AR output
-     - 645.7 / 645.8 ps
-     - 164.7 / 164.8 ps
-     - 784.7 / 784.8 ps
-     - 73.6 / 73.7 ps
+     - 633.6 / 633.7 ps
+     - 176.4 / 176.5 ps
+     - 782.5 / 782.6 ps
+     - 78.3 / 78.4 ps
    * - R input
-     - 483.8 / 484.3 ps
-     - 253.4 / 254.1 ps
-     - 705.2 / 705.7 ps
-     - 112.6 / 113.5 ps
+     - 511.2 / 511.8 ps
+     - 219.4 / 220.1 ps
+     - 714.5 / 715.0 ps
+     - 97.3 / 98.1 ps
    * - R outputs
-     - 647.5 / 647.5 ps
-     - 124.0 / 124.1 ps
-     - 788.4 / 788.4 ps
-     - 54.6 / 54.7 ps
+     - 650.4 / 650.5 ps
+     - 121.5 / 121.7 ps
+     - 788.4 / 788.5 ps
+     - 53.5 / 53.6 ps
 
-On every port the model reads 0.06 to 1.25 ps less slack than flat timing at these two corners, and
-0.05 to 1.17 ps less at the typical corner (``MODEL_TIMING_CORNERS=typical``). The margins behind that
+On every port the model reads 0.06 to 1.19 ps less slack than flat timing at these two corners, and
+0.05 to 1.10 ps less at the typical corner (``MODEL_TIMING_CORNERS=typical``). The margins behind that
 are given under Limits of the views.
 
 Limits of the views
@@ -246,8 +247,8 @@ Limits of the views
 The register files have a typical Liberty view only, which serves every corner with its delays derated
 by 10% either way. Every figure that passes through a register file is therefore an estimate: the slow
 and fast arcs of the models that start or end at a register file, the setup and hold slack of those
-paths, and the power of the register files, which is taken as 2.5 mW per 64x64 and 3 mW per 128x64
-macro. The static IR drop figures rest on that power too. The register files have no layout, so the GDS
+paths, and the power of the register files, which is the kit view's pin energies plus a fixed 2.5 mW
+per 64x64 and 3 mW per 128x64 macro. The static IR drop figures rest on that power too. The register files have no layout, so the GDS
 holds their 23 cells empty, and you must merge the real macros' layouts into them before your own
 checks.
 
@@ -382,37 +383,40 @@ of your own grid above M7 comes on top of both.
      - Copies
      - Power each
      - Share of the cluster
-     - Register files in it
+     - Register files in it, fixed figure
      - Static IR drop (limit 1.5%)
    * - lane partition
      - 4
-     - 43.1 mW
-     - 172.2 mW (69.7%)
+     - 25.6 mW
+     - 102.2 mW (66.4%)
      - 10 mW
-     - 1.34%
+     - 0.64%
    * - update partition
      - 1
-     - 49.1 mW
-     - 49.1 mW (19.9%)
+     - 26.1 mW
+     - 26.1 mW (17.0%)
      - 15 mW
-     - 0.87%
+     - 0.71%
    * - top level, own cells
      - 1
-     - 25.6 mW
-     - 25.6 mW (10.4%)
+     - 25.5 mW
+     - 25.5 mW (16.6%)
      - 6 mW
-     - 1.19%
+     - 1.27%
    * - cluster
      -
      -
-     - 247.0 mW
+     - 153.8 mW
      - 61 mW
-     - at most 2.53% (lane and top)
+     - at most 1.98% (update and top)
 
-The figures come from the sign-off of release 1.1 (run record 020) and the figures recorded with it.
+The figures come from the sign-off of release 1.2 (run record 024) and the figures recorded with it.
 The top's sign-off counts each partition copy with the power of its own run, and the top's own share is
-the cluster's 247.0 mW less those. The register files' power is the fixed figure given under Limits of the views,
-not a measurement.
+the cluster's 153.8 mW less those. A register file's power is the kit view's pin energies at the
+workload's activity plus the fixed figure in the table, and neither is a measurement. The view charges
+its clock pins on every edge, so the clock gates in front of the register files' ports (see the
+specification's memories section) save 93 mW in these figures. A real register file draws less on a
+disabled edge, and on silicon the saving would be smaller.
 
 
 Process monitor keep-out

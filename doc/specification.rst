@@ -921,7 +921,8 @@ Results
 -------
 
 The first synthesis and the reference model gave the first figures. The figures below come from the
-sign-off of release 1.1 from a clean checkout (run record 020) and the project's checks in the same run.
+sign-off runs of release 1.2 that renewed the recorded figures (run records 022 and 023) and the
+project's checks on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -938,20 +939,23 @@ sign-off of release 1.1 from a clean checkout (run record 020) and the project's
      - 18 (``test=latency``)
    * - setup and hold, all modes and corners
      - met
-     - setup slack +24.7 ps (lane), +28.0 ps (update), +37.2 ps (top, both revisions); hold slack
-       +6.1, +14.3 and +11.5 ps; flat over all levels +18.3 ps setup and +11.1 ps hold
+     - setup slack +24.4 ps (lane), +23.2 ps (update), +56.5 ps (top, both revisions); hold slack
+       +9.0, +10.6 and +10.9 ps; flat over all levels +17.7 ps setup and +10.3 ps hold
    * - core skew, flat
      - 100 ps
-     - 40.7 ps
+     - 40.9 ps
    * - static IR drop, top and partition
      - 1.5% each
-     - top 1.19%, lane 1.34%, update 0.87%
+     - top 1.27%, lane 0.64%, update 0.71%
    * - SLVT share
      - 32%
      - 10.5% of the routed cells
    * - cells (cluster)
      - 111,000 planned
-     - 85,777 after synthesis and 117,074 placed, spares included
+     - 86,045 after synthesis and 117,791 placed, spares included
+   * - power, sustained workload at TT
+     - 222.3 mW (release target)
+     - 153.8 mW in revision A and 154.0 mW in revision B
    * - park overwrite margin
      - at least 2 cycles
      - 7 cycles in revision A and 4 in revision B in the reference model's schedule run; at least 4

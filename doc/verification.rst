@@ -365,9 +365,13 @@ checked, and in revision A's bench ``update_then_filter`` and ``lane3_block_star
 cycle of a write but not on a bin overwritten earlier. Sign-off runs the bench in two-state
 Verilator, where the four-state checks of idle ``eq_`` outputs cannot see an unknown value. The
 wait counter of revision B is checked against the pending cycles only through the starvation run's wait
-bound. The partitions' design files list the cluster's RTL for their benches without
-``rtl/wleq_axi_reset_sync.sv``, which Verilator finds through its include path, so sign-off runs them,
-but the four-state simulator cannot compile them from the list alone. No make target runs them there.
+bound. The partitions' design files list every file that their benches need, and ``make sim-lists`` (in
+CI) elaborates each level and its bench from its lists alone in the four-state simulator, but runs no
+test there. The register files' clock gates are not observable at the ports, since a gate that is always
+on gives the same reads and writes, so a mutant that held a gate's enable high would survive, and only
+sign-off's power figure shows the gates at work. The surviving mutant that holds ``u_power.u_ram``'s
+write enable high during reset is the one of release 1.1, which sign-off now names by the new gate's
+enable.
 
 Idle outputs and the request spacing
 ------------------------------------

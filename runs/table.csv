@@ -88,3 +88,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 020_release_1_1,wleq_update,signoff,28.0,n/a,14.3,0,0,2958.3
 020_release_1_1,wleq_cluster,signoff,37.2,n/a,11.5,0,0,2397.9
 020_release_1_1,wleq_cluster-eco,signoff,37.2,n/a,11.5,0,0,2397.9
+023_register_file_clock_gates,wleq_lane,signoff,24.4,n/a,9.0,0,0,2912.1
+023_register_file_clock_gates,wleq_update,signoff,23.2,n/a,10.6,0,0,2963.3
+023_register_file_clock_gates,wleq_cluster,signoff,56.5,n/a,10.9,0,0,2429.5
+022_revision_b_masks,wleq_cluster-eco,signoff,56.5,n/a,10.9,0,0,2429.5
