@@ -16,7 +16,14 @@ their ports run in 93% of cycles (expected saving 0.8 mW). The macro model write
 its enable is set at the clock edge, and the gate passes exactly those edges, so the ports' function is
 unchanged. The gates' latches are new state elements, so the change is judged by the locked bench, the
 port trace, coverage and mutants, not by an equivalence proof against release 1.1. The top's
-synthesized netlist is byte-identical to release 1.1's, because the park keeps its free clock.
+synthesized netlist is byte-identical to release 1.1's, because the park keeps its free clock, and
+``make equiv-wleq_cluster`` proved release 1.1's top netlist equal to the new RTL of the top, with the
+partitions as black boxes (5 s).
+
+The lever was judged from record 021's estimate, the enable duties times the clock pins' energy, and
+not from a power estimate at placement or after the tree: a partition runs from synthesis to GDS in
+under two minutes here, so each attempt below went through routing and was judged by sign-off's power
+and electrical checks.
 
 Layout
 ------
