@@ -255,7 +255,11 @@ checks.
 The cluster's Liberty models leave out path exceptions with ``-to``, which keeps the functional arcs of
 ``scan_out`` where the SDC makes them false. ``make model-timing`` compares the functional models'
 AXI4-Lite ports with flat timing. The shift models and the other ports of the functional models hold
-the model writer's arcs as written, which no target of the build compares with flat timing.
+the model writer's arcs as written, which no target of the build compares with flat timing. A one-off
+comparison of the shift models on release 1.1's layout read some ports better than flat timing, by up
+to 2.04 ps (hold of ``scan_out``), 1.15 ps (setup of the ``err_`` inputs) and 1.07 ps (hold of the
+``eq_`` and AXI4-Lite outputs), because the die drives the ``clk`` pin into a lumped load. Allow 2.5 ps
+of margin on those ports until a target covers them.
 
 The cluster's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 488 ps at the
 slow corner. That is the latest AXI4-Lite register, which ``clk`` reaches through the divider, the clock
