@@ -19,7 +19,7 @@ proof and the timing of both revisions' models. It took 44 minutes::
   SIGNOFF PASS wleq_cluster-eco: 31 passed; not applicable: antenna, rebuilt, faults
   PASS flat_timing: setup_wns_ps 18.3 hold_wns_ps 11.1 core_skew_ps 40.7 (skew limit 100)
   PASS slvt_share_pct 10.5 of 117074 cells (limit 32)
-  eqcheck PASS: wleq_cluster netlist equals the RTL (3 s)
+  (equivalence of the ECO netlist with the patched RTL) PASS: wleq_cluster netlist equals the RTL (3 s)
   PASS model_timing: worst_slack_ps 54.7 largest_difference_ps 2.8 (tolerance 5)
   make signoff: every level of both revisions and every check passed
 
