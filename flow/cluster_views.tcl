@@ -128,7 +128,7 @@ foreach obstruction [$block getObstructions] {
   }
 }
 if {$routing_layers == {}} {
-  utl::error FLW 978 "The keep-out has no routing blockages in the database."
+  utl::error FLW 959 "The keep-out has no routing blockages in the database."
 }
 
 # Layers to open and the box on each: the keep-out on its routing layers and

@@ -54,7 +54,7 @@ proc find_register {base} {
     }
   }
   if {[llength $found] != 1} {
-    utl::error FLW 970 "ECO: [llength $found] registers named $base, expected one."
+    utl::error FLW 1001 "ECO: [llength $found] registers named $base, expected one."
   }
   return [lindex $found 0]
 }
@@ -63,7 +63,7 @@ proc find_register {base} {
 proc pin_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net == "NULL"} {
-    utl::error FLW 971 "ECO: [$inst getName]/$pin is not connected."
+    utl::error FLW 1002 "ECO: [$inst getName]/$pin is not connected."
   }
   return $net
 }
@@ -91,7 +91,7 @@ proc take_spare {master x y} {
     }
   }
   if {$best == {}} {
-    utl::error FLW 974 "ECO: no unused spare $master left in the dispatcher's group."
+    utl::error FLW 1004 "ECO: no unused spare $master left in the dispatcher's group."
   }
   lappend ::used [[lindex $best 1] getName]
   return [lindex $best 1]
@@ -144,7 +144,7 @@ proc nearest_copy {root invert} {
     }
   }
   if {$best == {}} {
-    utl::error FLW 973 "ECO: no copy of [$root getName] of that polarity."
+    utl::error FLW 1003 "ECO: no copy of [$root getName] of that polarity."
   }
   return $best
 }
@@ -297,7 +297,7 @@ close $handle
 # change where one of these nets had wire there in revision A.
 set top_layer $::env(ECO_TOP_LAYER)
 if {[[$db getTech] findLayer $top_layer] == "NULL"} {
-  utl::error FLW 981 "ECO: no layer $top_layer for ECO_TOP_LAYER."
+  utl::error FLW 1009 "ECO: no layer $top_layer for ECO_TOP_LAYER."
 }
 set_net_routing -layers $::env(MIN_ROUTING_LAYER)-$top_layer [get_nets [lmap net $rerouted {$net getName}]]
 puts "ECO: [llength $rerouted] nets routed on $::env(MIN_ROUTING_LAYER) to $top_layer"
@@ -323,13 +323,13 @@ foreach net $held {
 # Stop on any violation left, which the held wires can cause where the
 # router would otherwise have moved them
 if {[file size $drc_report] > 0} {
-  utl::error FLW 982 "ECO: the route left violations, see 5_5_revb_drc.rpt."
+  utl::error FLW 1010 "ECO: the route left violations, see 5_5_revb_drc.rpt."
 }
 if {![design_is_routed -verbose]} {
-  utl::error FLW 978 "ECO: the design has unrouted nets."
+  utl::error FLW 1006 "ECO: the design has unrouted nets."
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/5_5_revb_antennas.log] > 0} {
-  utl::error FLW 979 "ECO: antenna violations, see 5_5_revb_antennas.log."
+  utl::error FLW 1007 "ECO: antenna violations, see 5_5_revb_antennas.log."
 }
 global_connect
 check_placement
@@ -346,7 +346,7 @@ report_checks -path_delay max -corner slow -to [get_pins $ends] -format full_clo
 report_checks -path_delay min -corner fast -to [get_pins $ends] -format full_clock_expanded -digits 1 >> $report
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
 if {$setup < 0 || $hold < $hold_target} {
-  utl::error FLW 977 "ECO: the changed registers miss timing, see 5_5_revb.timing.rpt."
+  utl::error FLW 1005 "ECO: the changed registers miss timing, see 5_5_revb.timing.rpt."
 }
 
 # Count the change against the start, fillers and taps included. A
@@ -380,7 +380,7 @@ foreach name [dict keys $start] {
 puts "ECO: cells added $added, removed $removed, moved $moved, resized $resized"
 puts "ECO: nets rewired [llength $rerouted]"
 if {$added + $removed + $moved + $resized > 0} {
-  utl::error FLW 980 "ECO: the change is not metal-only."
+  utl::error FLW 1008 "ECO: the change is not metal-only."
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

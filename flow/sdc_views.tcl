@@ -68,7 +68,7 @@ proc port_budgets {file mode} {
       continue
     }
     if {![regexp {^(\w+)\s*=\s*(.+)$} $line -> key value] || [catch {toml_value $value} value]} {
-      utl::error FLW 974 "Unparsed line in $file: $line"
+      utl::error FLW 954 "Unparsed line in $file: $line"
     }
     if {$root} {
       if {$key eq "include"} {
@@ -129,6 +129,6 @@ if {[llength $misses]} {
   utl::error FLW 976 "[llength $misses] port delays differ from $name ($mode): [join [lrange $misses 0 9] {; }]"
 }
 if {$checked == 0} {
-  utl::error FLW 977 "No port delay of $written has a budget in $name ($mode)."
+  utl::error FLW 957 "No port delay of $written has a budget in $name ($mode)."
 }
 puts "Budgets of $mode: $checked port delays as in $name and its include, $unlisted without an entry there"

@@ -54,7 +54,7 @@ proc spare_anchor {module} {
     incr y_sum $y
   }
   if {$cells == {}} {
-    utl::error FLW 940 "No instance under $module to place spare cells by."
+    utl::error FLW 952 "No instance under $module to place spare cells by."
   }
   set mean_x [expr {$x_sum / [llength $cells]}]
   set mean_y [expr {$y_sum / [llength $cells]}]
@@ -86,7 +86,7 @@ foreach module $::env(SPARE_GROUPS) {
     lassign [split $entry :] master_name number
     set master [$db findMaster $master_name]
     if {$master == "NULL"} {
-      utl::error FLW 941 "Spare master $master_name is not loaded."
+      utl::error FLW 953 "Spare master $master_name is not loaded."
     }
     dict set counts [lindex [split $master_name _] 0] $number
     for {set n 0} {$n < $number} {incr n} {

@@ -66,7 +66,7 @@ and on the layout of record 019 with ``--top-layer M3``::
 
 It also fails on a DEF without a NETS section, on an unknown via and on a list that names no net. The
 stage's new check stopped a route that was cut short by ``-quick`` with one round at
-``ECO_TOP_LAYER=M2`` (``[ERROR FLW-0982] ECO: the route left violations``).
+``ECO_TOP_LAYER=M2`` (``[ERROR FLW-1010] ECO: the route left violations``).
 
 Result
 ------
