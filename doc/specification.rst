@@ -921,8 +921,7 @@ Results
 -------
 
 The first synthesis and the reference model gave the first figures. The figures below come from the
-sign-off runs of release 1.2 that renewed the recorded figures (run records 022 and 023) and the
-project's checks on the same build.
+sign-off of release 1.2 from a clean checkout (run record 024) and the project's checks in the same run.
 
 .. list-table::
    :header-rows: 1

@@ -92,3 +92,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 023_register_file_clock_gates,wleq_update,signoff,23.2,n/a,10.6,0,0,2963.3
 023_register_file_clock_gates,wleq_cluster,signoff,56.5,n/a,10.9,0,0,2429.5
 022_revision_b_masks,wleq_cluster-eco,signoff,56.5,n/a,10.9,0,0,2429.5
+024_release_1_2,wleq_lane,signoff,24.4,n/a,9.0,0,0,2912.1
+024_release_1_2,wleq_update,signoff,23.2,n/a,10.6,0,0,2963.3
+024_release_1_2,wleq_cluster,signoff,56.5,n/a,10.9,0,0,2429.5
+024_release_1_2,wleq_cluster-eco,signoff,56.5,n/a,10.9,0,0,2429.5
