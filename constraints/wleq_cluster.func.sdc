@@ -1,7 +1,8 @@
 # WLEQ cluster, functional mode
 
 # Core clock
-create_clock -name clk -period 943 [get_ports clk]
+set core_period 892
+create_clock -name clk -period $core_period [get_ports clk]
 
 # AXI4-Lite clock
 # Defined on the kit buffer after the divider flop, since a generated clock on the flop's own output stops the
@@ -73,17 +74,19 @@ set_output_delay -clock axi_clk_out -min 0 $axi_outputs
 # rst_n and axi_rst_n are asynchronous and reach only the set pins of the first two flops of each reset synchronizer.
 # Bound the wire to them, and drop the removal check, since the release is asynchronous by design and the
 # later stages resolve it.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # Scan chains
-# The flops' scan inputs are timed at the core clock in this mode too, so the chain ends get half the period each way.
+# The flops' scan inputs are timed at the core clock in this mode too, so the chain ends get half the period each way,
+# which follows the period.
 # The die's scan pins carry chain data only while shifting, which the shift mode times at the scan clock, so the
 # paths from and to these pins are false here; chain hops between registers stay timed. The equivalence proof,
 # run with scan_en at 0, shows that scan_in reaches no functional register.
-set_input_delay {*}$core_edge -max 472 [get_ports scan_in*]
+set scan_end_delay [expr {0.5 * $core_period}]
+set_input_delay {*}$core_edge -max $scan_end_delay [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 472 [get_ports scan_out*]
+set_output_delay {*}$core_edge -max $scan_end_delay [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

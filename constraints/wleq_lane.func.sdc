@@ -1,7 +1,8 @@
 # WLEQ lane, functional mode
 
 # Core clock
-create_clock -name clk -period 943 [get_ports clk]
+set core_period 892
+create_clock -name clk -period $core_period [get_ports clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -40,13 +41,13 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 
 # Partition channels
-# Every port is registered at both ends, scan ports included, and each side gets 40% of the period (377 ps)
-# between its register and the pin.
-# The remaining 20% covers clock skew between the levels, so a port's delay outside the partition is 60% of the
-# period.
+# Every port is registered at both ends, scan ports included, and each side gets 40% of the period between its
+# register and the pin. The remaining 20% covers clock skew between the levels, so a port's delay outside the
+# partition is 60% of the period, and follows the period.
 set channel_inputs [get_ports {reset lane_id grant_* pair_* grad_* scan_in*}]
 set channel_outputs [get_ports {result_* scan_out*}]
-set_input_delay {*}$core_edge -max 566 $channel_inputs
+set channel_delay [expr {0.6 * $core_period}]
+set_input_delay {*}$core_edge -max $channel_delay $channel_inputs
 set_input_delay {*}$core_edge -min 0 $channel_inputs
-set_output_delay {*}$core_edge -max 566 $channel_outputs
+set_output_delay {*}$core_edge -max $channel_delay $channel_outputs
 set_output_delay {*}$core_edge -min 0 $channel_outputs

@@ -16,8 +16,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.892,
+      "target_ns": 0.892
     }
   ],
   "reset": {

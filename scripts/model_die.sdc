@@ -1,7 +1,7 @@
 # Die around one cluster model, functional mode
 
 # Core clock
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period 892 [get_ports clk]
 
 # Forwarded AXI4-Lite clock
 # The model's arc from clk to axi_clk_out carries the divider and the tree, so the clock is generated at the

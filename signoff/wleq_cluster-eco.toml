@@ -20,12 +20,12 @@ gds = "$eco/final/wleq_cluster.gds"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.472]
+input_pct = [0, 50]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.472]
+output_pct = [0, 50]
 
 # Every port at 40% of the shift period in the shift mode
 [[timing.port]]
@@ -128,3 +128,8 @@ max = 0
 [[goal]]
 figure = "power_mw"
 max = 222.3
+
+# Speed grade: the core clock period that the SDC sets
+[[goal]]
+figure = "period_clk_ns"
+max = 0.892

@@ -10,8 +10,8 @@ gds = "build/wleq_lane/final/wleq_lane.gds"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.566]
-output_ns = [0.0, 0.566]
+input_pct = [0, 60]
+output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -177,3 +177,8 @@ sources.VSS = [
 what = "unread_input"
 names = ["grad_slot", "pair_valid"]
 reason = "the lane takes the timing and slot of a filter or tap update from its own grant; the pair bus's valid and the gradient beats' slot feed only the lane's checks that compare them with the grant"
+
+# Speed grade: the core clock period that the SDC sets
+[[goal]]
+figure = "period_clk_ns"
+max = 0.892

@@ -16,8 +16,8 @@ input_ns = [0.0, 0.615]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.566]
-output_ns = [0.0, 0.566]
+input_pct = [0, 60]
+output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -200,3 +200,8 @@ sources.VSS = [
   ["M6", 96.824, 66.393], ["M6", 96.824, 69.093], ["M6", 96.824, 71.793], ["M6", 96.824, 74.493],
   ["M6", 96.824, 77.193], ["M6", 96.824, 79.893], ["M6", 96.824, 82.593],
 ]
+
+# Speed grade: the core clock period that the SDC sets
+[[goal]]
+figure = "period_clk_ns"
+max = 0.892
