@@ -13,6 +13,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
 export CLOCK_WIRE_LAYER = M5
+# The tree builder spends skew on timing unless -max_skew bounds it. Left
+# free at 0.892 ns, it gave the update partition 36.6 ps at the slow corner.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -max_skew 25
 # The skew limit in ps bounds the spread of the registers' clock arrivals at
 # either corner. With the mean in between, the port registers stay inside the
 # 30 ps around the mean arrival that sign-off allows them.

@@ -104,8 +104,13 @@ dict for {inst_name pin_names} $pins_by_macro {
 # 0.19 ns at the slow corner, a four-times RVT gate put the pin 30 to 45 ps
 # behind the latest register, and the larger DC gates load the tree's
 # branch with nearly three times the clock pin capacitance.
+# A branch takes the gates of one register file at most. Each gate's clock
+# pin loads it like a BUFx12f, and three register files' gates on one
+# branch made its leaves 36 ps later than the earliest register's.
 set gate_master [[ord::get_db] findMaster $::env(REGFILE_GATE_CELL)]
+set regfile_on_parent {}
 foreach gate_name $::regfile_gates {
+  regsub {\.gen_gates\..*$} $gate_name {} regfile_name
   set gate [$block findInst $gate_name]
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm getInst] != $gate} {
@@ -120,6 +125,10 @@ foreach gate_name $::regfile_gates {
     if {[load_count $parent] >= $::env(CLOCK_LEAF_FANOUT)} {
       continue
     }
+    set parent_name [$parent getName]
+    if {[dict exists $regfile_on_parent $parent_name] && [dict get $regfile_on_parent $parent_name] ne $regfile_name} {
+      continue
+    }
     set box [$driver getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$best == {} || $distance < [lindex $best 1]} {
@@ -132,6 +141,7 @@ foreach gate_name $::regfile_gates {
   lassign $best leaf_name distance
   lassign [dict get $parents $leaf_name] driver parent
   [$gate findITerm CLK] connect $parent
+  dict set regfile_on_parent [$parent getName] $regfile_name
   puts [format "Clock tree: %s (%s) on %s beside the leaf %s, %.1f um away" \
     $gate_name [$gate_master getName] [$parent getName] [$driver getName] [expr {double($distance) / $dbu}]]
 }
