@@ -9,14 +9,16 @@ cd "$root"
 design=design.json
 seed=1
 build=build/bench/poppy
+threads=
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --design) design=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
+    --threads) threads=$2; shift 2 ;;
     -*)
-      echo "usage: sim_bench.sh [--design design.json] [--seed N] [--build DIR] [+test=NAME ...]" >&2
+      echo "usage: sim_bench.sh [--design design.json] [--seed N] [--build DIR] [--threads N] [+test=NAME ...]" >&2
       echo "  with no run given, every plusargs entry of the bench in design.json runs" >&2
       exit 2 ;;
     *) runs+=("$1"); shift ;;
@@ -66,6 +68,7 @@ for run in "${runs[@]}"; do
   # own verdict alone
   status=0
   poppy sim -f "$build/files.f" --top "$top" --seed "$seed" --cache "$build/cache" \
+    ${threads:+--threads "$threads" --build-threads "$threads"} \
     $run +period_ns="$period" > "$log" 2>&1 || status=$?
   seconds=$(( $(date +%s) - start ))
   last=$(grep -E 'BENCH (PASS|FAIL)' "$log" | tail -1 || true)
