@@ -197,7 +197,7 @@ ci-trace:
 
 # Unit testbenches and checks that must fail on their bad inputs
 ci-units:
-	$(MAKE) --no-print-directory update-req-spacing bench-eq-x sim-lists
+	$(MAKE) --no-print-directory update-req-spacing bench-eq-x sim-lists bench-gates bench-gates-faults
 
 ci-model:
 	mkdir -p $(CI)

@@ -187,7 +187,9 @@ lane         ``wleq_lane_ctrl.sv:58``       operation valid of stage 4 kept     
                                             through reset                       cycles, so stage 5 and the read enable are
                                                                                 still in reset when it passes on, and the
                                                                                 next operation rewrites the read address.
-update       ``wleq_power.sv:250``          power entry 0 written during reset  none. The sweep writes entry 0 again in
+update       ``wleq_power.sv:252``          power entry 0 written during reset  ``make bench-gates``, in every run, on the
+                                                                                power sweep check. No bench run sees it,
+                                                                                because the sweep writes entry 0 again in
                                                                                 the first cycle after the release, and no
                                                                                 pair reads a power before cycle 160.
 update       ``wleq_capture.sv:73``         ``!err_busy`` stuck at 0 in the     ``errors``
@@ -207,7 +209,10 @@ update       ``wleq_capture.sv:122``        capture full on the pair count      
 Every "none" holds in the cluster only. At a partition's own ports the lane compare, the beat valid and
 the capture-done phase could tell their mutants apart, but the partitions are used nowhere else. In the
 four-state simulator the RTL assertions catch the grant slot and the beat valid stuck at 1 in the
-workload, but the mutant runs leave assertions out.
+workload, and the pair valid set during reset in every run (the assertions of ``wleq_update`` and
+``wleq_power``), but the mutant runs leave assertions out. The same holds for the checks that
+``make bench-gates`` binds into the design, so sign-off still counts the power entry written during
+reset as a survivor.
 
 Coverage
 --------
@@ -368,10 +373,12 @@ wait counter of revision B is checked against the pending cycles only through th
 bound. The partitions' design files list every file that their benches need, and ``make sim-lists`` (in
 CI) elaborates each level and its bench from its lists alone in the four-state simulator, but runs no
 test there. The register files' clock gates are not observable at the ports, since a gate that is always
-on gives the same reads and writes, so a mutant that held a gate's enable high would survive, and only
-sign-off's power figure shows the gates at work. The surviving mutant that holds ``u_power.u_ram``'s
-write enable high during reset is the one of release 1.1, which sign-off now names by the new gate's
-enable.
+on gives the same reads and writes, so a mutant of sign-off's that held a gate's enable high would
+survive. ``make bench-gates`` checks every port clock against its enable in the four-state simulator
+instead, on the RTL only. The surviving mutant that holds ``u_power.u_ram``'s write enable high during
+reset is the one of release 1.1 (then at line 250), which sign-off now names by the new gate's enable.
+The lanes' initial tap writes have no check like the power sweep's, so the identity write prepared
+during reset (``wleq_lane_ctrl.sv:52``) is still caught by nothing.
 
 Idle outputs and the request spacing
 ------------------------------------
@@ -389,3 +396,80 @@ the request was raised, so a write in the request cycle no longer fails it. ``ma
 (in CI) runs a unit testbench of ``wleq_update_req`` that writes the register in a request cycle: the
 earlier live compare fails there, the current one passes, and a unit that raises its requests a cycle
 early fails the current one.
+
+Register file clocks and the power sweep
+----------------------------------------
+
+Each port of a gated register file is clocked only in the cycles in which its enable is set, and the
+update partition writes NOMINAL_POWER into every power entry after each reset. Neither shows at the
+cluster's ports, so ``make bench-gates`` (in CI) checks both from inside the design. It runs all twelve
+bench runs in the four-state simulator with two check modules bound into the RTL, which is not changed:
+``tests/gates/ram_clock_check.sv`` into both register file wrappers and
+``tests/gates/power_sweep_check.sv`` into ``wleq_power``. The target writes a copy of ``design.json``
+whose bench also reads these two files, and their ``bind`` statements place the checks. It takes about
+15 seconds at 4 threads, and any error line fails the run that prints it.
+
+=================== ======================================================================================
+Check               Rule
+=================== ======================================================================================
+port clocks         From the second cycle of the first reset on, in every cycle with ``scan_en`` at 0,
+                    ``read_clk`` and ``write_clk`` each rise exactly once if the port's enable was 1 at the
+                    rising edge of ``clk``, and not at all if it was 0. An unknown enable fails. The two
+                    park memories of the top have no gates (``CLOCK_GATING`` is 0), so their port clocks
+                    must rise in every cycle.
+power sweep         In cycle n after each release of the partition's reset (n from 0 to 127), entry n is
+                    written with ``{48'd0, cfg_nominal_power}``, so every entry is written once, in order.
+                    From the second cycle of a reset on, nothing is written.
+=================== ======================================================================================
+
+A write in the first cycle of a reset is allowed, because the registers still hold their state from
+before the reset in that cycle, and a pair in the last stage of the power pipeline can complete its
+update. The twelve runs make 10 such writes.
+
+At the end of each run every check prints its counts, and ``tests/gates/gate_counts.py`` reads them.
+The target fails unless every run reports all 23 register files (the 16 lane banks, the 5 gated memories
+of the update partition and the 2 park memories), 21 of them gated, and one power sweep check with at
+least one whole sweep. Over all runs every gated port must also have seen its enable at 1 and at 0. A
+missing or unreadable count line fails. The bench never raises ``scan_en``, and a cycle with it high
+would be counted and reported as not checked.
+
+=============================== ================ ================ ================
+Register files                  Cycles checked   Read enabled     Write enabled
+=============================== ================ ================ ================
+lane banks (16)                 249,331          68,178 to 68,197 4,306 to 4,328
+capture and error park (4)      249,331          2,632            4,262 to 4,532
+power memory                    249,331          133,732          139,718
+park memories (2, free clock)   249,355          249,355          249,355
+=============================== ================ ================ ================
+
+The power memory sees 47 whole sweeps over the twelve runs, and no reset cuts one short.
+
+``make bench-gates-faults`` (in CI) shows that the checks see the faults that sign-off cannot. It applies
+each deliberate fault below to its own copy of the RTL and runs the same twelve runs with the checks.
+The target passes only if every run fails, and only on the error that the fault should raise, with no
+other error and no ``BENCH FAIL``. It takes about 30 seconds. The bench's own checks and the RTL
+assertions pass on all three faults. Each check instance prints its first 10 errors and a count of the
+rest. The errors are counted over the twelve runs.
+
+================================== ================================= =============================== ===========
+Fault in ``tests/cases``           Change                            What failed                     Errors
+================================== ================================= =============================== ===========
+``gate_held_read_64x64.patch``     read gate of ``wleq_ram_64x64``   ``read_clk`` rose with          2,898,288
+                                   with its enable tied to 1         ``read_enable`` at 0, in all 16
+                                                                     lane banks
+``gate_held_write_128x64.patch``   write gate of ``wleq_ram_128x64`` ``write_clk`` rose with         1,089,349
+                                   with its enable tied to 1         ``write_enable`` at 0, in the 5
+                                                                     gated memories
+``power_sweep_in_reset.patch``     sweep write enable at 1 in place  entry 0 written from the second 1,854
+                                   of ``!reset``, sign-off's         cycle of each reset on
+                                   survivor at ``wleq_power.sv:252``
+================================== ================================= =============================== ===========
+
+The count script was seen to fail on copies of the run logs with the power sweep line of one run
+deleted, with one count line altered, with one gated port's enabled count set to 0, and on an empty
+folder. The faults target was seen to fail on a patch that changes a comment only (every run passed)
+and when a fault's errors came from other instances than the expected ones.
+
+Set ``BENCH_GATES_DESIGN`` to check another design file, such as revision B's after ``make eco-rtl``,
+which passes too. The checks bind to the RTL's module names, so they do not run on the netlists, and
+sign-off's Verilator runs never read them.

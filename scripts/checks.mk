@@ -95,6 +95,25 @@ bench-eq-x: $(BENCH_EQ_X_DESIGN) tests/xcheck/eq_x_top.sv
 	fi; \
 	echo "bench-eq-x: PASS, the eq_ idle check failed the run $$fired times on the unknown bit"
 
+# Register file clock gates and the power sweep, checked in every bench run
+# by check modules bound into the RTL for those runs alone. The faults
+# target runs the same check on a copy of the RTL for each deliberate fault
+# in tests/cases and passes only if every fault fails it.
+BENCH_GATES_DESIGN ?= design.json
+BENCH_GATES_DIR ?= $(or $(CHECKS_DIR),$(or $(BUILD),build)/checks)/bench_gates
+BENCH_GATES_THREADS ?= 4
+BENCH_GATES_FILES := tests/gates/check_gates.sh tests/gates/gate_counts.py \
+  tests/gates/ram_clock_check.sv tests/gates/power_sweep_check.sv
+
+.PHONY: bench-gates bench-gates-faults
+bench-gates: $(BENCH_GATES_DESIGN) $(BENCH_GATES_FILES)
+	bash tests/gates/check_gates.sh --design $(BENCH_GATES_DESIGN) --build $(BENCH_GATES_DIR) \
+	  --threads $(BENCH_GATES_THREADS)
+
+bench-gates-faults: $(BENCH_GATES_DESIGN) $(BENCH_GATES_FILES)
+	bash tests/gates/check_gates.sh --design $(BENCH_GATES_DESIGN) --build $(BENCH_GATES_DIR)_faults \
+	  --threads $(BENCH_GATES_THREADS) --faults
+
 # Power tables of the four sign-off runs. Sign-off's layouts are OpenROAD
 # databases, which the router does not read, so the clock-pin runs take
 # openroad. Those runs are kept beside the tables and redone when a sign-off
