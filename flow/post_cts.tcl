@@ -104,13 +104,13 @@ dict for {inst_name pin_names} $pins_by_macro {
 # 0.19 ns at the slow corner, a four-times RVT gate put the pin 30 to 45 ps
 # behind the latest register, and the larger DC gates load the tree's
 # branch with nearly three times the clock pin capacitance.
-# A branch takes the gates of one register file at most. Each gate's clock
-# pin loads it like a BUFx12f, and three register files' gates on one
+# A branch takes the gates of as few register files as it can. Each gate's
+# clock pin loads it like a BUFx12f, and three register files' gates on one
 # branch made its leaves 36 ps later than the earliest register's.
 set gate_master [[ord::get_db] findMaster $::env(REGFILE_GATE_CELL)]
-set regfile_on_parent {}
+set regfiles_on_parent {}
 foreach gate_name $::regfile_gates {
-  regsub {\.gen_gates\..*$} $gate_name {} regfile_name
+  regsub {(\.gen_gates)?\.u_(read|write)_gate\..*$} $gate_name {} regfile_name
   set gate [$block findInst $gate_name]
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm getInst] != $gate} {
@@ -125,14 +125,14 @@ foreach gate_name $::regfile_gates {
     if {[load_count $parent] >= $::env(CLOCK_LEAF_FANOUT)} {
       continue
     }
-    set parent_name [$parent getName]
-    if {[dict exists $regfile_on_parent $parent_name] && [dict get $regfile_on_parent $parent_name] ne $regfile_name} {
-      continue
+    set others 0
+    if {[dict exists $regfiles_on_parent [$parent getName]]} {
+      set others [llength [lsearch -all -inline -not -exact [dict get $regfiles_on_parent [$parent getName]] $regfile_name]]
     }
     set box [$driver getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$best == {} || $distance < [lindex $best 1]} {
-      set best [list $leaf_name $distance]
+    if {$best == {} || $others < [lindex $best 2] || ($others == [lindex $best 2] && $distance < [lindex $best 1])} {
+      set best [list $leaf_name $distance $others]
     }
   }
   if {$best == {}} {
@@ -141,7 +141,7 @@ foreach gate_name $::regfile_gates {
   lassign $best leaf_name distance
   lassign [dict get $parents $leaf_name] driver parent
   [$gate findITerm CLK] connect $parent
-  dict set regfile_on_parent [$parent getName] $regfile_name
+  dict lappend regfiles_on_parent [$parent getName] $regfile_name
   puts [format "Clock tree: %s (%s) on %s beside the leaf %s, %.1f um away" \
     $gate_name [$gate_master getName] [$parent getName] [$driver getName] [expr {double($distance) / $dbu}]]
 }
