@@ -103,11 +103,30 @@ foreach line [split $text \n] {
   if {$bounds eq {}} {
     set bounds {0 1}
   }
+  # A budget given as a share of the period counts in the delay's own clock
+  set scale 1000.0
+  if {[regexp {\s-clock\s+\[get_clocks\s+\{?([^\s\}\]]+)\}?\]} $line -> clock_name]} {
+    set period [get_property [get_clocks $clock_name] period]
+  } else {
+    set period {}
+  }
   foreach port [concat $braced $bare] {
     set limits {}
     foreach entry $budgets {
-      if {[dict exists $entry ${direction}_ns] && [string match [dict get $entry name] $port]} {
+      if {![string match [dict get $entry name] $port]} {
+        continue
+      }
+      if {[dict exists $entry ${direction}_ns]} {
         set limits [dict get $entry ${direction}_ns]
+        set scale 1000.0
+        break
+      }
+      if {[dict exists $entry ${direction}_pct]} {
+        if {$period eq {}} {
+          utl::error FLW 958 "No clock for the share of the period in $written: $line"
+        }
+        set limits [dict get $entry ${direction}_pct]
+        set scale [expr {$period / 100.0}]
         break
       }
     }
@@ -116,7 +135,7 @@ foreach line [split $text \n] {
       continue
     }
     foreach bound $bounds {
-      set budget [expr {1000.0 * [lindex $limits $bound]}]
+      set budget [expr {$scale * [lindex $limits $bound]}]
       incr checked
       if {abs($value - $budget) > 0.01} {
         lappend misses "$port [lindex {min max} $bound] $value ps, budget $budget ps"
