@@ -160,23 +160,15 @@ instance's ``axi_clk_out`` pin, divided by 2 from the instance's ``clk`` pin, an
 The generated clock must be defined there, because no clock passes the arc from ``clk`` by itself. Then
 you give the ``s_axi_`` ports the budgets of the interface document (945 ps each way) against the
 generated clock. ``scripts/model_die.v`` is a die with one cluster and all its ports brought out, and
-``scripts/model_die.sdc`` holds these constraints, with the uncertainty, derates, input drivers and
-output loads of the cluster's own SDC.
-
-``make model-timing`` times that die on the models of a revision at the slow and fast corners. It then
-times the same views flat with the cluster's own SDC, one corner a session, and compares the slack of
-every AXI4-Lite port, setup and hold, on the model with its flat slack. A model must never read a port
-better than flat timing does, so the target fails where a port's slack on the model exceeds the flat one
-by more than 0.01 ps, the rounding of the model's tables. It also fails where the model reads a port
-more than 2 ps worse than flat timing, on a negative slack, a missing corner, a missing arc, and a port
-still related to ``clk``. ``MODEL_TIMING_REVISION`` chooses the revision (``revision_a`` by default) and
-``MODEL_TIMING_CORNERS`` the corners. It reads the views that ``make views`` wrote and builds none.
+``scripts/model_die.func.sdc`` holds the generated clock with the uncertainty, derates, input drivers
+and output loads of the cluster's own SDC. ``scripts/model_die.shift.sdc`` holds the same for the shift
+model, which needs no generated clock.
 
 A port group is the inputs or the outputs of one AXI4-Lite channel (AW inputs are ``s_axi_awvalid`` and
-``s_axi_awaddr``). The table gives the worst slack of each group as ``make model-timing`` printed it for
-revision A's models, written by the views stage's command from the routed layout of release 1.2, and
-for flat timing of the same views. Revision B gives the same figures within 0.1 ps. Each cell holds the
-model's slack, then the flat one.
+``s_axi_awaddr``). The table gives the worst slack of each group as ``make model-timing`` (described
+below) printed it for revision A's functional models, written by the views stage's command from the
+routed layout of release 1.2, and for flat timing of the same views. Revision B gives the same figures
+within 0.1 ps. Each cell holds the model's slack, then the flat one.
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +229,147 @@ model's slack, then the flat one.
      - 788.4 / 788.5 ps
      - 53.5 / 53.6 ps
 
-On every port the model reads 0.06 to 1.19 ps less slack than flat timing at these two corners, and
-0.05 to 1.10 ps less at the typical corner (``MODEL_TIMING_CORNERS=typical``). The margins behind that
-are given under Limits of the views.
+On every AXI4-Lite port and edge the functional model reads at most 1.19 ps less slack than flat
+timing at all three corners, and never more. The margins behind that are given under Limits of the
+views.
+
+Checking the models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-timing`` times every port of a revision's models, in both modes and at the slow, typical
+and fast corners, and compares each with flat timing of the same views. For each mode and corner it
+runs two sessions. The flat one links the netlists of all levels with each partition copy's
+parasitics and reads the mode's constraints. The other times the die above on the model, with
+``scripts/model_die.MODE.sdc``. Both take the core clock's period from the mode's constraints and every
+port budget from the revision's ``sdc/wleq_cluster.MODE.sdc``, read against the clock at the ``clk``
+pin. A budget that the constraints count from the registers' mean clock arrival is moved by the mean
+arrival of the flat session, so that both sessions see each port at the same time. Flat timing also
+takes back two exceptions that the model does not hold: the false paths to ``scan_out`` in the
+functional mode, and the bound on the wire from the resets. The resets are then compared on the
+recovery check that the model holds, with a budget of 0 at the mean arrival.
+
+The target compares the slack of every port for setup and hold and for a rising and a falling edge. It
+fails where the model reads a check more than 0.01 ps better than flat timing, the rounding of the
+model's tables, or more than its group's bound worse. It also fails on a port or check timed on one
+side only, a negative slack, a missing view or corner, a session that ends without its result, and in
+the functional mode on a missing arc from ``clk`` to ``axi_clk_out`` or an AXI4-Lite pin still related
+to ``clk``. It prints the worst slack, optimism and pessimism of each port group for each mode and
+corner. ``MODEL_TIMING_REVISION`` chooses the revision (``revision_a`` by default),
+``MODEL_TIMING_CORNERS`` and ``MODEL_TIMING_MODES`` narrow the run, and ``MODEL_TIMING_VIEWS`` times
+another views folder. It reads the views that ``make views`` wrote, builds none, and takes under a minute
+for a revision.
+
+The models carry the margins below on the model writer's tables, except the functional model's
+AXI4-Lite tables, which carry their own. Setup and hold margins are added to the checks. Early margins
+are taken off the minimum output delays and late ones added to the maximum delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup
+     - Hold
+     - Early
+     - Late
+   * - ``bin_`` inputs
+     - 0.9 ps
+     - 2.9 ps
+     -
+     -
+   * - ``err_`` inputs
+     - 1.3 ps
+     - 0.1 ps
+     -
+     -
+   * - ``scan_in`` (shift model)
+     - 1.0 ps
+     - 0.3 ps
+     -
+     -
+   * - ``rst_n``, ``axi_rst_n``
+     - 1.0 ps
+     -
+     -
+     -
+   * - ``s_axi_`` ports (shift model)
+     - 1.0 ps
+     - 0.1 ps
+     - 1.1 ps
+     - 0.1 ps
+   * - ``eq_`` outputs
+     -
+     -
+     - 1.1 ps
+     - 0.1 ps
+   * - ``scan_out``
+     -
+     -
+     - 2.3 ps
+     - 0.1 ps
+   * - ``axi_clk_out`` (shift model)
+     -
+     -
+     - 1.3 ps
+     - 0.1 ps
+
+The table gives, for each group over both modes, the three corners and both revisions of release 1.2's
+layout, the largest optimism of the writer's tables as written and the largest pessimism of the
+delivered models. No check of the delivered models reads better than flat timing, and the closest comes
+within 0.17 ps (hold of ``scan_out``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Optimism as written, setup / hold
+     - Pessimism delivered, setup / hold
+     - Bound on pessimism
+   * - ``bin_`` inputs
+     - 0.57 / 2.57 ps
+     - 4.05 / 3.64 ps
+     - 4.5 ps
+   * - ``err_`` inputs
+     - 0.99 / none
+     - 1.27 / 1.36 ps
+     - 2 ps
+   * - ``eq_`` outputs
+     - none / 0.76 ps
+     - 1.76 / 1.13 ps
+     - 2 ps
+   * - ``scan_in`` (shift model)
+     - 0.73 / 0.03 ps
+     - 1.26 / 1.19 ps
+     - 2 ps
+   * - ``scan_out``
+     - none / 2.02 ps
+     - 3.27 / 1.99 ps
+     - 3.5 ps
+   * - ``rst_n``, ``axi_rst_n``
+     - 0.68 ps
+     - 0.47 ps
+     - 2 ps
+   * - ``s_axi_`` inputs, shift model
+     - 0.71 ps / none
+     - 5.01 / 6.27 ps
+     - 6.5 ps (AW, W and AR), 2 ps (B and R)
+   * - ``s_axi_`` outputs, shift model
+     - none / 0.74 ps
+     - 1.71 / 0.89 ps
+     - 2 ps
+   * - ``axi_clk_out`` (shift model)
+     - none / 1.02 ps
+     - 1.82 / 0.65 ps
+     - 2 ps
+   * - ``s_axi_`` ports, functional model
+     - none
+     - 1.19 / 0.98 ps
+     - 2 ps
+
+Three groups need a wider bound than 2 ps. On a ``bin_`` input or a ``scan_out`` output the die sees
+the data later than flat timing does, so the writer's own tables read setup up to 3.2 ps worse and hold
+up to 2.6 ps better, and the hold margin adds to the pessimism. The shift model's own tables read some
+AXI4-Lite inputs up to 6.2 ps worse than flat timing before any margin (hold of ``s_axi_arvalid``). The
+cause of the latter was not traced.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -253,13 +383,14 @@ holds their 23 cells empty, and you must merge the real macros' layouts into the
 checks.
 
 The cluster's Liberty models leave out path exceptions with ``-to``, which keeps the functional arcs of
-``scan_out`` where the SDC makes them false. ``make model-timing`` compares the functional models'
-AXI4-Lite ports with flat timing. The shift models and the other ports of the functional models hold
-the model writer's arcs as written, which no target of the build compares with flat timing. A one-off
-comparison of the shift models on release 1.1's layout read some ports better than flat timing, by up
-to 2.04 ps (hold of ``scan_out``), 1.15 ps (setup of the ``err_`` inputs) and 1.07 ps (hold of the
-``eq_`` and AXI4-Lite outputs), because the die drives the ``clk`` pin into a lumped load. Allow 2.5 ps
-of margin on those ports until a target covers them.
+``scan_out`` where the SDC makes them false. They carry the margins of ``scan_out`` and are checked
+like the other arcs.
+
+The margins of the models were measured with the constraints' BUFx4 on every input, ``clk`` included.
+Your driver sees a model pin as one lumped capacitance, while flat timing drives the wires behind it.
+With BUFx4 the die sees the clock at the ``clk`` pin about 1.3 ps later than flat timing does at the
+slow corner, and the hold of a ``bin_`` input up to 2.6 ps better. A weaker driver widens both, so give
+the ports more margin if yours is weaker than BUFx4.
 
 The cluster's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 488 ps at the
 slow corner. That is the latest AXI4-Lite register, which ``clk`` reaches through the divider, the clock

@@ -282,6 +282,32 @@ copy with one scan link cut, one reset cut, or every RVT cell of the lane made S
 placed netlists the scan check found four spare flops of the top without a clock on chain 9, which the
 spare-cell script now clocks.
 
+Models against flat timing
+--------------------------
+
+``make model-timing`` (part of ``make signoff``) checks the cluster's Liberty
+models as the integration notes describe under Checking the models against flat timing. It times every
+port of the functional and the shift model at the slow, typical and fast corners on a die, and again
+flat from the same views, and fails where a model reads any setup or hold check more than 0.01 ps
+better than flat timing. It prints the worst optimism and pessimism of each port group for each mode
+and corner, and ends with one line:
+
+.. code-block:: text
+
+  PASS model_timing: worst_slack_ps 10.4 checks 10080 ports 843 largest_optimism_ps +0.00 largest_pessimism_ps +6.27 (rounding 0.01, pessimism bound 2.0, bin in 4.5, scan out 3.5, shift AW in 6.5, shift W in 6.5, shift AR in 6.5; 26 s)
+
+Revision B gives the same figures on the layout of release 1.2. Run on a copy of revision A's views with
+release 1.2's models, which carry no margins outside the functional AXI4-Lite tables, the same target
+failed on 4,157 checks, the worst being the hold of ``bin_b_data[37]`` at the slow corner, 2.57 ps better
+on the model, and the hold of ``scan_out[2]``, 2.02 ps better at the typical corner:
+
+.. code-block:: text
+
+  FAIL model_timing: worst_slack_ps 11.0 checks 10080 ports 843 largest_optimism_ps +2.57 largest_pessimism_ps +6.17 (rounding 0.01, pessimism bound 2.0, bin in 4.5, scan out 3.5, shift AW in 6.5, shift W in 6.5, shift AR in 6.5; 23 s)
+
+The model step stops with FLW-0986 when the writer gives a table to a port that no class of margins
+covers. It was seen to stop on a raw shift model whose ``rst_n`` pin had been renamed.
+
 Revision B
 ----------
 
@@ -372,7 +398,9 @@ Verilator, where the four-state checks of idle ``eq_`` outputs cannot see an unk
 wait counter of revision B is checked against the pending cycles only through the starvation run's wait
 bound. The partitions' design files list every file that their benches need, and ``make sim-lists`` (in
 CI) elaborates each level and its bench from its lists alone in the four-state simulator, but runs no
-test there. The register files' clock gates are not observable at the ports, since a gate that is always
+test there. The models' margins are checked with the constraints' BUFx4 driver on every input only. The
+shift model's AXI4-Lite inputs read up to 6.27 ps worse than flat timing, for a reason that was not
+traced. The register files' clock gates are not observable at the ports, since a gate that is always
 on gives the same reads and writes, so a mutant of sign-off's that held a gate's enable high would
 survive. ``make bench-gates`` checks every port clock against its enable in the four-state simulator
 instead, on the RTL only. The surviving mutant that holds ``u_power.u_ram``'s write enable high during

@@ -79,9 +79,13 @@ set_clock_latency -source 0 [all_clocks]
 
 # Liberty of the shift mode at this corner, with scan_mode and scan_en at 1
 # as the mode's constraints hold them. clk reaches the AXI4-Lite registers
-# through the clock mux, so the writer's own arcs on clk stand.
+# through the clock mux, so the writer's own arcs on clk stand, with the
+# margins of every port.
 if {$view_mode eq "shift"} {
-  log_cmd write_timing_model -scene $view_corner $::env(VIEW_LIBERTY)
+  set margin_input $::env(VIEW_WORK)/wleq_cluster_shift_${view_corner}.raw.lib
+  set margin_output $::env(VIEW_LIBERTY)
+  log_cmd write_timing_model -scene $view_corner $margin_input
+  source $::env(FLOW_DIR)/model_margins.tcl
   exit
 }
 
@@ -92,6 +96,9 @@ if {$view_mode eq "shift"} {
 # clock.
 log_cmd write_timing_model -scene $view_corner $::env(VIEW_WORK)/wleq_cluster_${view_corner}.raw.lib
 source $::env(FLOW_DIR)/forwarded_clock.tcl
+set margin_input $::env(VIEW_LIBERTY)
+set margin_output $::env(VIEW_LIBERTY)
+source $::env(FLOW_DIR)/model_margins.tcl
 if {![env_var_exists_and_non_empty VIEW_LEF]} {
   exit
 }

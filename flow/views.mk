@@ -5,6 +5,7 @@ VIEW_MODES := func shift
 VIEW_REVISIONS ?= revision_a
 CLUSTER_VIEWS_TCL := flow/cluster_views.tcl
 FORWARDED_CLOCK_TCL := flow/forwarded_clock.tcl
+MODEL_MARGINS_TCL := flow/model_margins.tcl
 SDC_VIEWS_TCL := flow/sdc_views.tcl
 MANIFEST_VIEWS_TCL := flow/manifest_views.tcl
 SDC_HELPER := /opt/signoff/sdc.tcl
@@ -80,7 +81,7 @@ endef
 define cluster_model
 $(call view_stamp,$(1),model_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.func.sdc \
-	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(FORWARDED_CLOCK_TCL) \
+	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(FORWARDED_CLOCK_TCL) $(MODEL_MARGINS_TCL) \
 	  $(call LEVEL_CONFIGS,wleq_cluster) $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(call view_out,$(1))/lib $(call view_out,$(1))/lef $(call view_work,$(1)) && \
 	  $(call view_run,wleq_cluster,$(CLUSTER_VIEWS_TCL),model_$(4),$(1)) CORNERS=$(4) VIEW_MODE=func \
@@ -89,7 +90,7 @@ $(call view_stamp,$(1),model_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	    VIEW_PARTITION_LIBS="$(foreach p,$(PARTITIONS),$(abspath $(call final,$(p))_$(4).lib))" \
 	    VIEW_LIBERTY=$(call view_out,$(1))/lib/wleq_cluster_$(4).lib \
 	    $(if $(filter slow,$(4)),VIEW_LEF=$(call view_out,$(1))/lef/wleq_cluster.lef) && \
-	  echo "lib/wleq_cluster_$(4).lib write_timing_model -scene $(4) in $(CLUSTER_VIEWS_TCL), $(4) corner alone, AXI4-Lite ports on axi_clk_out by $(FORWARDED_CLOCK_TCL)" \
+	  echo "lib/wleq_cluster_$(4).lib write_timing_model -scene $(4) in $(CLUSTER_VIEWS_TCL), $(4) corner alone, AXI4-Lite ports on axi_clk_out by $(FORWARDED_CLOCK_TCL), margins by $(MODEL_MARGINS_TCL)" \
 	    > $(call view_work,$(1))/model_$(4).files$(if $(filter slow,$(4)), && \
 	  echo "lef/wleq_cluster.lef write_abstract_lef -bloat_occupied_layers in $(CLUSTER_VIEWS_TCL) with the keep-out opened below M6 and the monitor opening on M6 and M7" \
 	    >> $(call view_work,$(1))/model_$(4).files)'
@@ -99,7 +100,7 @@ endef
 define cluster_shift_model
 $(call view_stamp,$(1),model_shift_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.shift.sdc \
-	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) \
+	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(MODEL_MARGINS_TCL) \
 	  $(call LEVEL_CONFIGS,wleq_cluster) $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(call view_out,$(1))/lib $(call view_work,$(1)) && \
 	  $(call view_run,wleq_cluster,$(CLUSTER_VIEWS_TCL),model_shift_$(4),$(1)) CORNERS=$(4) VIEW_MODE=shift \
@@ -107,7 +108,7 @@ $(call view_stamp,$(1),model_shift_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	    VIEW_SDC=$(CURDIR)/constraints/wleq_cluster.shift.sdc VIEW_WORK=$(call view_work,$(1)) \
 	    VIEW_PARTITION_LIBS="$(foreach p,$(PARTITIONS),$(abspath $(call final,$(p))_$(4).lib))" \
 	    VIEW_LIBERTY=$(call view_out,$(1))/lib/wleq_cluster_shift_$(4).lib && \
-	  echo "lib/wleq_cluster_shift_$(4).lib write_timing_model -scene $(4) in $(CLUSTER_VIEWS_TCL), $(4) corner alone, shift mode from constraints/wleq_cluster.shift.sdc" \
+	  echo "lib/wleq_cluster_shift_$(4).lib write_timing_model -scene $(4) in $(CLUSTER_VIEWS_TCL), $(4) corner alone, shift mode from constraints/wleq_cluster.shift.sdc, margins by $(MODEL_MARGINS_TCL)" \
 	    > $(call view_work,$(1))/model_shift_$(4).files'
 
 endef
@@ -133,16 +134,18 @@ $(eval $(call revision_views,revision_b,$(REVISION_B_RESULTS),$(REVISION_B_STAMP
 
 views: $(foreach r,$(VIEW_REVISIONS),views-$(r))
 
-# AXI4-Lite timing of a revision's cluster models at the die, against flat
-# timing of the same views, at the slow and fast corners. It reads the views
+# Every port of a revision's cluster models at the die, in both modes and
+# at every corner, against flat timing of the same views. It reads the views
 # that make views left and builds none.
 MODEL_TIMING_REVISION ?= revision_a
-MODEL_TIMING_CORNERS ?= slow fast
+MODEL_TIMING_CORNERS ?= $(VIEW_CORNERS)
+MODEL_TIMING_MODES ?= $(VIEW_MODES)
+MODEL_TIMING_VIEWS ?= $(call view_out,$(MODEL_TIMING_REVISION))
 .PHONY: model-timing
 model-timing:
 	@PNR_EXE="$(PNR_EXE)" SS_LIB_FILES="$(SS_LIB_FILES)" TT_LIB_FILES="$(TT_LIB_FILES)" FF_LIB_FILES="$(FF_LIB_FILES)" \
 	  MACRO_LIB_FILES="$(MACRO_LIB_FILES)" python3 scripts/model_timing.py \
-	  --views $(call view_out,$(MODEL_TIMING_REVISION)) --corners $(MODEL_TIMING_CORNERS) \
+	  --views $(MODEL_TIMING_VIEWS) --corners $(MODEL_TIMING_CORNERS) --modes $(MODEL_TIMING_MODES) \
 	  --out $(call view_work,$(MODEL_TIMING_REVISION))/model_timing
 
 # The model step's own stops, each fired by a bad input of its own on

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# AXI4-Lite timing of the cluster's model against flat timing
+# Port timing of the cluster's models against flat timing
 
 import argparse
 import math
@@ -12,11 +12,35 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+MODES = ["func", "shift"]
 PARTITIONS = {"wleq_lane": ["u_lane0", "u_lane1", "u_lane2", "u_lane3"], "wleq_update": ["u_update"]}
-CHANNELS = ["aw", "w", "b", "ar", "r"]
-PORT = re.compile(r"^model_timing: port (\S+) (input|output) setup (\S+) hold (\S+)$", re.M)
+CHECKS = ["setup rise", "setup fall", "hold rise", "hold fall"]
+PORT = re.compile(r"^model_timing: port (\S+) (input|output) (\S+) (\S+) (\S+) (\S+)$", re.M)
+CLOCK = re.compile(r"^model_timing: clock (\S+) period (\S+) offset (\S+)$", re.M)
 ARCS = re.compile(r"^model_timing: arcs (\S+) forwarded (\d+) core (\d+)$", re.M)
 FORWARDED_ARC = re.compile(r"^model_timing: arcs clk axi_clk_out (\d+)$", re.M)
+DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(max|min) -add_delay "
+                   r"(-reference_pin \[get_pins \{[^}]+\}\] )?\[get_ports \{(\S+)\}\]$", re.M)
+PERIOD = re.compile(r"^create_clock -name (\S+) -period (\S+) \[get_ports \{clk\}\]$", re.M)
+CUT_OUTPUTS = re.compile(r"^set_false_path\\\n\s+-to \[list ((?:\[get_ports \{\S+\}\]\\?\s*)+)\]", re.M)
+BOUND_INPUTS = re.compile(r"^set_max_delay -ignore_clock_latency\\\n\s+-from \[list ((?:\[get_ports \{\S+\}\]\\?\s*)+)\]", re.M)
+
+# Port groups in the order of the table
+GROUPS = [
+    ("bin in", r"bin_"), ("err in", r"err_"), ("eq out", r"eq_"),
+    ("AW in", r"s_axi_aw"), ("W in", r"s_axi_w"), ("B in", r"s_axi_b"), ("AR in", r"s_axi_ar"),
+    ("R in", r"s_axi_r"), ("AW out", r"s_axi_aw"), ("W out", r"s_axi_w"), ("B out", r"s_axi_b"),
+    ("AR out", r"s_axi_ar"), ("R out", r"s_axi_r"), ("resets", r"(axi_)?rst_n$"),
+    ("scan in", r"scan_in\["), ("scan out", r"scan_out\["), ("scan control", r"scan_(en|mode)$"),
+    ("axi_clk_out", r"axi_clk_out$")]
+
+# Groups whose pessimism may exceed the bound, in ps. On a bin_ input or a
+# scan_out output the die sees the data later than flat timing, so the
+# writer's own tables read setup up to 3.2 ps worse, and the hold margin
+# adds to the pessimism. The shift model's own tables read some AXI4-Lite
+# inputs up to 6.2 ps worse than flat timing before any margin.
+PESSIMISM = {"bin in": 4.5, "scan out": 3.5, ("shift", "AW in"): 6.5, ("shift", "W in"): 6.5,
+             ("shift", "AR in"): 6.5}
 
 
 class MissingInput(Exception):
@@ -49,36 +73,75 @@ def run(pnr, log, environment):
     return text
 
 
-def slack(value):
-    return math.inf if value in ("INF", "-INF") else float(value)
-
-
 def group(port, direction):
-    match = re.match(r"s_axi_(aw|ar|w|b|r)", port)
-    if not match:
-        raise MissingInput(f"port {port} belongs to no AXI4-Lite channel")
-    return f"{match.group(1).upper()} {'in' if direction == 'input' else 'out'}"
+    for name, pattern in GROUPS:
+        side = name.split()[-1]
+        if side in ("in", "out") and side != ("in" if direction == "input" else "out"):
+            continue
+        if re.match(pattern, port):
+            return name
+    raise MissingInput(f"port {port} belongs to no port group")
+
+
+def slack(value):
+    if value in ("INF", "-INF", "{}", ""):
+        return math.inf
+    return float(value)
 
 
 def port_slacks(text):
-    return {name: (direction, slack(setup), slack(hold)) for name, direction, setup, hold in PORT.findall(text)}
+    ports = {}
+    for name, direction, *values in PORT.findall(text):
+        ports[name] = (direction, [slack(value) for value in values])
+    return ports
 
 
-def group_slacks(ports):
-    groups = {}
-    for name, (direction, setup, hold) in ports.items():
-        worst = groups.setdefault(group(name, direction), [math.inf, math.inf])
-        worst[0] = min(worst[0], setup)
-        worst[1] = min(worst[1], hold)
-    order = [f"{channel.upper()} {side}" for channel in CHANNELS for side in ("in", "out")]
-    return {name: groups[name] for name in order if name in groups}
+def pessimism_bound(default, mode, group_name):
+    return PESSIMISM.get((mode, group_name), PESSIMISM.get(group_name, default))
+
+
+def budgets(sdc, folder, mode):
+    """Port budgets of a delivered SDC, one line a port: direction, port, clock, late, early, and whether
+    they count from the registers' mean clock arrival."""
+    text = Path(existing(sdc)).read_text()
+    found = {}
+    for direction, value, clock, side, reference, port in DELAY.findall(text):
+        entry = found.setdefault(port, {"direction": direction, "clock": clock, "max": "-", "min": "-",
+                                        "counted": "mean" if reference else "pin"})
+        if entry["clock"] != clock or entry["counted"] != ("mean" if reference else "pin"):
+            raise MissingInput(f"{sdc.name}: {port} has budgets against more than one clock or reference")
+        entry[side] = value
+    if not found:
+        raise MissingInput(f"{sdc.name}: no port budget read")
+    clocks = PERIOD.findall(text)
+    if len(clocks) != 1:
+        raise MissingInput(f"{sdc.name}: expected one clock on clk, found {len(clocks)}")
+
+    # Inputs bounded by a plain delay (the resets) are timed on their own
+    # checks, from the clock at the pin, as the model writer times them
+    bound = []
+    for block in BOUND_INPUTS.findall(text):
+        bound += re.findall(r"\{(\S+)\}", block)
+    for port in bound:
+        if port in found:
+            raise MissingInput(f"{sdc.name}: {port} has a budget and a bound")
+        found[port] = {"direction": "input", "clock": clocks[0][0], "max": "0", "min": "-", "counted": "mean"}
+    lines = [f"{entry['direction']} {port} {entry['clock']} {entry['max']} {entry['min']} {entry['counted']}"
+             for port, entry in sorted(found.items())]
+    path = folder / f"budgets_{mode}.txt"
+    path.write_text("\n".join(lines) + "\n")
+    cut = []
+    for block in CUT_OUTPUTS.findall(text):
+        cut += re.findall(r"\{(\S+)\}", block)
+    return path, clocks[0], cut, bound
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Time the AXI4-Lite ports on the cluster's model and flat")
+    parser = argparse.ArgumentParser(description="Time every port of the cluster's models and flat")
     parser.add_argument("--views", required=True, help="views folder of one revision")
     parser.add_argument("--out", required=True, help="folder of the logs")
-    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--rounding", type=float, default=0.01,
                         help="largest slack that the model may read over flat timing, ps")
     parser.add_argument("--pessimism", type=float, default=2.0,
@@ -94,127 +157,157 @@ def main():
         return 1
 
     print(f"model_timing: views {views}")
+    started = time.time()
     faults = []
-    table = []
+    rows = []
     differences = []
     try:
-        for corner in args.corners:
-            if corner not in CORNERS:
-                raise MissingInput(f"unknown corner {corner}")
-            model = views / "lib" / f"wleq_cluster_{corner}.lib"
-            if not model.is_file():
-                raise MissingInput(f"no model of the {corner} corner ({model})")
-            kit = libraries(corner)
+        macros = os.environ.get("MACRO_LIB_FILES", "").split()
+        if not macros:
+            raise MissingInput("register file Liberty not given (MACRO_LIB_FILES)")
+        netlists = [existing(views / "verilog" / f"{level}.v") for level in ["wleq_cluster", *PARTITIONS]]
+        for mode in args.modes:
+            if mode not in MODES:
+                raise MissingInput(f"unknown mode {mode}")
+            budget_file, (clock_name, view_period), cut, bound = budgets(views / "sdc" / f"wleq_cluster.{mode}.sdc",
+                                                                  folder, mode)
+            for corner in args.corners:
+                if corner not in CORNERS:
+                    raise MissingInput(f"unknown corner {corner}")
+                name = f"wleq_cluster_{corner}.lib" if mode == "func" else f"wleq_cluster_shift_{corner}.lib"
+                model = views / "lib" / name
+                if not model.is_file():
+                    raise MissingInput(f"no {mode} model of the {corner} corner ({model})")
+                kit = libraries(corner)
 
-            # Die on the model
-            log = folder / f"model_{corner}.log"
-            print(f"model_timing: {corner} corner on the model {model}, log in {log}")
-            start = time.time()
-            text = run(pnr, log, {
-                "MODEL_MODE": "model", "MODEL_CORNER": corner, "MODEL_CELL_LIBS": " ".join(kit),
-                "MODEL_LIBERTY": str(model), "MODEL_DIE": str(ROOT / "scripts/model_die.v"),
-                "MODEL_SDC": str(ROOT / "scripts/model_die.sdc")})
-            print(f"  done in {time.time() - start:.0f} s")
-            forwarded = FORWARDED_ARC.search(text)
-            if not forwarded or int(forwarded.group(1)) == 0:
-                faults.append(f"{corner}: the model has no arc from clk to axi_clk_out")
-            arcs = ARCS.findall(text)
-            if not arcs:
-                faults.append(f"{corner}: no AXI4-Lite pin found on the model")
-            on_core = [name for name, _, core in arcs if int(core)]
-            if on_core:
-                faults.append(f"{corner}: {len(on_core)} AXI4-Lite pins still on clk ({', '.join(on_core[:3])})")
-            model_ports = port_slacks(text)
+                # Cluster flat, from the same views
+                log = folder / f"flat_{mode}_{corner}.log"
+                print(f"model_timing: {mode} mode, {corner} corner flat, log in {log}")
+                start = time.time()
+                spefs = [".", existing(views / "spef" / f"wleq_cluster_{corner}.spef")]
+                for level, instances in PARTITIONS.items():
+                    for instance in instances:
+                        spefs += [instance, existing(views / "spef" / f"{level}_{corner}.spef")]
+                text = run(pnr, log, {
+                    "MODEL_SIDE": "flat", "MODEL_MODE": mode, "MODEL_CORNER": corner,
+                    "MODEL_BUDGETS": str(budget_file), "FLAT_LIBS": " ".join(kit + macros),
+                    "FLAT_NETLISTS": " ".join(netlists), "FLAT_SPEF": " ".join(spefs),
+                    "FLAT_UNCUT_OUTPUTS": " ".join(cut), "FLAT_UNBOUND_INPUTS": " ".join(bound),
+                    "MODEL_SDC": str(ROOT / f"constraints/wleq_cluster.{mode}.sdc")})
+                clock = CLOCK.search(text)
+                if not clock:
+                    raise MissingInput(f"no clock reported flat, see {log}")
+                if clock.group(1) != clock_name or abs(float(clock.group(2)) - float(view_period)) > 1e-3:
+                    raise MissingInput(f"the views' {mode} SDC has {clock_name} at {view_period} ps and the "
+                                       f"constraints {clock.group(1)} at {clock.group(2)} ps; write the views again")
+                flat_ports = port_slacks(text)
+                print(f"  {clock.group(1)} {float(clock.group(2)):.1f} ps, registers' mean clock arrival "
+                      f"{float(clock.group(3)):.1f} ps, {len(flat_ports)} ports, done in {time.time() - start:.0f} s")
 
-            # Cluster flat, from the same views
-            log = folder / f"flat_{corner}.log"
-            print(f"model_timing: {corner} corner flat, log in {log}")
-            start = time.time()
-            spefs = [".", existing(views / "spef" / f"wleq_cluster_{corner}.spef")]
-            for level, instances in PARTITIONS.items():
-                for instance in instances:
-                    spefs += [instance, existing(views / "spef" / f"{level}_{corner}.spef")]
-            netlists = [existing(views / "verilog" / f"{level}.v") for level in ["wleq_cluster", *PARTITIONS]]
-            macros = os.environ.get("MACRO_LIB_FILES", "").split()
-            if not macros:
-                raise MissingInput("register file Liberty not given (MACRO_LIB_FILES)")
-            text = run(pnr, log, {
-                "MODEL_MODE": "flat", "MODEL_CORNER": corner, "FLAT_CORNER": corner, "FLAT_ROUTED": "1",
-                "FLAT_LIBS": " ".join(kit + macros), "FLAT_NETLISTS": " ".join(netlists),
-                "FLAT_SDC": str(ROOT / "constraints/wleq_cluster.func.sdc"), "FLAT_SPEF": " ".join(spefs)})
-            print(f"  done in {time.time() - start:.0f} s")
-            flat_ports = port_slacks(text)
+                # Die on the model, with the flat session's clock and arrival
+                log = folder / f"model_{mode}_{corner}.log"
+                print(f"model_timing: {mode} mode, {corner} corner on the model {model}, log in {log}")
+                start = time.time()
+                text = run(pnr, log, {
+                    "MODEL_SIDE": "model", "MODEL_MODE": mode, "MODEL_CORNER": corner,
+                    "MODEL_CELL_LIBS": " ".join(kit), "MODEL_LIBERTY": str(model),
+                    "MODEL_DIE": str(ROOT / "scripts/model_die.v"), "MODEL_BUDGETS": str(budget_file),
+                    "MODEL_CLOCK": " ".join(clock.groups()),
+                    "MODEL_SDC": str(ROOT / f"scripts/model_die.{mode}.sdc")})
+                model_ports = port_slacks(text)
+                print(f"  {len(model_ports)} ports, done in {time.time() - start:.0f} s")
+                if mode == "func":
+                    forwarded = FORWARDED_ARC.search(text)
+                    if not forwarded or int(forwarded.group(1)) == 0:
+                        faults.append(f"{corner}: the model has no arc from clk to axi_clk_out")
+                    arcs = ARCS.findall(text)
+                    if not arcs:
+                        faults.append(f"{corner}: no AXI4-Lite pin found on the model")
+                    on_core = [port for port, _, core in arcs if int(core)]
+                    if on_core:
+                        faults.append(f"{corner}: {len(on_core)} AXI4-Lite pins still on clk ({', '.join(on_core[:3])})")
 
-            # Ports timed in one run and not in the other
-            if not flat_ports:
-                raise MissingInput(f"no AXI4-Lite port reported flat at the {corner} corner")
-            for name, (_, setup, hold) in flat_ports.items():
-                timed = [math.isfinite(value) for value in (setup, hold)]
-                if name not in model_ports:
-                    faults.append(f"{corner}: {name} missing on the model")
-                    continue
-                on_model = [math.isfinite(value) for value in model_ports[name][1:]]
-                if timed != on_model:
-                    faults.append(f"{corner}: {name} timed {'flat only' if any(timed) else 'on the model only'}")
-            if not any(math.isfinite(values[1]) for values in model_ports.values()):
-                faults.append(f"{corner}: no AXI4-Lite port is timed on the model")
-
-            # Model less flat slack of each port, so that a positive one is the
-            # model's optimism
-            for name, (_, setup, hold) in flat_ports.items():
-                if name not in model_ports:
-                    continue
-                _, model_setup, model_hold = model_ports[name]
-                for check, model_value, flat_value in (("setup", model_setup, setup), ("hold", model_hold, hold)):
-                    if math.isfinite(model_value) and math.isfinite(flat_value):
-                        differences.append((corner, name, check, model_value - flat_value))
-
-            # Worst slack of each port group
-            flat_groups = group_slacks(flat_ports)
-            for name, (setup, hold) in group_slacks(model_ports).items():
-                flat_setup, flat_hold = flat_groups.get(name, (math.inf, math.inf))
-                table.append((corner, name, setup, flat_setup, hold, flat_hold))
+                # Ports and checks timed on one side only
+                if not flat_ports or not model_ports:
+                    raise MissingInput(f"no port reported in the {mode} mode at the {corner} corner")
+                for port in sorted(set(flat_ports) | set(model_ports)):
+                    if port not in model_ports or port not in flat_ports:
+                        faults.append(f"{mode} {corner}: {port} reported {'flat' if port in flat_ports else 'on the model'} only")
+                        continue
+                    direction, flat_values = flat_ports[port]
+                    model_values = model_ports[port][1]
+                    group_name = group(port, direction)
+                    for check, model_value, flat_value in zip(CHECKS, model_values, flat_values):
+                        if math.isfinite(model_value) != math.isfinite(flat_value):
+                            faults.append(f"{mode} {corner}: {port} {check} timed "
+                                          f"{'flat' if math.isfinite(flat_value) else 'on the model'} only")
+                        elif math.isfinite(model_value):
+                            differences.append((mode, corner, group_name, port, check, model_value, flat_value))
     except MissingInput as error:
         print(f"  cannot run: {error}")
         print("FAIL model_timing: cannot run")
         return 1
 
-    # Each port's difference against the limits
-    optimism = max((difference for *_, difference in differences), default=math.nan)
-    pessimism = max((-difference for *_, difference in differences), default=math.nan)
+    # Each difference against the limits, the model's slack less the flat one
     if not differences:
         faults.append("no port timed both on the model and flat")
-    for corner, name, check, difference in differences:
+    beyond = []
+    for mode, corner, group_name, port, check, model_value, flat_value in differences:
+        difference = model_value - flat_value
+        bound = pessimism_bound(args.pessimism, mode, group_name)
         if difference > args.rounding:
-            faults.append(f"{corner}: {name} {check} {difference:+.2f} ps on the model, optimistic "
+            beyond.append(f"{mode} {corner}: {port} {check} {difference:+.2f} ps on the model, optimistic "
                           f"beyond the rounding of {args.rounding:.2f}")
-        elif -difference > args.pessimism:
-            faults.append(f"{corner}: {name} {check} {difference:+.2f} ps on the model, pessimistic "
-                          f"beyond {args.pessimism:.1f}")
+        elif -difference > bound:
+            beyond.append(f"{mode} {corner}: {port} {check} {difference:+.2f} ps on the model, pessimistic "
+                          f"beyond {bound:.1f}")
+        if model_value < 0 or flat_value < 0:
+            faults.append(f"{mode} {corner}: {port} {check} negative slack")
 
-    # Table of the groups, the difference being the model's slack less the
-    # flat one
-    print(f"  {'corner':<8} {'ports':<7} {'setup model':>11} {'flat':>7} {'diff':>6} "
-          f"{'hold model':>10} {'flat':>7} {'diff':>6}  (ps)")
-    worst = math.inf
-    for corner, name, setup, flat_setup, hold, flat_hold in table:
-        cells = []
-        for model_value, flat_value in ((setup, flat_setup), (hold, flat_hold)):
-            timed = math.isfinite(model_value) and math.isfinite(flat_value)
-            difference = model_value - flat_value if timed else math.nan
-            worst = min(worst, model_value, flat_value)
-            if model_value < 0 or flat_value < 0:
-                faults.append(f"{corner}: {name} negative slack")
-            cells.append((model_value, flat_value, difference))
-        (setup, flat_setup, setup_diff), (hold, flat_hold, hold_diff) = cells
-        print(f"  {corner:<8} {name:<7} {setup:>11.1f} {flat_setup:>7.1f} {setup_diff:>+6.2f} "
-              f"{hold:>10.1f} {flat_hold:>7.1f} {hold_diff:>+6.2f}")
-    figures = (f"worst_slack_ps {worst:.1f} ports {len(differences)} largest_optimism_ps {optimism:+.2f} "
-               f"largest_pessimism_ps {pessimism:+.2f}")
-    limits = f"(rounding {args.rounding:.2f}, pessimism bound {args.pessimism:.1f})"
-    if faults:
+    # Table of the groups: worst slack on each side, and the largest optimism
+    # and pessimism of any port and check in the group
+    order = [name for name, _ in GROUPS]
+    table = {}
+    for mode, corner, group_name, port, check, model_value, flat_value in differences:
+        key = (args.modes.index(mode), args.corners.index(corner), order.index(group_name))
+        entry = table.setdefault(key, {"ports": set(), "model": math.inf, "flat": math.inf,
+                                       "optimism": -math.inf, "pessimism": -math.inf})
+        entry["ports"].add(port)
+        entry["model"] = min(entry["model"], model_value)
+        entry["flat"] = min(entry["flat"], flat_value)
+        if model_value - flat_value > entry["optimism"]:
+            entry["optimism"] = model_value - flat_value
+            entry["optimistic"] = f"{port} {check}"
+        if flat_value - model_value > entry["pessimism"]:
+            entry["pessimism"] = flat_value - model_value
+            entry["pessimistic"] = f"{port} {check}"
+    print(f"  {'mode':<6} {'corner':<8} {'ports':<12} {'count':>5} {'worst model':>11} {'flat':>8} "
+          f"{'optimism':>8} {'pessimism':>9}  (ps, worst port and check of each)")
+    for key in sorted(table):
+        entry = table[key]
+        mode, corner, group_name = args.modes[key[0]], args.corners[key[1]], order[key[2]]
+        print(f"  {mode:<6} {corner:<8} {group_name:<12} {len(entry['ports']):>5} {entry['model']:>11.1f} "
+              f"{entry['flat']:>8.1f} {entry['optimism']:>+8.2f} {entry['pessimism']:>+9.2f}  "
+              f"{entry['optimistic']}; {entry['pessimistic']}")
+
+    ports = len({(mode, port) for mode, _, _, port, *_ in differences})
+    optimism = max((model_value - flat_value for *_, model_value, flat_value in differences), default=math.nan)
+    pessimism = max((flat_value - model_value for *_, model_value, flat_value in differences), default=math.nan)
+    worst = min((min(values[-2:]) for values in differences), default=math.nan)
+    figures = (f"worst_slack_ps {worst:.1f} checks {len(differences)} ports {ports} "
+               f"largest_optimism_ps {optimism:+.2f} largest_pessimism_ps {pessimism:+.2f}")
+    groups = ", ".join(f"{' '.join(key) if isinstance(key, tuple) else key} {bound:.1f}"
+                       for key, bound in PESSIMISM.items())
+    limits = (f"(rounding {args.rounding:.2f}, pessimism bound {args.pessimism:.1f}, {groups}; "
+              f"{time.time() - started:.0f} s)")
+    if faults or beyond:
         for fault in sorted(set(faults)):
             print(f"  {fault}")
+        worst_first = sorted(beyond, key=lambda line: -abs(float(re.search(r" ([+-][0-9.]+) ps ", line).group(1))))
+        for fault in worst_first[:20]:
+            print(f"  {fault}")
+        if len(beyond) > 20:
+            print(f"  and {len(beyond) - 20} more checks beyond a limit")
         print(f"FAIL model_timing: {figures} {limits}")
         return 1
     print(f"PASS model_timing: {figures} {limits}")

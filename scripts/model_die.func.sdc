@@ -1,7 +1,7 @@
 # Die around one cluster model, functional mode
 
-# Core clock
-create_clock -name clk -period 892 [get_ports clk]
+# The session defines the core clock on clk, with the period of the
+# cluster's constraints, and sets the port budgets.
 
 # Forwarded AXI4-Lite clock
 # The model's arc from clk to axi_clk_out carries the divider and the tree, so the clock is generated at the
@@ -21,11 +21,3 @@ set_timing_derate -late -net_delay 1.05
 # Port drivers and loads, as the cluster's own constraints take them
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
-
-# AXI4-Lite, against the forwarded clock at the die pin
-set axi_inputs [get_ports -filter "direction == input" s_axi_*]
-set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay -clock axi_clk_out -max 945 $axi_inputs
-set_input_delay -clock axi_clk_out -min 0 $axi_inputs
-set_output_delay -clock axi_clk_out -max 945 $axi_outputs
-set_output_delay -clock axi_clk_out -min 0 $axi_outputs
