@@ -44,6 +44,22 @@ global_route -start_incremental
 if {$hold < $hold_target} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
+
+# Buffer the load pin of each hold endpoint that repair left under the
+# target. Repair leaves a net alone whose driver is on the clock network,
+# such as the AXI clock divider, which also starts a scan chain hop.
+set hold_buffers 0
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 20 -endpoint_path_count 1] {
+  set pin [get_property $end endpoint]
+  if {[get_property $end slack] >= $hold_target || [get_property $pin slack_max] < 50} {
+    continue
+  }
+  insert_buffer -buffer_cell $hold_buffer_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+  incr hold_buffers
+  puts "ECO: hold buffer on [get_full_name $pin], slack [format %.1f [get_property $end slack]] ps"
+}
+puts "ECO: $hold_buffers hold buffers on load pins"
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0 -verbose
 }
