@@ -107,6 +107,8 @@ def main():
             for line in re.findall(r"^flat_timing: earliest.*$|^Found \d+ unannotated drivers.*$", text, re.M):
                 if routed or "earliest" not in line:
                     print(f"  {line}")
+            for line in re.findall(r"^flat_timing: (class .*)$", text, re.M):
+                print(f"  {line}")
             paths = re.findall(r"^Startpoint: (\S+).*?^Endpoint: (\S+)", text, re.M | re.S)
             for check, (start_point, end_point) in zip(("setup", "hold"), paths):
                 print(f"  worst {check} path from {start_point} to {end_point}")

@@ -46,6 +46,63 @@ set hold_tns [sta::total_negative_slack -min]
 report_checks -path_delay max -sort_by_slack -digits 1
 report_checks -path_delay min -sort_by_slack -digits 1
 
+# Worst setup and hold of each path class, by the endpoint's register, or
+# by the input port for the die's error bins. A class that matches no
+# endpoint is printed as such.
+set path_classes {
+  lane_tap_sum      {to {u_lane*/u_tap_update.*}}
+  lane_filter       {to {u_lane*/u_filter.*}}
+  lane_other        {to {u_lane*/*}}
+  update_product    {to {u_update/u_gradient.gen_product*}}
+  update_power      {to {u_update/u_power.*}}
+  update_error_bins {from {err_*}}
+  update_other      {to {u_update/*}}
+  revision_b_wait   {to {u_dispatch.update_wait_q* u_dispatch.pair_mask_q*}}
+  top_dispatch      {to {u_dispatch.*}}
+  top_other         {to {*}}
+}
+set data_pins [all_registers -data_pins]
+set claimed {}
+foreach {name rule} $path_classes {
+  lassign $rule kind patterns
+  set pins {}
+  if {$kind eq "from"} {
+    set ports [get_ports $patterns]
+    set options [list -from $ports]
+  } else {
+    foreach pin $data_pins {
+      set pin_name [get_full_name $pin]
+      if {[dict exists $claimed $pin_name]} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern $pin_name]} {
+          lappend pins $pin
+          dict set claimed $pin_name 1
+          break
+        }
+      }
+    }
+    set options [list -to $pins]
+  }
+  if {($kind eq "from" && [llength $ports] == 0) || ($kind eq "to" && [llength $pins] == 0)} {
+    puts "flat_timing: class $name has no endpoints"
+    continue
+  }
+  set line "flat_timing: class $name"
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths {*}$options -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      append line " $check none"
+      continue
+    }
+    set end [lindex $ends 0]
+    append line [format " %s %.1f %s %s" $check [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  puts $line
+}
+
 # Core clock skew over the registers of all levels, from each clock pin's mean of early and late arrival
 report_clock_latency -clock clk
 set earliest 1e30
