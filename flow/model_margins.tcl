@@ -3,19 +3,21 @@
 # Margins in ps of each port class, first match wins. The die reads a
 # model pin as one lumped capacitance behind its driver, clk included, while
 # flat timing drives the wires behind each port from the driver itself. With
-# the constraints' BUFx4 that read the writer's tables up to 2.6 ps better
-# than flat timing (hold of the bin_ inputs), each class by its own amount.
+# the constraints' BUFx4 that read the writer's tables up to 2.8 ps better
+# than flat timing (hold of the bin_ inputs), each class by its own amount,
+# and the amount moves with the layout. Each margin is the largest gap seen
+# on the layouts of releases 1.2 and 2.0 with about 0.5 ps to spare.
 # Setup and hold margins are added to the checks, early ones taken off the
 # output delays in the sdf_cond groups and late ones added to the others.
 set model_margins {
-  bin_*        {setup 0.9 hold 2.9}
-  err_*        {setup 1.3 hold 0.1}
-  scan_in*     {setup 1.0 hold 0.3}
-  *rst_n       {setup 1.0 hold 0.1}
-  s_axi_*      {setup 1.0 hold 0.1 early 1.1 late 0.1}
-  eq_*         {early 1.1 late 0.1}
-  scan_out*    {early 2.3 late 0.1}
-  axi_clk_out  {early 1.3 late 0.1}
+  bin_*        {setup 1.2 hold 3.2}
+  err_*        {setup 2.0 hold 0.4}
+  scan_in*     {setup 1.3 hold 0.6}
+  *rst_n       {setup 1.3 hold 0.4}
+  s_axi_*      {setup 1.3 hold 0.4 early 1.4 late 0.4}
+  eq_*         {early 1.4 late 0.4}
+  scan_out*    {early 2.6 late 0.4}
+  axi_clk_out  {early 1.6 late 0.4}
 }
 
 # Pins that keep the writer's tables as written. In the functional model
