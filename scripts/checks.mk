@@ -132,3 +132,10 @@ power-tables:
 	  --clock-pins-dir $(POWER_TABLES_DIR)/power_tables > $$tables.part || { rm -f $$tables.part; exit 1; }; \
 	mv $$tables.part $$tables; \
 	echo "power-tables: wrote $$tables"
+
+# Cluster power by threshold flavor from the sign-off runs, and its change
+# from another release's sign-off folder (POWER_FLAVORS_BEFORE)
+POWER_FLAVORS_BEFORE ?=
+.PHONY: power-flavors
+power-flavors:
+	python3 scripts/power_flavors.py $(POWER_FLAVORS_BEFORE) $(or $(BUILD),build)/signoff
