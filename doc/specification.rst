@@ -3,8 +3,9 @@ WLEQ cluster specification
 
 The WLEQ cluster equalizes 128 bin pairs of one digital subcarrier slice in an 800G coherent receiver.
 Receiver IQ imbalance and skew leak each subcarrier into its mirror image, so every frequency bin is
-equalized together with its mirror bin. The cluster is built in ASAP7 and runs at 1.06 GHz at the slow
-corner (SS, 0.63 V, 100 C). The receiver's DSP holds 64 of these clusters.
+equalized together with its mirror bin. The cluster is built in ASAP7 and runs at 1.12 GHz at the slow
+corner (SS, 0.63 V, 100 C), the DSP's faster speed grade. Releases up to 1.2 were built for the 1.06 GHz
+grade (0.943 ns) with the same function, cycle for cycle. The receiver's DSP holds 64 of these clusters.
 
 The RTL, the reference model, the testbench and the layout are checked against this specification. You
 will find the ports and registers, and what you see at them when two requests meet, in the interface
@@ -592,15 +593,15 @@ The cluster has two functional clocks and a scan clock, and all of them come fro
      - Mode
    * - ``clk``
      - port ``clk``
-     - 0.943 ns
+     - 0.892 ns
      - func
    * - ``axi_clk``
      - ``clk`` divided by 2, defined on the buffer ``u_axi_clk_buf`` after the divider register
-     - 1.886 ns
+     - 1.784 ns
      - func
    * - ``axi_clk_out``
      - ``axi_clk`` forwarded on port ``axi_clk_out``
-     - 1.886 ns
+     - 1.784 ns
      - func
    * - ``scan_clk``
      - port ``clk``
@@ -841,34 +842,44 @@ inside the die is the period less the external delay and the setup uncertainty.
      - west
      - ``clk``
      - 425 ps
-     - 488 ps
+     - 437 ps
    * - ``err_`` inputs
      - north
      - ``clk``
      - 520 ps
-     - 393 ps
+     - 342 ps
    * - ``eq_`` outputs
      - east
      - ``clk``
      - 380 ps
-     - 533 ps
+     - 482 ps
    * - ``s_axi_`` inputs and outputs
      - south
      - ``axi_clk_out`` at its pin
      - 945 ps
-     - 911 ps
+     - 809 ps
+
+The die's port delays are fixed in picoseconds by the neighbouring blocks, so they do not shrink with the
+period. A budget that the project derives as a share of the period keeps its share when the period
+moves, and a budget built from fixed delays stays in picoseconds. The SDCs set the period once and derive
+the shares from it, and the sign-off configurations give the same rules as shares (``input_pct``,
+``output_pct``).
 
 Every partition port is registered at both ends. Each side of a partition boundary gets 40% of the
-943 ps period, 377 ps, so a partition's SDC sets 566 ps of external delay on every registered port. The
-two sides together use 754 ps, and the remaining 189 ps covers the clock skew between the levels (at most
-100 ps) and leaves 89 ps for variation between the two levels' clock paths.
+period, 357 ps at 0.892 ns, so a partition's SDC sets 60% of the period (535 ps) of external delay on
+every registered port. The two sides together use 714 ps, and the remaining 178 ps covers the clock skew
+between the levels (at most 100 ps) and leaves 78 ps for variation between the two levels' clock paths.
 
 The error inputs are the exception, because their die pins lead straight to the update partition's input
-registers. A 40% budget there would leave the top 943 - 520 - 377 = 46 ps for its port buffer and wire,
+registers. A 40% budget there would leave the top 892 - 520 - 357 = 15 ps for its port buffer and wire,
 which derating and skew make negative. The update partition's budget on ``err_`` is therefore derived
 from the die's: 520 ps outside, plus 50 ps for the top's port buffer (BUFx4 at the slow corner), 15 ps
-for the wire to the partition edge and a skew allowance of 30 ps, gives 615 ps of external delay. That
-leaves the partition 328 ps for its pin-to-register path. Flat timing of the error paths checks both allowances.
+for the wire to the partition edge and a skew allowance of 30 ps, gives 615 ps of external delay. It is
+built from fixed delays, so it stays 615 ps at any period, and leaves the partition 277 ps for its
+pin-to-register path at 0.892 ns. Flat timing of the error paths checks both allowances.
+
+In the functional mode the top's scan chain ends are timed at the core clock, and each end gets half the
+period (446 ps of external delay at 0.892 ns).
 
 .. list-table::
    :header-rows: 1
@@ -877,11 +888,14 @@ leaves the partition 328 ps for its pin-to-register path. Flat timing of the err
      - Budget
      - Derivation or measure
    * - partition ports
-     - 377 ps each side, 566 ps external delay
-     - 40% of 943 ps
+     - 357 ps each side, 535 ps external delay
+     - 40% of the period inside, 60% outside
    * - update partition ``err_`` inputs
      - 615 ps external delay
-     - 520 + 50 + 15 + 30 ps
+     - 520 + 50 + 15 + 30 ps, fixed
+   * - top scan ends, functional mode
+     - 446 ps external delay
+     - 50% of the period
    * - core skew
      - 100 ps over all levels, flat
      - own flat timing script
@@ -913,7 +927,7 @@ leaves the partition 328 ps for its pin-to-register path. Flat timing of the err
      - at most 150 cells added or moved, partitions untouched, clock tree frozen
      - sign-off of revision B
 
-At 1.06 GHz a cycle holds about 12 to 15 simple gate levels at the slow corner, so a 16 x 13-bit
+At 1.12 GHz a cycle holds about 11 to 14 simple gate levels at the slow corner, so a 16 x 13-bit
 multiplier takes two pipeline stages and a four-input adder tree one.
 
 
