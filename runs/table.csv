@@ -96,3 +96,18 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 024_release_1_2,wleq_update,signoff,23.2,n/a,10.6,0,0,2963.3
 024_release_1_2,wleq_cluster,signoff,56.5,n/a,10.9,0,0,2429.5
 024_release_1_2,wleq_cluster-eco,signoff,56.5,n/a,10.9,0,0,2429.5
+025_speed_grade_measurement,wleq_lane,gplace,-6.6,-7.3,-8.0,0.0987,n/a,2739.0
+025_speed_grade_measurement,wleq_lane,place,1.3,0.0,-8.1,n/a,n/a,2745.9
+025_speed_grade_measurement,wleq_lane,cts,13.5,0.0,12.0,n/a,n/a,2956.1
+025_speed_grade_measurement,wleq_lane,grt,18.3,0.0,12.1,0,n/a,2988.9
+025_speed_grade_measurement,wleq_lane,final,22.3,0.0,8.8,0,0,2988.9
+025_speed_grade_measurement,wleq_update,gplace,21.9,0.0,-6.7,0.0993,n/a,2806.7
+025_speed_grade_measurement,wleq_update,place,25.0,0.0,-7.0,n/a,n/a,2811.6
+025_speed_grade_measurement,wleq_update,cts,20.1,0.0,11.9,n/a,n/a,2984.0
+025_speed_grade_measurement,wleq_update,grt,17.0,0.0,12.2,0,n/a,3023.9
+025_speed_grade_measurement,wleq_update,final,23.1,0.0,11.4,0,0,3023.9
+025_speed_grade_measurement,wleq_cluster,gplace,-203.3,-15062.5,-4.3,0.0978,n/a,1956.4
+025_speed_grade_measurement,wleq_cluster,place,30.9,0.0,-4.5,n/a,n/a,2001.4
+025_speed_grade_measurement,wleq_cluster,cts,22.8,0.0,3.2,n/a,n/a,2120.6
+025_speed_grade_measurement,wleq_cluster,grt,37.5,0.0,2.6,0,n/a,2538.9
+025_speed_grade_measurement,wleq_cluster,final,55.2,0.0,3.0,0,0,2544.8
