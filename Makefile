@@ -71,7 +71,7 @@ $(call stamp,$(1),import): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).s
 
 # Outline, pins, scan flops, macros, taps and grid
 $(call stamp,$(1),floorplan): $(call stamp,$(1),import) $(outline_deps_$(1)) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(FLOORPLAN_TCL) $(grid_deps_$(1)) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(FLOORPLAN_TCL) $(grid_deps_$(1)) $(wildcard flow/$(1)/pins.txt) -- \
 	  $(call orfs,$(1)) do-floorplan
 
 # Global placement, spare cells and scan stitching, then timing

@@ -66,4 +66,37 @@ foreach port [get_ports *] {
   }
 }
 
-place_pins -hor_layers M4 -ver_layers M5
+# Put every pin where the level's pin plan has it, so that the pins stay
+# where the chip and the top's wiring to the partitions expect them. Without
+# a plan the placer chooses inside the groups above.
+set plan_file $::env(FLOW_DIR)/$::env(DESIGN_NAME)/pins.txt
+if {[info exists ::env(PIN_PLAN)]} {
+  set plan_file $::env(PIN_PLAN)
+}
+if {[file exists $plan_file]} {
+  set handle [open $plan_file]
+  set planned {}
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      utl::error FLW 907 "Unparsed line in [file tail $plan_file]: $line"
+    }
+    lassign $line name layer x y width height
+    if {[get_ports -quiet $name] == {}} {
+      utl::error FLW 908 "The pin plan names $name, which is no port."
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    dict set planned $name 1
+  }
+  close $handle
+  foreach name $::grouped_ports {
+    if {![dict exists $planned $name]} {
+      utl::error FLW 909 "The pin plan has no place for $name."
+    }
+  }
+  puts "Pins: [dict size $planned] placed from the pin plan"
+} else {
+  place_pins -hor_layers M4 -ver_layers M5
+}
