@@ -87,7 +87,7 @@ if {[file exists $plan_file]} {
     if {[get_ports -quiet $name] == {}} {
       utl::error FLW 908 "The pin plan names $name, which is no port."
     }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
     dict set planned $name 1
   }
   close $handle
