@@ -78,8 +78,8 @@ proc port_slack {port property} {
 # An input pin is one lumped capacitance to the chip's timer, which drives
 # it with a ramp into the tables. Flat timing drives the wires inside from
 # the real driver, and with the constraints' BUFx4 read an input's hold up
-# to 1.2 ps worse than the model did (s_axi_wdata[11], slow corner, release
-# 2.0's layout), and an output up to 0.11 ps worse.
+# to 1.2 ps worse than the model did (s_axi_wdata[8] and [11] on two
+# layouts at 0.892 ns, slow corner), and an output up to 0.11 ps worse.
 set table_margin 0.3
 set input_hold_margin 1.7
 

@@ -6,18 +6,18 @@
 # the constraints' BUFx4 that read the writer's tables up to 2.8 ps better
 # than flat timing (hold of the bin_ inputs), each class by its own amount,
 # and the amount moves with the layout. Each margin is the largest gap seen
-# on the layouts of releases 1.2 and 2.0 with about 0.5 ps to spare.
+# on four layouts at 0.943 and 0.892 ns with about 0.5 ps to spare.
 # Setup and hold margins are added to the checks, early ones taken off the
 # output delays in the sdf_cond groups and late ones added to the others.
 set model_margins {
-  bin_*        {setup 1.2 hold 3.2}
-  err_*        {setup 2.0 hold 0.4}
-  scan_in*     {setup 1.3 hold 0.6}
-  *rst_n       {setup 1.3 hold 0.4}
-  s_axi_*      {setup 1.3 hold 0.4 early 1.4 late 0.4}
-  eq_*         {early 1.4 late 0.4}
-  scan_out*    {early 2.6 late 0.4}
-  axi_clk_out  {early 1.6 late 0.4}
+  bin_*        {setup 1.7 hold 3.7}
+  err_*        {setup 2.5 hold 0.9}
+  scan_in*     {setup 1.8 hold 1.4}
+  *rst_n       {setup 1.8 hold 0.9}
+  s_axi_*      {setup 1.8 hold 1.4 early 1.9 late 0.9}
+  eq_*         {early 1.9 late 0.9}
+  scan_out*    {early 3.1 late 0.9}
+  axi_clk_out  {early 1.5 late 0.9}
 }
 
 # Pins that keep the writer's tables as written. In the functional model
