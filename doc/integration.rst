@@ -4,8 +4,8 @@ WLEQ cluster integration
 The WLEQ cluster is delivered as a hard block in ASAP7, 300.672 x 184.68 um, that routes on M1 to M7 and
 leaves M8 and M9 to the chip. It contains four copies of the lane partition and one update partition,
 placed inside the top level, and 23 register files. You place it 64 times. The outline, pins and
-constraints below come from the routed layout, which passed sign-off at every level in both modes in the
-sign-off of release 1.2 from a clean checkout (run record 024), revision B included.
+constraints below come from the routed layout of release 2.0, revision B included, which is built for a
+core clock of 0.892 ns (1.12 GHz). Release 1.2 and the releases before it were built for 1.06 GHz.
 
 
 Choosing a revision
@@ -32,8 +32,8 @@ one for each build.
 Revision B rewires spare cells of revision A's top on metal and via layers only. Every cell, filler
 and tap of revision A stays in its place, so the two revisions share their base layers, and wafers of one
 base can be finished as either revision as late as the metal masks. The change touches the wiring of 48
-signal nets. It draws new wires on M1 to M3 only and takes old ones away up to M6, so it changes the 10
-masks from V1 to M6 and leaves M1, V6 and M7 as they are. Its partitions are revision A's, so the partitions' LEF, Liberty, netlists, SPEF
+signal nets. It draws new wires on M1 to M3 only and takes old ones away up to M7, so it changes the 12
+masks from V1 to M7 and leaves only M1 as it is. Its partitions are revision A's, so the partitions' LEF, Liberty, netlists, SPEF
 and port budget SDC are copied from the same partition builds into both folders. The views that differ
 are the cluster's GDS, netlist, SPEF, Liberty models and SDC. Because the pins do not move, you can swap
 one revision for the other without touching the chip's floorplan or routing to the cluster. The specification gives the behaviour of both rules
@@ -121,9 +121,10 @@ same extraction. Use each with its corner's Liberty.
 The SDC files are written from the loaded layout, so the port budgets count from the registers' mean
 clock arrival of the routed tree, as at sign-off. They name register clock pins inside the level
 (``-reference_pin``), so you read them with that level's netlist. The views build compares every port
-delay in them with the sign-off configuration's budgets and stops on a difference. A partition's budget
-is 566 ps of external delay on every port in ``func`` (615 ps on the update partition's ``err_``
-inputs) and 6 ns in ``shift``. The specification's Budgets section derives them.
+delay in them with the sign-off configuration's budgets and stops on a difference. In ``func`` a
+partition's budget is 60% of the period as external delay on every port (535.2 ps at 0.892 ns), except
+on the update partition's ``err_`` inputs, which keep a fixed 615 ps. In ``shift`` it is 6 ns. The
+specification's Budgets section derives them.
 
 AXI4-Lite timing on the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,14 +140,14 @@ register, the clock mux and the tree to the pin.
      - ``clk`` to ``axi_clk_out`` rising
      - ``clk`` to ``axi_clk_out`` falling
    * - slow
-     - 487 ps
-     - 500 ps
+     - 517 ps
+     - 534 ps
    * - typical
-     - 349 ps
-     - 355 ps
+     - 374 ps
+     - 381 ps
    * - fast
-     - 270 ps
-     - 273 ps
+     - 293 ps
+     - 296 ps
 
 The figures are for an ideal edge on ``clk`` and 5.76 fF on the pin. Every ``s_axi_`` input has its
 setup and hold and every ``s_axi_`` output its delay against the rising edge of ``axi_clk_out``. These
@@ -165,73 +166,61 @@ and output loads of the cluster's own SDC. ``scripts/model_die.shift.sdc`` holds
 model, which needs no generated clock.
 
 A port group is the inputs or the outputs of one AXI4-Lite channel (AW inputs are ``s_axi_awvalid`` and
-``s_axi_awaddr``). The table gives the worst slack of each group as ``make model-timing`` (described
-below) printed it for revision A's functional models, written by the views stage's command from the
-routed layout of release 1.2, and for flat timing of the same views. Revision B gives the same figures
-within 0.1 ps. Each cell holds the model's slack, then the flat one.
+``s_axi_awaddr``). The table gives the worst slack of each group, over setup and hold and both edges, as
+``make model-timing`` (described below) printed it for revision A's functional models and for flat
+timing of the same views. The figures are from release 2.0's layout at 0.892 ns. Revision B gives the
+same figures within 0.1 ps. Each cell holds the model's slack, then the flat one.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
+     - Slow
+     - Typical
+     - Fast
    * - AW inputs
-     - 284.9 / 285.1 ps
-     - 155.0 / 155.9 ps
-     - 616.9 / 617.1 ps
-     - 74.2 / 75.2 ps
+     - 156.1 / 157.8 ps
+     - 101.2 / 102.8 ps
+     - 72.9 / 74.6 ps
    * - AW output
-     - 656.2 / 656.3 ps
-     - 161.4 / 161.5 ps
-     - 791.2 / 791.3 ps
-     - 70.4 / 70.5 ps
+     - 161.2 / 161.5 ps
+     - 104.2 / 104.5 ps
+     - 72.2 / 72.5 ps
    * - W inputs
-     - 251.0 / 251.2 ps
-     - 168.5 / 169.5 ps
-     - 584.0 / 584.2 ps
-     - 73.4 / 74.4 ps
+     - 163.6 / 165.3 ps
+     - 101.7 / 103.4 ps
+     - 70.3 / 72.0 ps
    * - W output
-     - 657.9 / 658.0 ps
-     - 160.1 / 160.2 ps
-     - 792.0 / 792.1 ps
-     - 69.7 / 69.8 ps
+     - 159.9 / 160.2 ps
+     - 103.3 / 103.6 ps
+     - 71.5 / 71.8 ps
    * - B input
-     - 542.6 / 542.8 ps
-     - 195.1 / 196.0 ps
-     - 729.1 / 729.2 ps
-     - 86.0 / 87.0 ps
+     - 199.1 / 200.7 ps
+     - 135.2 / 136.8 ps
+     - 95.7 / 97.3 ps
    * - B outputs
-     - 662.2 / 662.3 ps
-     - 159.5 / 159.7 ps
-     - 795.2 / 795.3 ps
-     - 69.9 / 70.0 ps
+     - 158.8 / 159.1 ps
+     - 101.1 / 101.4 ps
+     - 69.2 / 69.5 ps
    * - AR inputs
-     - 340.2 / 340.4 ps
-     - 181.2 / 182.1 ps
-     - 642.2 / 642.5 ps
-     - 84.0 / 85.0 ps
+     - 152.7 / 154.3 ps
+     - 98.5 / 100.2 ps
+     - 68.3 / 70.0 ps
    * - AR output
-     - 633.6 / 633.7 ps
-     - 176.4 / 176.5 ps
-     - 782.5 / 782.6 ps
-     - 78.3 / 78.4 ps
+     - 175.6 / 175.8 ps
+     - 112.5 / 112.8 ps
+     - 77.6 / 77.9 ps
    * - R input
-     - 511.2 / 511.8 ps
-     - 219.4 / 220.1 ps
-     - 714.5 / 715.0 ps
-     - 97.3 / 98.1 ps
+     - 176.8 / 178.3 ps
+     - 120.5 / 122.0 ps
+     - 85.4 / 87.0 ps
    * - R outputs
-     - 650.4 / 650.5 ps
-     - 121.5 / 121.7 ps
-     - 788.4 / 788.5 ps
-     - 53.5 / 53.6 ps
+     - 120.7 / 120.9 ps
+     - 77.5 / 77.8 ps
+     - 52.6 / 52.9 ps
 
-On every AXI4-Lite port and edge the functional model reads at most 1.19 ps less slack than flat
-timing at all three corners, and never more. The margins behind that are given under Limits of the
-views.
+On every AXI4-Lite port and edge, at all three corners, the functional model reads 0.22 to 2.68 ps
+less slack than flat timing. The margins behind that are given under Limits of the views.
 
 Checking the models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,7 +245,7 @@ the functional mode on a missing arc from ``clk`` to ``axi_clk_out`` or an AXI4-
 to ``clk``. It prints the worst slack, optimism and pessimism of each port group for each mode and
 corner. ``MODEL_TIMING_REVISION`` chooses the revision (``revision_a`` by default),
 ``MODEL_TIMING_CORNERS`` and ``MODEL_TIMING_MODES`` narrow the run, and ``MODEL_TIMING_VIEWS`` times
-another views folder. It reads the views that ``make views`` wrote, builds none, and takes under a minute
+another views folder. It reads the views that ``make views`` wrote, builds none, and takes about a minute
 for a revision.
 
 The models carry the margins below on the model writer's tables, except the functional model's
@@ -272,104 +261,103 @@ are taken off the minimum output delays and late ones added to the maximum delay
      - Early
      - Late
    * - ``bin_`` inputs
-     - 0.9 ps
-     - 2.9 ps
+     - 1.7 ps
+     - 3.7 ps
      -
      -
    * - ``err_`` inputs
-     - 1.3 ps
-     - 0.1 ps
+     - 2.5 ps
+     - 0.9 ps
      -
      -
    * - ``scan_in`` (shift model)
-     - 1.0 ps
-     - 0.3 ps
+     - 1.8 ps
+     - 1.4 ps
      -
      -
    * - ``rst_n``, ``axi_rst_n``
-     - 1.0 ps
+     - 1.8 ps
      -
      -
      -
    * - ``s_axi_`` ports (shift model)
-     - 1.0 ps
-     - 0.1 ps
-     - 1.1 ps
-     - 0.1 ps
+     - 1.8 ps
+     - 1.4 ps
+     - 1.9 ps
+     - 0.9 ps
    * - ``eq_`` outputs
      -
      -
-     - 1.1 ps
-     - 0.1 ps
+     - 1.9 ps
+     - 0.9 ps
    * - ``scan_out``
      -
      -
-     - 2.3 ps
-     - 0.1 ps
+     - 3.1 ps
+     - 0.9 ps
    * - ``axi_clk_out`` (shift model)
      -
      -
-     - 1.3 ps
-     - 0.1 ps
+     - 1.5 ps
+     - 0.9 ps
 
-The table gives, for each group over both modes, the three corners and both revisions of release 1.2's
-layout, the largest optimism of the writer's tables as written and the largest pessimism of the
-delivered models. No check of the delivered models reads better than flat timing, and the closest comes
-within 0.17 ps (hold of ``scan_out``).
+The table gives, for each group over both modes, the three corners and both revisions of release 2.0's
+layout at 0.892 ns, how close the delivered models come to flat timing and how far below it they read,
+as ``make model-timing`` printed them. No check of the delivered models reads better than flat timing,
+and the closest comes within 0.22 ps (setup of ``s_axi_rvalid`` on the functional model).
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Optimism as written, setup / hold
-     - Pessimism delivered, setup / hold
+     - Least pessimism
+     - Largest pessimism
      - Bound on pessimism
    * - ``bin_`` inputs
-     - 0.57 / 2.57 ps
-     - 4.05 / 3.64 ps
-     - 4.5 ps
+     - 1.05 ps
+     - 4.77 ps
+     - 6 ps
    * - ``err_`` inputs
-     - 0.99 / none
-     - 1.27 / 1.36 ps
-     - 2 ps
+     - 1.09 ps
+     - 2.57 ps
+     - 4 ps
    * - ``eq_`` outputs
-     - none / 0.76 ps
-     - 1.76 / 1.13 ps
-     - 2 ps
+     - 0.93 ps
+     - 2.34 ps
+     - 4 ps
    * - ``scan_in`` (shift model)
-     - 0.73 / 0.03 ps
-     - 1.26 / 1.19 ps
-     - 2 ps
+     - 0.58 ps
+     - 2.77 ps
+     - 4 ps
    * - ``scan_out``
-     - none / 2.02 ps
-     - 3.27 / 1.99 ps
-     - 3.5 ps
+     - 1.09 ps
+     - 3.85 ps
+     - 5.5 ps
    * - ``rst_n``, ``axi_rst_n``
-     - 0.68 ps
-     - 0.47 ps
-     - 2 ps
+     - 1.70 ps
+     - 1.76 ps
+     - 4 ps
    * - ``s_axi_`` inputs, shift model
-     - 0.71 ps / none
-     - 5.01 / 6.27 ps
-     - 6.5 ps (AW, W and AR), 2 ps (B and R)
+     - 0.48 ps
+     - 9.60 ps
+     - 11 ps (AW, W and AR), 4 ps (B and R)
    * - ``s_axi_`` outputs, shift model
-     - none / 0.74 ps
-     - 1.71 / 0.89 ps
-     - 2 ps
+     - 1.07 ps
+     - 2.18 ps
+     - 4 ps
    * - ``axi_clk_out`` (shift model)
-     - none / 1.02 ps
-     - 1.82 / 0.65 ps
-     - 2 ps
+     - 1.18 ps
+     - 1.58 ps
+     - 4 ps
    * - ``s_axi_`` ports, functional model
-     - none
-     - 1.19 / 0.98 ps
-     - 2 ps
+     - 0.22 ps
+     - 2.68 ps
+     - 4 ps
 
-Three groups need a wider bound than 2 ps. On a ``bin_`` input or a ``scan_out`` output the die sees
-the data later than flat timing does, so the writer's own tables read setup up to 3.2 ps worse and hold
-up to 2.6 ps better, and the hold margin adds to the pessimism. The shift model's own tables read some
-AXI4-Lite inputs up to 6.2 ps worse than flat timing before any margin (hold of ``s_axi_arvalid``). The
-cause of the latter was not traced.
+Three groups have a wider bound than 4 ps. The ``bin_`` inputs and ``scan_out`` carry the largest
+margins, which cover the largest gap seen on four layouts at 0.943 and 0.892 ns and add to the
+pessimism. The shift model reads some inputs of the AW, W and AR channels up to 9.60 ps worse than flat timing (setup of ``s_axi_arvalid`` at the slow corner), against
+1.90 ps on the B and R inputs. The cause was not traced.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -388,15 +376,15 @@ like the other arcs.
 
 The margins of the models were measured with the constraints' BUFx4 on every input, ``clk`` included.
 Your driver sees a model pin as one lumped capacitance, while flat timing drives the wires behind it.
-With BUFx4 the die sees the clock at the ``clk`` pin about 1.3 ps later than flat timing does at the
-slow corner, and the hold of a ``bin_`` input up to 2.6 ps better. A weaker driver widens both, so give
-the ports more margin if yours is weaker than BUFx4.
+With BUFx4 the die sees the clock at the ``clk`` pin 0.04 to 0.07 ps later than flat timing does at the
+slow corner, and the model writer's tables read the hold of a ``bin_`` input up to 2.6 ps better. A
+weaker driver widens both, so give the ports more margin if yours is weaker than BUFx4.
 
-The cluster's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 488 ps at the
-slow corner. That is the latest AXI4-Lite register, which ``clk`` reaches through the divider, the clock
-mux and the divided clock's own tree. In a timing session of release 1.0's layout without derates, the
-core clock reached the divider at 261 ps, the divided clock's root at 384 to 397 ps and the AXI4-Lite
-registers at 461 to 483 ps, which was exactly that release's model figure of 483 ps. The core clock's registers see the much
+The cluster's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 519 ps at the
+slow corner for an ideal rising edge. It runs to the AXI4-Lite registers, which ``clk`` reaches through
+the divider, the clock mux and the divided clock's own tree. In a flat timing session of release 2.0's
+layout without derates, the core clock reached the divider at 298 to 309 ps, the divided clock's root
+at 426 to 443 ps and the AXI4-Lite registers at 504 to 529 ps. The core clock's registers see the much
 shorter insertion delay given in the Clocks section, and your tree must be balanced to that figure, not
 to the model's. Your AXI4-Lite master is clocked from ``axi_clk_out``, whose own arc is described above.
 
@@ -405,16 +393,16 @@ derates (1.05 late, 0.95 early). Your derates scale each delay as one piece, whi
 the registers' branch of the AXI clock tree late and the branch to the pin early, so with the cluster's
 derates the die reads flat timing's figures. Use those derates on the model. A wider derate of yours
 scales the whole delay but not the pin's branch, and then reads the outputs better than flat timing with
-the same derate, by about 0.27 ps for each added percent at the slow corner (the branch from the last
-buffer shared with the registers is 27 ps there).
+the same derate, by about 0.28 ps for each added percent at the slow corner (the branch from the last
+buffer shared with the registers is 28 ps there).
 
-Every AXI4-Lite table carries a margin of 0.1 ps against flat timing, and the inputs' hold tables carry
-1.0 ps. The model step times the top on the partitions' models, whose clock pins load the tree as
-lumped capacitances, and that read the ports up to 0.03 ps better than flat timing at equal slews. An
+Every AXI4-Lite table carries a margin of 0.3 ps against flat timing, and the inputs' hold tables carry
+1.7 ps. The model step times the top on the partitions' models, whose clock pins load the tree as
+lumped capacitances, and that can read the ports slightly better than flat timing at equal slews. An
 input pin is one lumped capacitance to your timer, which puts a ramp from your driver on it. Flat timing
 drives the wires behind the pin from the driver itself, and with the BUFx4 of the cluster's constraints
-read an input's hold up to 0.64 ps worse than the model without its margin (``s_axi_wdata[9]``, slow
-corner). The same effect leaves the model's setup up to 1.15 ps worse than flat timing.
+read an input's hold up to 1.20 ps worse than the model without its margin (``s_axi_wdata[8]``, slow
+corner). The same effect leaves the model's setup up to 2.68 ps worse than flat timing.
 ``make model-timing`` checks the margins with that driver only.
 
 The AXI4-Lite tables cover a ``clk`` slew of 0 to 160 ps, 2.88 to 92.16 fF on ``axi_clk_out``, input
@@ -442,12 +430,12 @@ The cluster takes one clock and forwards a divided copy of it to your AXI4-Lite 
      - Source and use
    * - ``clk``
      - ``clk``
-     - 1.06 GHz
+     - 1.12 GHz
      - your core clock. The cluster builds its own tree from this pin, within 100 ps of skew over all its
-       levels (37.1 ps measured flat at the slow corner).
+       levels (39.3 ps measured flat at the slow corner).
    * - ``axi_clk_out``
      - ``axi_clk``
-     - 530 MHz
+     - 560.5 MHz
      - made inside by dividing ``clk`` by 2, and synchronous to it. Clock your AXI4-Lite master's
        interface from this pin. The AXI4-Lite ports are timed against it with 945 ps each way.
    * - ``clk``
@@ -455,10 +443,11 @@ The cluster takes one clock and forwards a divided copy of it to your AXI4-Lite 
      - 100 MHz
      - your tester's shift clock, with ``scan_mode`` and ``scan_en`` at 1
 
-At the slow corner the clock reaches the cluster's registers 225 to 315 ps after ``clk`` for an ideal
-edge at the pin. The top's own registers see it at up to 297 ps, and the partitions' registers at 79 to
-100 ps on their ``clk`` pins plus 145 to 214 ps in their own trees. Your clock tree must allow for that
-insertion delay.
+At the slow corner the clock reaches the cluster's registers 268 to 354 ps after ``clk`` for an ideal
+edge at the pin, early and late with the cluster's derates. The top's own registers see it at 283 to
+348 ps. The partitions' registers see it at 122 to 143 ps on their ``clk`` pins plus 144 to 212 ps in
+their own trees, and they hold both ends of the range. Your clock tree must allow for that insertion
+delay.
 
 ``axi_clk_out`` runs whenever ``clk`` runs and either reset is high. While ``rst_n`` and ``axi_rst_n``
 are both low it stops high, and it restarts a few ``clk`` cycles after either reset is released. Its
@@ -545,7 +534,8 @@ of your own grid above M7 comes on top of both.
      - 61 mW
      - at most 1.98% (update and top)
 
-The figures come from the sign-off of release 1.2 (run record 024) and the figures recorded with it.
+The figures are release 1.2's, at 1.06 GHz, from its sign-off (run record 024) and the figures recorded
+with it. Release 2.0's layout has not yet been analyzed for power and IR drop at 1.12 GHz.
 The top's sign-off counts each partition copy with the power of its own run, and the top's own share is
 the cluster's 153.8 mW less those. A register file's power is the kit view's pin energies at the
 workload's activity plus the fixed figure in the table, and neither is a measurement. The view charges
@@ -560,8 +550,9 @@ Process monitor keep-out
 The keep-out for your process monitor is a 30 x 30 um square from (160.336, 40) to (190.336, 70) in the
 cluster's coordinates, 10 um east of the die's center line in the south half. It holds no cells of the
 cluster and no wires on M1 to M5, and the LEF abstract leaves it open on those layers and the implant
-layers. The cluster routes 126 signal nets over it on M6 and M7, among them the pair and grant buses to
-``u_lane1``, and its supply straps cross it on both layers.
+layers. The cluster routes 123 signal nets over it on M6 and M7, among them the pair buses to
+``u_lane1`` and ``u_lane3`` and the grant bus to ``u_lane1``, and its supply straps cross it on both
+layers.
 
 Inside the keep-out, an opening from (166.336, 46) to (175.336, 55) is free on M6 and M7 for the
 monitor's own signals and supply, so that they can reach your routing and grid above M7. The abstract
@@ -619,7 +610,7 @@ coordinates, along the edge.
    * - south
      - M5
      - ``s_axi_aw*``, ``s_axi_b*``, ``s_axi_w*`` (56 pins), then ``clk``, ``rst_n``
-     - x 141.036 to 149.004
+     - x 141.036 to 149.292
      - 58
    * - south
      - M5
@@ -629,8 +620,9 @@ coordinates, along the edge.
      - 86
 
 That makes 455 signal pins, with 99 on the west, 103 on the north, 109 on the east and 144 on the south
-edge. The LEF abstract gives each pin's exact place. The port timing and meaning are in the interface
-document.
+edge. The LEF abstract gives each pin's exact place. Every pin of every level is where it was in
+release 1.2, since the flow places the pins from each level's pin plan (``flow/LEVEL/pins.txt``). The
+port timing and meaning are in the interface document.
 
 
 Scan
@@ -641,5 +633,5 @@ Every flop except the reset synchronizers is a scan flop, and every clock gate's
 chains, so the 15 partition chains continue 15 of the top's chains and the top's own flops head every
 chain and make up the 16th. In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) the AXI clock domain
 shifts on ``clk`` too, at 100 MHz. The chains are stitched in layout, so the RTL ties ``scan_out`` to 0,
-and the final netlists hold the stitched chains. Chains 0 to 14 are 1,179 flops long and chain 15 is
-1,181, so a full load takes 1,181 shift cycles (11.8 us at 100 MHz).
+and the final netlists hold the stitched chains. Chains 0 to 14 are 1,180 flops long and chain 15 is
+1,176, so a full load takes 1,180 shift cycles (11.8 us at 100 MHz).

@@ -12,8 +12,9 @@ latency and the dispatcher rule are given in the specification.
 Ports
 -----
 
-Budgets are the external delays of the functional mode. Scan ports are timed in shift mode only, and
-``scan_en`` and ``scan_mode`` are held at 0 in functional mode.
+Budgets are the external delays of the functional mode, fixed in picoseconds whatever the clock period.
+Scan ports are timed in shift mode only, and ``scan_en`` and ``scan_mode`` are held at 0 in functional
+mode.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ Budgets are the external delays of the functional mode. Scan ports are timed in 
      - 1
      -
      -
-     - core clock, 1.06 GHz, and the scan shift clock (100 MHz) in shift mode
+     - core clock, 1.12 GHz, and the scan shift clock (100 MHz) in shift mode
    * - ``rst_n``
      - in
      - 1
@@ -48,7 +49,7 @@ Budgets are the external delays of the functional mode. Scan ports are timed in 
      - 1
      - ``axi_clk``
      -
-     - forwarded AXI clock, 530 MHz
+     - forwarded AXI clock, 560.5 MHz
    * - ``bin_a_valid``
      - in
      - 1
