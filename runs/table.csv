@@ -111,3 +111,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 025_speed_grade_measurement,wleq_cluster,cts,22.8,0.0,3.2,n/a,n/a,2120.6
 025_speed_grade_measurement,wleq_cluster,grt,37.5,0.0,2.6,0,n/a,2538.9
 025_speed_grade_measurement,wleq_cluster,final,55.2,0.0,3.0,0,0,2544.8
+026_release_2_0,wleq_lane,signoff,14.3,n/a,9.8,0,0,2940.4
+026_release_2_0,wleq_update,signoff,21.4,n/a,10.2,0,0,2964.3
+026_release_2_0,wleq_cluster,signoff,34.8,n/a,10.9,0,0,2413.9
+026_release_2_0,wleq_cluster-eco,signoff,35.0,n/a,11.0,0,0,2413.9
