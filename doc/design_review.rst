@@ -10,6 +10,8 @@ by the module that holds them, and a second test in the same run by its ``then=`
 to the architecture gets the same review. Findings 14 to 21 came from later reviews of the design and
 its tests, findings 22 to 26 from the review of release 1.0, which release 1.1 closes, and findings 27
 to 31 from the review of release 1.1. Rows 32 to 34 hold the checks of release 1.2's power reduction.
+Rows 35 and 36 are the findings of the review of release 1.2, rows 37 to 39 the faults that the review of
+the 1.12 GHz plan found, and rows 40 to 43 the checks of release 2.0's new grade.
 
 .. list-table::
    :header-rows: 1
@@ -392,4 +394,90 @@ or the layout. Each now has a check or a run that was seen to fail on a faulty c
      - minor
      - The partitions' core widths are fixed at release 1.1's values in their flow settings.
      - Sign-off's ``die_area_um2`` goal at the top and the routed floorplan check. Run record 023.
+     - exists
+   * - 35
+     - ``make model-timing`` compared only the functional model's AXI4-Lite ports with flat timing. The
+       shift models and the functional model's other ports were compared by no target, and a one-off
+       comparison read shift-model ports up to 2.04 ps better than flat timing.
+     - minor
+     - Every port of both modes' models is compared at slow, typical and fast. The model writer's tables
+       carry margins per port class (``flow/model_margins.tcl``), each the largest gap seen on four
+       layouts at 0.943 and 0.892 ns with about 0.5 ps to spare.
+     - ``make model-timing`` (part of ``make signoff``) on both revisions, which fails on any check more
+       than 0.01 ps better than flat timing and on pessimism beyond its group's bound. It fails on release
+       1.2's models (+2.57 ps, hold of ``bin_b_data[37]``). Run records 025 and 026.
+     - exists
+   * - 36
+     - The register files' clock gates could not be seen at the ports, so a gate held on would survive as
+       a mutant, and the mutant that writes the power memory during reset survived sign-off's draw.
+     - minor
+     - Check modules bound into the RTL for the four-state runs compare every register file port's clock
+       edges with its enable in each functional cycle, and each power entry's sweep write with the nominal
+       power. Sign-off's mutant runs leave them out, so its survivor list is unchanged.
+     - ``make bench-gates`` (in CI) on every bench run, and ``make bench-gates-faults`` (in CI), which
+       passes only when a gate held on in either wrapper and the sweep's write during reset each fail it.
+     - exists
+   * - 37
+     - Revision B's changed registers (``update_wait_q``, ``pair_mask_q``) are fed from the update grant
+       through spare cells whose inputs are tied in revision A, so revision A's repair never sees the
+       path. At release 1.2 they read +53.4 ps at 0.943 ns, about +2 ps at 0.892 ns if nothing else
+       moved.
+     - serious
+     - Revision B is built and timed in the measurement and in every closure run of the top, and the ECO
+       may route on more layers where timing needs them. Metal-only stays the aim.
+     - The ECO's own timing of the changed registers in each run of the top, flat timing's class of
+       them, and revision B's sign-off at 0.892 ns. Run records 025 (+48.3 ps with the ECO on M1 to M3)
+       and 026 (+62.5 ps).
+     - exists
+   * - 38
+     - The partitions' channel budgets (0.566 ns, 60% of the period outside) and the top's scan-end
+       budgets in the functional mode (0.472 ns) were stored as fixed times. Kept, they would put the whole
+       51 ps loss inside the partitions, and re-derived without a rule they read as a relaxation. The
+       update partition's error-bin budget (615 ps) is built from fixed delays.
+     - serious
+     - Shares of the period keep their share (0.535 ns and 0.446 ns), written in the SDCs from the period
+       and in sign-off's settings as ``input_pct`` and ``output_pct``. The error-bin budget stays 615 ps.
+       The specification's Budgets section states each rule.
+     - Sign-off's sdc check on each level, the SDC views' budget check, and flat timing of the error-bin
+       and channel paths (run records 025 and 026).
+     - exists
+   * - 39
+     - The miss rule lets a target stay pending while the release rule asks for ``--release`` on all four
+       configurations, so a release could carry the 1.12 GHz label with its period goal open.
+     - serious
+     - The grade is claimed only with SIGNOFF PASS under ``--release`` at 0.892 ns on all four
+       configurations. Otherwise there is no release 2.0, and release 1.2 remains the signed-off grade.
+     - The release run record (026).
+     - exists
+   * - 40
+     - Nothing held the configurations to the new period, since the locked limits' period is a longest
+       bound (0.943 ns).
+     - minor
+     - Each of the four configurations has a goal of ``period_clk_ns`` at most 0.892 ns.
+     - Sign-off's goals check. With release 1.2's constraints all four failed it (run record 025).
+     - exists
+   * - 41
+     - At 0.892 ns the update partition's clock tree stopped at the flow's skew check (36.6 ps, limit
+       35), because three register files' clock gates hung on one branch net.
+     - minor
+     - A branch takes the gates of as few register files as it can, and the partitions' trees get
+       ``-max_skew 25``.
+     - The flow's skew check after the tree (FLW-0942) and sign-off's clocks check. Run record 025.
+     - exists
+   * - 42
+     - In run record 025's layout the top's routed hold was 3.1 ps on the scan hop from the AXI clock
+       divider, which repair leaves alone because its driver is on the clock network.
+     - minor
+     - The routed ECO stage puts a buffer on the load pin of such an endpoint.
+     - Flat timing (+10.6 ps hold over all levels in that layout) and sign-off's slack check. Run record
+       025. Release 2.0's layout needed no such buffer (run record 026).
+     - exists
+   * - 43
+     - Rebuilt at 0.892 ns, the pin placer moved 536 pins of the three levels within their groups,
+       ``clk`` and ``rst_n`` among them, since it follows the netlist's wiring.
+     - serious
+     - Every level's pins are placed and fixed from a pin plan of release 1.2's places
+       (``flow/LEVEL/pins.txt``, written by ``flow/pin_plan.py``).
+     - The pin hook's stops (FLW-0907 to 0909), seen on a plan missing ``clk`` and on a line it cannot
+       read, and the comparison of every final DEF's pins with release 1.2's in run record 026.
      - exists

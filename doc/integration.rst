@@ -511,36 +511,36 @@ of your own grid above M7 comes on top of both.
      - Static IR drop (limit 1.5%)
    * - lane partition
      - 4
-     - 25.6 mW
-     - 102.2 mW (66.4%)
+     - 26.6 mW
+     - 106.4 mW (66.6%)
      - 10 mW
-     - 0.64%
+     - 0.65%
    * - update partition
      - 1
-     - 26.1 mW
-     - 26.1 mW (17.0%)
+     - 26.6 mW
+     - 26.6 mW (16.7%)
      - 15 mW
-     - 0.71%
+     - 0.75%
    * - top level, own cells
      - 1
-     - 25.5 mW
-     - 25.5 mW (16.6%)
+     - 26.7 mW
+     - 26.7 mW (16.7%)
      - 6 mW
-     - 1.27%
+     - 1.23%
    * - cluster
      -
      -
-     - 153.8 mW
+     - 159.7 mW
      - 61 mW
      - at most 1.98% (update and top)
 
-The figures are release 1.2's, at 1.06 GHz, from its sign-off (run record 024) and the figures recorded
-with it. Release 2.0's layout has not yet been analyzed for power and IR drop at 1.12 GHz.
+The figures are release 2.0's at 1.12 GHz, from its sign-off (run record 026), with the power at TT on
+the sustained workload. Revision B's top draws 0.14 mW more.
 The top's sign-off counts each partition copy with the power of its own run, and the top's own share is
-the cluster's 153.8 mW less those. A register file's power is the kit view's pin energies at the
+the cluster's 159.7 mW less those. A register file's power is the kit view's pin energies at the
 workload's activity plus the fixed figure in the table, and neither is a measurement. The view charges
 its clock pins on every edge, so the clock gates in front of the register files' ports (see the
-specification's memories section) save 93 mW in these figures. A real register file draws less on a
+specification's memories section) saved 93 mW at 1.06 GHz in release 1.2. A real register file draws less on a
 disabled edge, and on silicon the saving would be smaller.
 
 

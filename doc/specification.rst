@@ -935,7 +935,8 @@ Results
 -------
 
 The first synthesis and the reference model gave the first figures. The figures below come from the
-sign-off of release 1.2 from a clean checkout (run record 024) and the project's checks in the same run.
+sign-off of release 2.0 at 0.892 ns from a clean checkout (run record 026) and the project's checks in
+the same run.
 
 .. list-table::
    :header-rows: 1
@@ -950,25 +951,25 @@ sign-off of release 1.2 from a clean checkout (run record 024) and the project's
    * - uncontended latency
      - 18 cycles
      - 18 (``test=latency``)
-   * - setup and hold, all modes and corners
+   * - setup and hold, all modes and corners, 0.892 ns
      - met
-     - setup slack +24.4 ps (lane), +23.2 ps (update), +56.5 ps (top, both revisions); hold slack
-       +9.0, +10.6 and +10.9 ps; flat over all levels +17.7 ps setup and +10.3 ps hold
+     - setup slack +14.3 ps (lane), +21.4 ps (update), +34.8 ps (top; revision B +35.0 ps); hold slack
+       +9.8, +10.2 and +10.9 ps; flat over all levels +9.9 ps setup and +10.8 ps hold
    * - core skew, flat
      - 100 ps
-     - 40.9 ps
+     - 39.3 ps
    * - static IR drop, top and partition
      - 1.5% each
-     - top 1.27%, lane 0.64%, update 0.71%
+     - top 1.23%, lane 0.65%, update 0.75%
    * - SLVT share
      - 32%
-     - 10.5% of the routed cells
+     - 10.0% of the routed cells
    * - cells (cluster)
      - 111,000 planned
-     - 86,045 after synthesis and 117,791 placed, spares included
-   * - power, sustained workload at TT
+     - 86,614 after synthesis and 118,818 placed, spares included
+   * - power, sustained workload at TT, 1.12 GHz
      - 222.3 mW (release target)
-     - 153.8 mW in revision A and 154.0 mW in revision B
+     - 159.7 mW in revision A and 159.9 mW in revision B
    * - park overwrite margin
      - at least 2 cycles
      - 7 cycles in revision A and 4 in revision B in the reference model's schedule run; at least 4

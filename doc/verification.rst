@@ -267,8 +267,12 @@ Target          Figure                    Check
                 ``hold_wns_ps``,          read under its instance, the top's functional constraints,
                 ``core_skew_ps``          one session per corner (slow, typical, fast). Core skew is
                                           the spread of the mean clock arrival over the registers of
-                                          all levels, at most 100 ps. Before routing it uses
-                                          estimated parasitics and ideal clocks, and fails.
+                                          all levels, at most 100 ps. It also prints the worst
+                                          setup and hold path of each path class at each corner
+                                          (the lanes' tap sum and filter, the update partition's
+                                          products, power and error-bin inputs, revision B's
+                                          changed registers, the dispatcher). Before routing it
+                                          uses estimated parasitics and ideal clocks, and fails.
 ``slvt-share``  ``slvt_share_pct``        SLVT cells over all standard cells except taps, fillers and
                                           decaps, each lane counted four times, at most 32%.
 routed-         pass or fail of each      every level's final DEF: no cell, wire, via or supply shape
@@ -294,16 +298,22 @@ and corner, and ends with one line:
 
 .. code-block:: text
 
-  PASS model_timing: worst_slack_ps 10.4 checks 10080 ports 843 largest_optimism_ps +0.00 largest_pessimism_ps +6.27 (rounding 0.01, pessimism bound 2.0, bin in 4.5, scan out 3.5, shift AW in 6.5, shift W in 6.5, shift AR in 6.5; 26 s)
+  PASS model_timing: worst_slack_ps 0.5 checks 10080 ports 843 largest_optimism_ps -0.22 largest_pessimism_ps +9.60 (rounding 0.01, pessimism bound 4.0, bin in 6.0, scan out 5.5, shift AW in 11.0, shift W in 11.0, shift AR in 11.0; 73 s)
 
-Revision B gives the same figures on the layout of release 1.2. Run on a copy of revision A's views with
-release 1.2's models, which carry no margins outside the functional AXI4-Lite tables, the same target
-failed on 4,157 checks, the worst being the hold of ``bin_b_data[37]`` at the slow corner, 2.57 ps better
+That is release 2.0's layout at 0.892 ns, and revision B gives the same figures. The worst slack is the
+shift-mode hold of ``axi_clk_out`` at the fast corner, which the target's flat session reads at +1.8 ps
+against the registers' mean clock arrival and sign-off's own timing does not name among its worst. The
+margins were first fitted to release 1.2's layout and failed twice on later layouts (up to 0.52 ps
+better on the model), and now cover the largest gap seen on four layouts with about 0.5 ps to spare.
+Run on a copy of revision A's views with release 1.2's models, which carry no margins outside the
+functional AXI4-Lite tables, the same target failed on 4,157 checks, the worst being the hold of ``bin_b_data[37]`` at the slow corner, 2.57 ps better
 on the model, and the hold of ``scan_out[2]``, 2.02 ps better at the typical corner:
 
 .. code-block:: text
 
   FAIL model_timing: worst_slack_ps 11.0 checks 10080 ports 843 largest_optimism_ps +2.57 largest_pessimism_ps +6.17 (rounding 0.01, pessimism bound 2.0, bin in 4.5, scan out 3.5, shift AW in 6.5, shift W in 6.5, shift AR in 6.5; 23 s)
+
+That run used the bounds of its day, 2 ps and more for four groups.
 
 The model step stops with FLW-0986 when the writer gives a table to a port that no class of margins
 covers. It was seen to stop on a raw shift model whose ``rst_n`` pin had been renamed.
@@ -398,9 +408,13 @@ Verilator, where the four-state checks of idle ``eq_`` outputs cannot see an unk
 wait counter of revision B is checked against the pending cycles only through the starvation run's wait
 bound. The partitions' design files list every file that their benches need, and ``make sim-lists`` (in
 CI) elaborates each level and its bench from its lists alone in the four-state simulator, but runs no
-test there. The models' margins are checked with the constraints' BUFx4 driver on every input only. The
-shift model's AXI4-Lite inputs read up to 6.27 ps worse than flat timing, for a reason that was not
-traced. The register files' clock gates are not observable at the ports, since a gate that is always
+test there. The models' margins are checked with the constraints' BUFx4 driver on every input only, and
+they are fixed per port class, fitted on four layouts, so a later layout can exceed one, which ``make
+model-timing`` then names. The shift model's AXI4-Lite inputs read up to 9.6 ps worse than flat timing,
+for a reason that was not traced. The sweep check allows a write in the first cycle of a reset, where a
+pair in the pipeline's last stage may still write, so a fault that writes only in that cycle would pass.
+No target compares the final pins with the pin plans after the flow, which places and fixes them from
+the plans and stops on a port without a place. The register files' clock gates are not observable at the ports, since a gate that is always
 on gives the same reads and writes, so a mutant of sign-off's that held a gate's enable high would
 survive. ``make bench-gates`` checks every port clock against its enable in the four-state simulator
 instead, on the RTL only. The surviving mutant that holds ``u_power.u_ram``'s write enable high during
