@@ -1,5 +1,8 @@
 # WLEQ cluster, scan shift mode
 
+# Core clock period, which bounds the reset wire in this mode too
+source [file join [file dirname [info script]] clock.sdc]
+
 # Shift clock
 create_clock -name scan_clk -period 10000 [get_ports clk]
 
@@ -47,5 +50,5 @@ set_output_delay {*}$shift_edge -min 0 $data_outputs
 # rst_n and axi_rst_n are asynchronous and reach only the set pins of the first two flops of each reset synchronizer.
 # Bound the wire to them, and drop the removal check, since the release is asynchronous by design and the
 # later stages resolve it.
-set_max_delay 892 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

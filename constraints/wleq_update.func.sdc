@@ -1,7 +1,7 @@
 # WLEQ update partition, functional mode
 
 # Core clock
-set core_period 892
+source [file join [file dirname [info script]] clock.sdc]
 create_clock -name clk -period $core_period [get_ports clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]

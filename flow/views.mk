@@ -80,7 +80,7 @@ endef
 
 define cluster_model
 $(call view_stamp,$(1),model_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.func.sdc \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.func.sdc constraints/clock.sdc \
 	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(FORWARDED_CLOCK_TCL) $(MODEL_MARGINS_TCL) \
 	  $(call LEVEL_CONFIGS,wleq_cluster) $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(call view_out,$(1))/lib $(call view_out,$(1))/lef $(call view_work,$(1)) && \
@@ -99,7 +99,7 @@ endef
 
 define cluster_shift_model
 $(call view_stamp,$(1),model_shift_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.shift.sdc \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.shift.sdc constraints/clock.sdc \
 	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(MODEL_MARGINS_TCL) \
 	  $(call LEVEL_CONFIGS,wleq_cluster) $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(call view_out,$(1))/lib $(call view_work,$(1)) && \
@@ -116,7 +116,7 @@ endef
 define level_sdc
 $(call view_stamp,$(1),sdc_$(4)_$(5)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(call view_database,$(4),$(2)) $(call view_parasitics,$(4),$(2)) \
-	  constraints/$(4).$(5).sdc signoff/$(4).toml signoff/$(4).limits.toml $(SDC_HELPER) $(SDC_VIEWS_TCL) \
+	  constraints/$(4).$(5).sdc constraints/clock.sdc signoff/$(4).toml signoff/$(4).limits.toml $(SDC_HELPER) $(SDC_VIEWS_TCL) \
 	  $(call LEVEL_CONFIGS,$(4)) $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(call view_out,$(1))/sdc $(call view_work,$(1)) && \
 	  $(call view_run,$(4),$(SDC_VIEWS_TCL),sdc_$(4)_$(5),$(1)) VIEW_MODE=$(5) \
@@ -176,6 +176,7 @@ model-stops: $(call view_stamp,revision_a,model_slow)
 	sed '/^    pin("s_axi_bready") {$$/,/^    }$$/d' $(MODEL_STOPS_RAW) > $(MODEL_STOPS_WORK)/no_bready.raw.lib
 	sed 's/^set_timing_derate -late -net_delay 1.05$$/set_timing_derate -late -net_delay 1.10/' \
 	  constraints/wleq_cluster.func.sdc > $(MODEL_STOPS_WORK)/net_derate.sdc
+	cp constraints/clock.sdc $(MODEL_STOPS_WORK)/clock.sdc
 	@if cmp -s $(MODEL_STOPS_RAW) $(MODEL_STOPS_WORK)/no_bready.raw.lib || \
 	  cmp -s constraints/wleq_cluster.func.sdc $(MODEL_STOPS_WORK)/net_derate.sdc; then \
 	  echo "FAIL model-stops: a bad input came out unchanged"; exit 1; \
