@@ -3,6 +3,8 @@
 # Tools
 SYNTH_EXE ?= $(shell command -v gatesyn)
 PNR_EXE ?= $(shell command -v laypnr)
+# Layer range of nets, for the layout hooks
+export NET_LAYERS_TCL := $(abspath tools/net_layers.tcl)
 EQ_EXE ?= $(shell command -v eqcheck)
 SYNTH_THREADS ?= 8
 EQ_THREADS ?= 8
