@@ -40,8 +40,10 @@ VIEWS_TCL := flow/views.tcl
 VIEW_CORNERS := slow typical fast
 
 # The top reads the partitions' final views and chain lists when it loads its
-# netlist, and its own hooks under flow/wleq_cluster count as its inputs
-import_deps_wleq_cluster := $(foreach p,$(PARTITIONS),$(call stamp,$(p),views) $(call stamp,$(p),abstract))
+# netlist, and its own hooks under flow/wleq_cluster, with the revision B
+# change's selection that they read, count as its inputs
+import_deps_wleq_cluster := $(foreach p,$(PARTITIONS),$(call stamp,$(p),views) $(call stamp,$(p),abstract)) \
+  flow/eco_select.tcl tools/net_layers.tcl
 
 .PHONY: all FORCE
 all: $(foreach l,$(LEVELS),$(call stamp,$(l),place))

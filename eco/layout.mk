@@ -18,7 +18,7 @@ ECO_TOP_LAYER ?= M3
 # Spare cells rewired on a copy of revision A's final database. The patched
 # RTL's netlist is an input so that the change is made again with it.
 $(call eco_stamp,layout): $(call stamp,wleq_cluster,final) $(ECO_SYNTH)/wleq_cluster.v FORCE
-	$(STAGE) $@ $(filter-out FORCE,$^) $(THREADS_KEY) ECO_TOP_LAYER=$(ECO_TOP_LAYER) flow/eco_revb.tcl -- \
+	$(STAGE) $@ $(filter-out FORCE,$^) $(THREADS_KEY) ECO_TOP_LAYER=$(ECO_TOP_LAYER) flow/eco_revb.tcl flow/eco_select.tcl tools/net_layers.tcl -- \
 	  bash -c 'mkdir -p $(eco_results) && \
 	  cp $(call results,wleq_cluster)/6_final.odb $(eco_results)/6_final_reva.odb && \
 	  cp $(call results,wleq_cluster)/6_final.sdc $(eco_results)/6_final_reva.sdc && \

@@ -41,6 +41,9 @@ foreach inst [$block getInsts] {
 # Repair on the extracted parasitics, with the fillers out of the rows
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(HOLD_NETS_TCL)]} {
+  source $::env(HOLD_NETS_TCL)
+}
 if {$hold < $hold_target} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }

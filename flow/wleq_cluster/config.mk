@@ -81,3 +81,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/wleq_cluster/post_global_route.tcl
 # Lag of the AXI registers and axi_clk_out behind the core registers' mean
 # in the shift mode, in ps
 export SHIFT_CLOCK_LAG = 15
+
+# Nets that the revision B change cuts, taps or lifts, held in revision A on
+# the layers up to the one that the change routes on
+export ECO_TOP_LAYER ?= M3
+export ECO_SELECT_TCL = $(FLOW_DIR)/eco_select.tcl
+export HOLD_NETS_TCL = $(FLOW_DIR)/wleq_cluster/hold_nets.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/wleq_cluster/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/wleq_cluster/pre_detail_route.tcl

@@ -1,0 +1,2 @@
+# Top level before detailed routing
+source $::env(HOLD_NETS_TCL)
