@@ -46,10 +46,13 @@ set hold_tns [sta::total_negative_slack -min]
 report_checks -path_delay max -sort_by_slack -digits 1
 report_checks -path_delay min -sort_by_slack -digits 1
 
-# Worst setup and hold of each path class, by the endpoint's register, or
-# by the input port for the die's error bins. A class that matches no
+# Worst setup and hold of each path class, by the endpoint's register, by
+# the input port (from) or by the output port (out). A class that matches no
 # endpoint is printed as such.
 set path_classes {
+  axi_inputs        {from {s_axi_*}}
+  axi_outputs       {out {s_axi_*}}
+  eq_outputs        {out {eq_*}}
   lane_tap_sum      {to {u_lane*/u_tap_update.*}}
   lane_filter       {to {u_lane*/u_filter.*}}
   lane_other        {to {u_lane*/*}}
@@ -67,8 +70,11 @@ foreach {name rule} $path_classes {
   lassign $rule kind patterns
   set pins {}
   if {$kind eq "from"} {
-    set ports [get_ports $patterns]
+    set ports [get_ports -quiet -filter "direction == input" $patterns]
     set options [list -from $ports]
+  } elseif {$kind eq "out"} {
+    set ports [get_ports -quiet -filter "direction == output" $patterns]
+    set options [list -to $ports]
   } else {
     foreach pin $data_pins {
       set pin_name [get_full_name $pin]
@@ -85,7 +91,7 @@ foreach {name rule} $path_classes {
     }
     set options [list -to $pins]
   }
-  if {($kind eq "from" && [llength $ports] == 0) || ($kind eq "to" && [llength $pins] == 0)} {
+  if {($kind ne "to" && [llength $ports] == 0) || ($kind eq "to" && [llength $pins] == 0)} {
     puts "flat_timing: class $name has no endpoints"
     continue
   }
