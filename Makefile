@@ -199,7 +199,8 @@ ci-trace:
 
 # Unit testbenches and checks that must fail on their bad inputs
 ci-units:
-	$(MAKE) --no-print-directory update-req-spacing bench-eq-x sim-lists bench-gates bench-gates-faults
+	$(MAKE) --no-print-directory update-req-spacing bench-eq-x sim-lists bench-gates bench-gates-faults \
+	  period-source period-source-fault
 
 ci-model:
 	mkdir -p $(CI)
@@ -217,8 +218,8 @@ ci-early: ci-place synth-wleq_update synth-wleq_cluster
 # its views, revision B's change on the routed top, the command on every
 # configuration (both modes are in each), then the project's own checks on
 # each revision, the ECO's equivalence proof, the AXI4-Lite timing of
-# each revision's models, the model step's stops and the two revisions'
-# power. The partitions run side by side, then both tops, whose
+# each revision's models, the model step's stops, the pin check's fault and
+# the two revisions' power. The partitions run side by side, then both tops, whose
 # levels check reads the partitions' runs. Every run goes on after a failure,
 # and the target fails at the end if any did. SIGNOFF_ARGS=--record renews
 # the figures in runs/signoff.csv after a change that moves them.
@@ -247,6 +248,7 @@ signoff: views eco-views
 	  $(MAKE) --no-print-directory model-timing MODEL_TIMING_REVISION=$$revision || failed="$$failed model-timing-$$revision"; \
 	done; \
 	$(MAKE) --no-print-directory model-stops || failed="$$failed model-stops"; \
+	$(MAKE) --no-print-directory pin-plans-fault || failed="$$failed pin-plans-fault"; \
 	$(MAKE) --no-print-directory power-revisions || failed="$$failed power-revisions"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "make signoff: every level of both revisions and every check passed"

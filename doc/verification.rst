@@ -245,11 +245,13 @@ tap sums below -32,768 in the second tap round              negative saturation 
 Netlist checks
 --------------
 
-Five scripts of the project's own check the netlists and final layouts of all levels. Run them all
-with ``make checks``, on revision B with ``make checks-eco``, or one at a time by target. Each prints its progress, ends with a PASS or FAIL line that names its
-figure, and fails when an input is missing. They read the routed netlists in ``build/LEVEL/final``
-and fall back to the placed ones (``3_place.v``), and they write to ``build/checks``. You can check
-another netlist with ``--netlist LEVEL=FILE``.
+Six scripts of the project's own check the netlists and final layouts of all levels. Run them all with
+``make checks``, on revision B with ``make checks-eco``, or one at a time by target. Each prints its
+progress, ends with a PASS or FAIL line that names its figure, and fails when an input is missing. The
+netlist checks read the routed netlists in ``build/LEVEL/final`` and fall back to the placed ones
+(``3_place.v``), and they write to ``build/checks``. You can check another netlist with
+``--netlist LEVEL=FILE``. The layout checks read the final DEFs only, and on revision B the top's DEF
+is the ECO's.
 
 =============== ========================= ==========================================================
 Target          Figure                    Check
@@ -279,12 +281,35 @@ routed-         pass or fail of each      every level's final DEF: no cell, wire
 floorplan       level                     on M1 to M5 or V1 to V5 inside the keep-out, no shape above
                                           the level's top layer, partition utilization, channel
                                           widths, pin sides and macro orientation
+``pin-plans``   pass or fail of each      every signal pin of each level's final DEF against the
+                level                     level's pin plan (``flow/LEVEL/pins.txt``): the same layer,
+                                          centre and size, FIXED and north, no planned pin missing
+                                          and no pin outside the plan. Supply pins are not compared.
 =============== ========================= ==========================================================
 
 The simulations use the kit's cell models without timing. Each check was seen to fail on a netlist
 copy with one scan link cut, one reset cut, or every RVT cell of the lane made SLVT (52.8%). On the
 placed netlists the scan check found four spare flops of the top without a clock on chain 9, which the
 spare-cell script now clocks.
+
+The pin check compares in database units, so a pin must sit exactly where its plan puts it. It cannot
+run, and fails, on a missing DEF or plan, on any line of the DEF's PINS section or of the plan that it
+cannot read, on a pin count that differs from the PINS line, and on an empty PINS section or plan. On
+release 2.0's build all three levels passed (374, 413 and 455 pins), and so did revision B's top.
+``make pin-plans-fault`` copies the lane's final DEF to the checks folder, moves ``clk`` one M4 track
+south there (``tests/cases/pin_moved_clk.patch``), and passes only if the check fails on that copy
+with ``clk`` as its one mismatch:
+
+.. code-block:: text
+
+  pin-plans: wleq_lane: clk is M4 at (86.790, 29.484) size 0.084 x 0.024, planned M4 at (86.790, 29.580) size 0.084 x 0.024
+  FAIL pin-plans wleq_lane: 374 planned pins, 374 signal pins in the DEF, 1 mismatches (2 supply pins not compared)
+
+That target needs a level's final DEF, so it is not part of CI. The check was also seen to fail on
+copies with ``clk`` PLACED, turned to FS, moved to M5 or made taller, with a pin missing from the DEF
+or from the plan, with a short plan line, with a misspelt keyword, and with the PINS count or one
+semicolon changed. The target was seen to fail on a patch that leaves ``clk`` in place and on one that
+moves a second pin.
 
 Models against flat timing
 --------------------------
@@ -413,8 +438,7 @@ they are fixed per port class, fitted on four layouts, so a later layout can exc
 model-timing`` then names. The shift model's AXI4-Lite inputs read up to 9.6 ps worse than flat timing,
 for a reason that was not traced. The sweep check allows a write in the first cycle of a reset, where a
 pair in the pipeline's last stage may still write, so a fault that writes only in that cycle would pass.
-No target compares the final pins with the pin plans after the flow, which places and fixes them from
-the plans and stops on a port without a place. The register files' clock gates are not observable at the ports, since a gate that is always
+The register files' clock gates are not observable at the ports, since a gate that is always
 on gives the same reads and writes, so a mutant of sign-off's that held a gate's enable high would
 survive. ``make bench-gates`` checks every port clock against its enable in the four-state simulator
 instead, on the RTL only. The surviving mutant that holds ``u_power.u_ram``'s write enable high during
@@ -515,3 +539,43 @@ and when a fault's errors came from other instances than the expected ones.
 Set ``BENCH_GATES_DESIGN`` to check another design file, such as revision B's after ``make eco-rtl``,
 which passes too. The checks bind to the RTL's module names, so they do not run on the netlists, and
 sign-off's Verilator runs never read them.
+
+One source of the core period
+-----------------------------
+
+The core period is set once, as ``core_period`` in ps in ``constraints/clock.sdc``, and every
+functional SDC and the top's shift SDC source that file. The design files cannot source it, so they
+repeat the period in ns. ``make period-source`` (in CI, about 2 seconds) checks that they agree and
+that no constraint file holds a period of its own:
+
+=================== ======================================================================================
+Files               Rule
+=================== ======================================================================================
+design files        ``period_ns`` and ``target_ns`` of the ``clk`` entry in ``design.json`` and
+                    ``designs/*.json`` are both present and equal ``core_period`` / 1000.
+every SDC file      A ``create_clock`` of ``clk`` has ``-period $core_period``, and no file but
+                    ``clock.sdc`` sets ``core_period``. A clock without ``-name`` on port ``clk`` is
+                    ``clk`` too.
+readers             Every functional SDC and ``wleq_cluster.shift.sdc`` has the line
+                    ``source [file join [file dirname [info script]] clock.sdc]``, which the flow's copies
+                    of the constraints replace with the period file, ahead of any use of the period.
+=================== ======================================================================================
+
+The check cannot run, and fails, on a missing file, an empty file list, or a ``clock.sdc`` that holds
+anything but comments and one ``set core_period`` line with a number. The four lists are make
+variables (``PERIOD_SOURCE_CLOCK``, ``PERIOD_SOURCE_DESIGNS``, ``PERIOD_SOURCE_SDCS`` and
+``PERIOD_SOURCE_READERS``), so you can point the check at copies. The sign-off configurations' period
+goals are not read by it.
+
+``make period-source-fault`` (in CI) runs the same check on two copies of the constraints in the checks
+folder. In the first the period file's value gets a leading 1 (833 ps becomes 1833 ps), and the check
+must fail six times, on the period and target of each design file. In the second the lane's functional
+clock takes the period file's value as a literal (``-period 833``), which only the literal rule can see,
+and the check must fail once. The target passes only if each copy fails on exactly those errors. The
+check was also seen to fail on copies with a second or reformatted ``set core_period`` line in
+``clock.sdc``, a functional SDC without its source line or with it moved after the clock, the top's
+shift SDC sourcing ``clock.sdc`` by another form, a ``set core_period`` in a functional SDC, a clock on
+port ``clk`` without ``-name``, a continued ``create_clock`` line, a design file without ``target_ns``
+or with the period as a string, and a design file pattern that matches nothing. The fault target was
+seen to fail when the design files given to it already held 1.833 ns, since the first copy then passed,
+and when they held 0.834 ns, since the second copy then failed on more than its literal.

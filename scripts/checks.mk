@@ -1,4 +1,4 @@
-# Project checks of the netlists: scan shift, reset, flat timing and SLVT share
+# Project checks of the netlists, layouts and constraints
 
 CHECKS_PYTHON ?= python3
 # TOP_FINAL names the folder of another top's final netlist, DEF and
@@ -40,7 +40,14 @@ check_routed-floorplan = ( failed=""; logs=$(or $(CHECKS_DIR),$(or $(BUILD),buil
   if [ -n "$$failed" ]; then echo "FAIL routed-floorplan:$$failed"; exit 1; fi; \
   echo "PASS routed-floorplan" )
 
-CHECKS = scan-shift reset-sim flat-timing slvt-share routed-floorplan
+# Every signal pin of each level's final DEF on its planned layer, place and
+# size, FIXED and north, and no pin outside the plan
+PIN_PLANS_LEVELS = wleq_lane wleq_update wleq_cluster
+pin_plans_def = $(if $(and $(filter wleq_cluster,$(1)),$(TOP_FINAL)),$(TOP_FINAL)/wleq_cluster.def,$(or $(BUILD),build)/$(1)/final/$(1).def)
+check_pin-plans = $(CHECKS_PYTHON) scripts/pin_plans.py \
+  $(foreach level,$(PIN_PLANS_LEVELS),--level $(level) $(call pin_plans_def,$(level)) flow/$(level)/pins.txt)
+
+CHECKS = scan-shift reset-sim flat-timing slvt-share routed-floorplan pin-plans
 .PHONY: checks $(CHECKS)
 $(foreach check,$(CHECKS),$(eval $(check): ; $$(check_$(check))))
 
@@ -50,6 +57,31 @@ checks:
 	$(foreach check,$(CHECKS),$(check_$(check)) || failed="$$failed $(check)";) \
 	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
 	echo "PASS checks"
+
+# Pin plan check on a copy of the lane's final DEF with clk moved one track.
+# The target passes only if the check fails on that copy, on clk alone.
+PIN_PLANS_FAULT_DIR ?= $(or $(CHECKS_DIR),$(or $(BUILD),build)/checks)/pin_plans_fault
+PIN_PLANS_FAULT_PATCH := tests/cases/pin_moved_clk.patch
+
+.PHONY: pin-plans-fault
+pin-plans-fault: $(PIN_PLANS_FAULT_PATCH)
+	rm -rf $(PIN_PLANS_FAULT_DIR)
+	mkdir -p $(PIN_PLANS_FAULT_DIR)
+	cp $(call pin_plans_def,wleq_lane) $(PIN_PLANS_FAULT_DIR)/wleq_lane.def
+	patch -d $(PIN_PLANS_FAULT_DIR) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(PIN_PLANS_FAULT_PATCH)
+	@log=$(PIN_PLANS_FAULT_DIR)/pin_plans.log; status=0; \
+	$(CHECKS_PYTHON) scripts/pin_plans.py --level wleq_lane $(PIN_PLANS_FAULT_DIR)/wleq_lane.def \
+	  flow/wleq_lane/pins.txt > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	named=$$(grep -c '^pin-plans: wleq_lane: clk is M4 at (86.790, 29.484)' $$log || true); \
+	others=$$(grep '^pin-plans: wleq_lane: ' $$log | grep -vc '^pin-plans: wleq_lane: clk ' || true); \
+	if [ $$status -eq 0 ]; then \
+	  echo "pin-plans-fault: FAIL, the check passed with clk moved"; exit 1; \
+	elif [ $$status -ne 1 ] || [ "$$named" -ne 1 ] || [ "$$others" -ne 0 ] || \
+	  ! grep -q '^FAIL pin-plans wleq_lane: .* 1 mismatches' $$log; then \
+	  echo "pin-plans-fault: FAIL, the check failed, but not on the moved clk alone (exit code $$status)"; exit 1; \
+	fi; \
+	echo "pin-plans-fault: PASS, the check failed on the moved clk and on nothing else"
 
 # Revision B's power within 0.5 mW of revision A's, from both tops'
 # sign-off runs
@@ -139,3 +171,50 @@ POWER_FLAVORS_BEFORE ?=
 .PHONY: power-flavors
 power-flavors:
 	python3 scripts/power_flavors.py $(POWER_FLAVORS_BEFORE) $(or $(BUILD),build)/signoff
+
+# One source of the core period: the design files' clk period and target
+# equal core_period of the period file, no constraint file gives clk another
+# period, and every functional file and the top's shift file source it. The
+# paths are shell globs, so that the fault target can point at copies.
+PERIOD_SOURCE_CLOCK ?= constraints/clock.sdc
+PERIOD_SOURCE_DESIGNS ?= design.json designs/*.json
+PERIOD_SOURCE_SDCS ?= constraints/*.sdc
+PERIOD_SOURCE_READERS ?= constraints/*.func.sdc constraints/wleq_cluster.shift.sdc
+period_source = $(CHECKS_PYTHON) scripts/period_source.py --clock $(1)/clock.sdc --design $(PERIOD_SOURCE_DESIGNS) \
+  --constraints $(1)/*.sdc --readers $(1)/*.func.sdc $(1)/wleq_cluster.shift.sdc
+
+.PHONY: period-source period-source-fault
+period-source:
+	$(CHECKS_PYTHON) scripts/period_source.py --clock $(PERIOD_SOURCE_CLOCK) --design $(PERIOD_SOURCE_DESIGNS) \
+	  --constraints $(PERIOD_SOURCE_SDCS) --readers $(PERIOD_SOURCE_READERS)
+
+# The same check on two copies of the constraints, each with one fault: the
+# period file with a 1 put in front of its value, which the three design
+# files then contradict six times, and the lane's functional clock with the
+# period's own value as a literal, which only the literal rule can see. Each
+# copy must fail on its expected errors and on nothing else.
+PERIOD_SOURCE_FAULT_DIR ?= $(or $(CHECKS_DIR),$(or $(BUILD),build)/checks)/period_source_fault
+
+define period_source_fault
+	@copy=$(PERIOD_SOURCE_FAULT_DIR)/$(1); log=$$copy/period_source.log; \
+	rm -rf $$copy; mkdir -p $$copy; cp constraints/*.sdc $$copy/; \
+	period=$$(sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' constraints/clock.sdc); \
+	sed -i "$(3)" $$copy/$(2); \
+	if cmp -s constraints/$(2) $$copy/$(2); then echo "period-source-fault: FAIL, $(1) left $(2) as it was"; exit 1; fi; \
+	echo "period-source-fault: $(1), $(2) changed in $$copy"; \
+	status=0; $(call period_source,$$copy) > $$log 2>&1 || status=$$?; \
+	grep -E '^(period-source: (error|cannot run)|FAIL|PASS)' $$log || true; \
+	errors=$$(grep -c '^period-source: error: ' $$log || true); \
+	expected=$$(grep -c '^period-source: error: .*$(5)' $$log || true); \
+	if [ $$status -eq 0 ]; then echo "period-source-fault: FAIL, the check passed on $(1)"; exit 1; fi; \
+	if [ $$status -ne 1 ] || [ $$errors -ne $(4) ] || [ $$expected -ne $(4) ]; then \
+	  echo "period-source-fault: FAIL, $(1) should give $(4) errors on '$(5)', gave $$expected of $$errors (exit code $$status)"; \
+	  exit 1; \
+	fi; \
+	echo "period-source-fault: $(1) caught, $$errors errors, all expected"
+endef
+
+period-source-fault:
+	$(call period_source_fault,changed_period,clock.sdc,s/^set core_period \(.*\)$$/set core_period 1\1/,6,the period file gives)
+	$(call period_source_fault,literal_period,wleq_lane.func.sdc,s/-period \$$core_period /-period $$period /,1,literal period for clk)
+	@echo "period-source-fault: PASS, both faults failed the check"
