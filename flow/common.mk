@@ -45,6 +45,10 @@ export PARTITION_MARGIN = 1.08
 export DIE_MARGIN = 2.16
 export CHANNEL_X = 11.664
 export CHANNEL_Y = 11.88
+# The released outline keeps its partition height, as the partitions keep
+# their core widths: a later netlist changes only the utilization that each
+# partition starts from, which the floorplan step prints.
+export PARTITION_HEIGHT = 84.24
 export OUTLINE_FILE = $(BUILD_DIR)/outline.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
