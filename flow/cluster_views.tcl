@@ -51,7 +51,8 @@ dict for {name count} $masters {
 
 # Copy the constraints without their driving cells. The model would count
 # the clock port's driver into every arc and read hold better than the chip
-# sees it.
+# sees it. The period file goes into the copy in place of the line that
+# sources it, since that line looks for it beside the copy.
 set sdc_file $::env(VIEW_WORK)/$view_name.sdc
 set source [open $::env(VIEW_SDC)]
 set target [open $sdc_file w]
@@ -60,6 +61,12 @@ set dropped 0
 foreach line [split [read $source] \n] {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
     incr dropped
+    continue
+  }
+  if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+    set included [open [file join [file dirname $::env(VIEW_SDC)] $name]]
+    puts $target [string trimright [read $included]]
+    close $included
     continue
   }
   puts $target $line
@@ -79,12 +86,15 @@ set_clock_latency -source 0 [all_clocks]
 
 # Liberty of the shift mode at this corner, with scan_mode and scan_en at 1
 # as the mode's constraints hold them. clk reaches the AXI4-Lite registers
-# through the clock mux, so the writer's own arcs on clk stand, with the
-# margins of every port.
+# through the clock mux, so the writer's arcs on clk stand, with the
+# AXI4-Lite inputs' checks measured again and the margins of every port.
 if {$view_mode eq "shift"} {
-  set margin_input $::env(VIEW_WORK)/wleq_cluster_shift_${view_corner}.raw.lib
+  set checks_input $::env(VIEW_WORK)/wleq_cluster_shift_${view_corner}.raw.lib
+  set checks_output $::env(VIEW_WORK)/wleq_cluster_shift_${view_corner}.checks.lib
+  log_cmd write_timing_model -scene $view_corner $checks_input
+  source $::env(FLOW_DIR)/shift_checks.tcl
+  set margin_input $checks_output
   set margin_output $::env(VIEW_LIBERTY)
-  log_cmd write_timing_model -scene $view_corner $margin_input
   source $::env(FLOW_DIR)/model_margins.tcl
   exit
 }

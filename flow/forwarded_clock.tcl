@@ -72,16 +72,18 @@ proc port_slack {port property} {
   return $value
 }
 
-# Margins of the AXI4-Lite tables, in ps. This session times the top on the
-# partitions' models, whose clock pins load the tree as lumped capacitances,
-# and read the ports up to 0.03 ps better than flat timing at equal slews.
-# An input pin is one lumped capacitance to the chip's timer, which drives
-# it with a ramp into the tables. Flat timing drives the wires inside from
-# the real driver, and with the constraints' BUFx4 read an input's hold up
-# to 1.2 ps worse than the model did (s_axi_wdata[8] and [11] on two
-# layouts at 0.892 ns, slow corner), and an output up to 0.11 ps worse.
-set table_margin 0.3
-set input_hold_margin 1.7
+# Margins of the AXI4-Lite tables, in ps, from the causes of their gaps to
+# flat timing on release 2.0's layout at 0.892 ns, rounded up to 0.1 ps.
+# This session times the top on the partitions' models, whose clock pins
+# load the tree as lumped capacitances, and the die's clock lands later on
+# the lumped clk pin. Together they read the tables up to 0.08 ps better
+# than flat timing (setup of s_axi_rvalid, slow). An input pin is one lumped
+# capacitance to the chip's timer, which drives it with a ramp into the
+# tables. Flat timing drives the wire inside from the real driver, and with
+# the constraints' BUFx4 read the hold of s_axi_wdata[8] 1.20 ps worse
+# than the model did (slow).
+set table_margin 0.1
+set input_hold_margin 1.3
 
 # Measure setup and hold of the inputs with the constraints' derates, as the
 # model writer does for its own checks. The die's derates never reach a check

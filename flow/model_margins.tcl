@@ -1,24 +1,43 @@
 # Margins on the model writer's own tables
 
-# Margins in ps of each port class, first match wins. The die reads a
-# model pin as one lumped capacitance behind its driver, clk included, while
-# flat timing drives the wires behind each port from the driver itself. With
-# the constraints' BUFx4 that read the writer's tables up to 2.8 ps better
-# than flat timing (hold of the bin_ inputs), each class by its own amount,
-# and the amount moves with the layout. Each margin is the largest gap seen
-# on four layouts at 0.943 and 0.892 ns with about 0.5 ps to spare.
+# Margins in ps of each port class, first match wins. Each covers the
+# cause of its class's gap to flat timing on release 2.0's layout at
+# 0.892 ns, the worst of the three corners and both modes, rounded up to
+# 0.1 ps. The die drives every model pin as one lumped capacitance, where
+# flat timing drives the wire behind the port. A kind of table whose gap is
+# pessimistic in every case gets 0. The die derates an output delay, and so
+# its margin, early by 0.95, so an early margin is the gap divided by 0.95.
 # Setup and hold margins are added to the checks, early ones taken off the
 # output delays in the sdf_cond groups and late ones added to the others.
 set model_margins {
-  bin_*        {setup 1.7 hold 3.7}
-  err_*        {setup 2.5 hold 0.9}
-  scan_in*     {setup 1.8 hold 1.4}
-  *rst_n       {setup 1.8 hold 0.9}
-  s_axi_*      {setup 1.8 hold 1.4 early 1.9 late 0.9}
-  eq_*         {early 1.9 late 0.9}
-  scan_out*    {early 3.1 late 0.9}
-  axi_clk_out  {early 1.5 late 0.9}
+  bin_*        {setup 0.0 hold 2.7}
+  err_*        {setup 0.8 hold 0.0}
+  scan_in*     {setup 0.2 hold 0.9}
+  *rst_n       {setup 0.2}
+  s_axi_*      {setup 0.2 hold 1.0 early 0.2 late 0.0}
+  eq_*         {early 0.2 late 0.1}
+  scan_out*    {early 1.9 late 0.0}
+  axi_clk_out  {early 0.2 late 0.0}
 }
+
+# Causes behind the margins:
+# - clk: the die's BUFx4 into the pin's lumped 1.9 to 2.4 fF, and the slower
+#   edge that the tables see there, put the clock up to 0.14 ps later than
+#   flat timing, so setup and the early output delays read better
+#   (setup of inputs, early of outputs, the resets' recovery)
+# - hold of bin_, scan_in and s_axi_ inputs on a long port wire: the die's
+#   BUFx4 is 2.5 ps slower into bin_b_data[4]'s lumped 8.3 fF than into its
+#   wire, and the writer's ramp at the pin reaches the first buffer 8 ps
+#   slower, so the data lands 2.64 ps later (typical). scan_in[15] gives
+#   0.82 ps and s_axi_wdata[8] 0.98 ps.
+# - setup of err_: the update partition's model holds the 12.7 ps of wire
+#   from the top's last buffer as a lumped pin, 0.75 ps (err_b_data[47],
+#   typical)
+# - early of scan_out: the lane model's clock-to-output arc of a chain end
+#   drives the lane's and the top's wire as a lumped load and reaches the
+#   top's first buffer 1.2 ps later, with an edge that costs 0.6 ps more
+#   there, 1.77 ps (scan_out[4], slow)
+# - late of eq_: 0.01 ps (eq_lower[21], slow), the rounding of the tables
 
 # Pins that keep the writer's tables as written. In the functional model
 # forwarded_clock.tcl writes the AXI4-Lite tables with margins of their own.

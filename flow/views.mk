@@ -6,6 +6,7 @@ VIEW_REVISIONS ?= revision_a
 CLUSTER_VIEWS_TCL := flow/cluster_views.tcl
 FORWARDED_CLOCK_TCL := flow/forwarded_clock.tcl
 MODEL_MARGINS_TCL := flow/model_margins.tcl
+SHIFT_CHECKS_TCL := flow/shift_checks.tcl
 SDC_VIEWS_TCL := flow/sdc_views.tcl
 MANIFEST_VIEWS_TCL := flow/manifest_views.tcl
 SDC_HELPER := /opt/signoff/sdc.tcl
@@ -100,7 +101,7 @@ endef
 define cluster_shift_model
 $(call view_stamp,$(1),model_shift_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.shift.sdc constraints/clock.sdc \
-	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(MODEL_MARGINS_TCL) \
+	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(SHIFT_CHECKS_TCL) $(MODEL_MARGINS_TCL) \
 	  $(call LEVEL_CONFIGS,wleq_cluster) $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(call view_out,$(1))/lib $(call view_work,$(1)) && \
 	  $(call view_run,wleq_cluster,$(CLUSTER_VIEWS_TCL),model_shift_$(4),$(1)) CORNERS=$(4) VIEW_MODE=shift \
@@ -108,7 +109,7 @@ $(call view_stamp,$(1),model_shift_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	    VIEW_SDC=$(CURDIR)/constraints/wleq_cluster.shift.sdc VIEW_WORK=$(call view_work,$(1)) \
 	    VIEW_PARTITION_LIBS="$(foreach p,$(PARTITIONS),$(abspath $(call final,$(p))_$(4).lib))" \
 	    VIEW_LIBERTY=$(call view_out,$(1))/lib/wleq_cluster_shift_$(4).lib && \
-	  echo "lib/wleq_cluster_shift_$(4).lib write_timing_model -scene $(4) in $(CLUSTER_VIEWS_TCL), $(4) corner alone, shift mode from constraints/wleq_cluster.shift.sdc, margins by $(MODEL_MARGINS_TCL)" \
+	  echo "lib/wleq_cluster_shift_$(4).lib write_timing_model -scene $(4) in $(CLUSTER_VIEWS_TCL), $(4) corner alone, shift mode from constraints/wleq_cluster.shift.sdc, AXI4-Lite input checks by $(SHIFT_CHECKS_TCL), margins by $(MODEL_MARGINS_TCL)" \
 	    > $(call view_work,$(1))/model_shift_$(4).files'
 
 endef

@@ -34,15 +34,6 @@ GROUPS = [
     ("scan in", r"scan_in\["), ("scan out", r"scan_out\["), ("scan control", r"scan_(en|mode)$"),
     ("axi_clk_out", r"axi_clk_out$")]
 
-# Groups whose pessimism may exceed the bound, in ps. On a bin_ input or a
-# scan_out output the die sees the data later than flat timing, so the
-# writer's own tables read setup up to 3.2 ps worse, and the hold margin
-# adds to the pessimism. The shift model's own tables read some AXI4-Lite
-# inputs up to 9.6 ps worse than flat timing, for a reason not traced.
-PESSIMISM = {"bin in": 6.0, "scan out": 5.5, ("shift", "AW in"): 11.0, ("shift", "W in"): 11.0,
-             ("shift", "AR in"): 11.0}
-
-
 class MissingInput(Exception):
     pass
 
@@ -94,10 +85,6 @@ def port_slacks(text):
     for name, direction, *values in PORT.findall(text):
         ports[name] = (direction, [slack(value) for value in values])
     return ports
-
-
-def pessimism_bound(default, mode, group_name):
-    return PESSIMISM.get((mode, group_name), PESSIMISM.get(group_name, default))
 
 
 def budgets(sdc, folder, mode):
@@ -254,13 +241,12 @@ def main():
     beyond = []
     for mode, corner, group_name, port, check, model_value, flat_value in differences:
         difference = model_value - flat_value
-        bound = pessimism_bound(args.pessimism, mode, group_name)
         if difference > args.rounding:
             beyond.append(f"{mode} {corner}: {port} {check} {difference:+.2f} ps on the model, optimistic "
                           f"beyond the rounding of {args.rounding:.2f}")
-        elif -difference > bound:
+        elif -difference > args.pessimism:
             beyond.append(f"{mode} {corner}: {port} {check} {difference:+.2f} ps on the model, pessimistic "
-                          f"beyond {bound:.1f}")
+                          f"beyond {args.pessimism:.1f}")
         if model_value < 0 or flat_value < 0:
             faults.append(f"{mode} {corner}: {port} {check} negative slack")
 
@@ -296,9 +282,7 @@ def main():
     worst = min((min(values[-2:]) for values in differences), default=math.nan)
     figures = (f"worst_slack_ps {worst:.1f} checks {len(differences)} ports {ports} "
                f"largest_optimism_ps {optimism:+.2f} largest_pessimism_ps {pessimism:+.2f}")
-    groups = ", ".join(f"{' '.join(key) if isinstance(key, tuple) else key} {bound:.1f}"
-                       for key, bound in PESSIMISM.items())
-    limits = (f"(rounding {args.rounding:.2f}, pessimism bound {args.pessimism:.1f}, {groups}; "
+    limits = (f"(rounding {args.rounding:.2f}, pessimism bound {args.pessimism:.1f}; "
               f"{time.time() - started:.0f} s)")
     if faults or beyond:
         for fault in sorted(set(faults)):
