@@ -115,3 +115,16 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 026_release_2_0,wleq_update,signoff,21.4,n/a,10.2,0,0,2964.3
 026_release_2_0,wleq_cluster,signoff,34.8,n/a,10.9,0,0,2413.9
 026_release_2_0,wleq_cluster-eco,signoff,35.0,n/a,11.0,0,0,2413.9
+028_speed_grade_measurement,wleq_cluster,grt,n/a,n/a,n/a,not kept,n/a,n/a
+028_speed_grade_measurement,wleq_lane,place,-5.8,-15.7,-8.5,not kept,n/a,2765.6
+028_speed_grade_measurement,wleq_lane,cts,6.0,0.0,11.3,not kept,n/a,2960.7
+028_speed_grade_measurement,wleq_lane,grt,7.7,0.0,12.1,0,n/a,2989.3
+028_speed_grade_measurement,wleq_lane,final,18.5,0.0,10.3,0,0,2989.3
+028_speed_grade_measurement,wleq_update,place,12.7,0.0,-4.6,not kept,n/a,2843.5
+028_speed_grade_measurement,wleq_update,cts,5.0,0.0,9.8,not kept,n/a,3039.8
+028_speed_grade_measurement,wleq_update,grt,4.9,0.0,5.5,0,n/a,3075.1
+028_speed_grade_measurement,wleq_update,final,2.2,0.0,12.4,0,0,3092.6
+028_speed_grade_measurement,wleq_cluster,place,-6.2,-20.3,-2.5,not kept,n/a,2004.3
+028_speed_grade_measurement,wleq_cluster,cts,6.4,0.0,7.2,not kept,n/a,2082.9
+028_speed_grade_measurement,wleq_cluster,grt,-0.2,-0.2,7.0,0,n/a,2502.1
+028_speed_grade_measurement,wleq_cluster,final,20.4,0.0,7.4,0,0,2502.1
