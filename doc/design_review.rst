@@ -11,7 +11,9 @@ to the architecture gets the same review. Findings 14 to 21 came from later revi
 its tests, findings 22 to 26 from the review of release 1.0, which release 1.1 closes, and findings 27
 to 31 from the review of release 1.1. Rows 32 to 34 hold the checks of release 1.2's power reduction.
 Rows 35 and 36 are the findings of the review of release 1.2, rows 37 to 39 the faults that the review of
-the 1.12 GHz plan found, and rows 40 to 43 the checks of release 2.0's new grade.
+the 1.12 GHz plan found, and rows 40 to 43 the checks of release 2.0's new grade. Rows 44 to 48 are the
+findings of the review of release 2.0, rows 49 to 54 the faults that the review of the 1.2 GHz plan found,
+and rows 55 to 57 the checks of the 1.2 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -480,4 +482,124 @@ or the layout. Each now has a check or a run that was seen to fail on a faulty c
        (``flow/LEVEL/pins.txt``, written by ``flow/pin_plan.py``).
      - The pin hook's stops (FLW-0907 to 0909), seen on a plan missing ``clk`` and on a line it cannot
        read, and the comparison of every final DEF's pins with release 1.2's in run record 026.
+     - exists
+   * - 44
+     - Revision B changed 12 masks (V1 to M7) although its new shapes lay on M1 to M3: revision A routed
+       the update grant's D net, which the ECO taps, up to M7, and the ECO took that wire away.
+     - minor
+     - Revision A holds every net that the change cuts, taps or lifts, and the spare tie nets, on M2 to
+       the ECO's top layer (M3) in global and detailed routing and in the routed repair. Both revisions
+       pick these nets with the same script (``flow/eco_select.tcl``).
+     - The wiring difference's mask count in every run of revision B (4 masks, V1 to M3, in run record
+       028) and the dispatcher's and revision B's classes in flat timing, which carry the held nets'
+       cost.
+     - exists
+   * - 45
+     - The model margins were fitted per port class on four layouts and widened twice, and the shift
+       model's AXI4-Lite inputs read up to 9.6 ps pessimistic for a reason not traced. A new clock moves
+       every gap.
+     - minor
+     - Each class's gap is traced to its cause; the shift model's AXI4-Lite input checks are measured
+       again in the model step, and each remaining margin follows its cause.
+     - ``make model-timing`` on both revisions (never more than 0.01 ps optimistic, pessimism within
+       4 ps), which fails on release 2.0's models. Run record 027.
+     - exists
+   * - 46
+     - No target compared the final pins with the pin plans.
+     - minor
+     - ``make checks`` compares every signal pin of each level's final DEF, and of revision B's top under
+       ``checks-eco``, with its plan.
+     - The pin-plans check, and ``make pin-plans-fault`` (in ``make signoff``), which passes only if the
+       check fails on a lane DEF with ``clk`` moved one track.
+     - exists
+   * - 47
+     - The shift-mode SDC bounded the reset wire at a literal 892 ps while the functional SDCs derived it
+       from the period.
+     - minor
+     - ``constraints/clock.sdc`` holds the period. Every functional SDC and the top's shift SDC source
+       it, and the flow's and the model step's copies take it in.
+     - ``make period-source`` and ``make period-source-fault`` (both in CI), which fail on a changed
+       period and on a literal one.
+     - exists
+   * - 48
+     - The README had grown to 283 lines of release history against a short deliverable README.
+     - minor
+     - The README keeps the design, its picture, the targets against the current release, what is
+       closed and open, and how to build and test; the history moved to the release history document.
+     - The README and the release history.
+     - exists
+   * - 49
+     - Revision B's configuration freezes ``placement`` and ``base_layers``, so the fallback ECO (at most
+       150 cells added or moved) could never pass ``--release`` as written.
+     - serious
+     - Under the fallback, the configuration freezes partitions, clock tree, pins and outline, drops
+       ``base_layers`` and placement from ``[frozen]``, and holds the 150-cell limit as a goal.
+     - Not exercised: revision B stayed metal-only at 0.833 ns (run record 028), so its configuration
+       keeps ``base_layers`` and placement frozen.
+     - not exercised
+   * - 50
+     - Flat timing's classes grouped only register endpoints, so the AXI4-Lite inputs sat in the top's
+       other class and the AXI4-Lite and ``eq_`` outputs in none, while they lose 118 and 59 ps inside.
+     - serious
+     - Classes of their own for the AXI4-Lite inputs and outputs and the ``eq_`` outputs.
+     - Flat timing's class table (run record 028: +108.7, +418.3 and +77.2 ps at SS).
+     - exists
+   * - 51
+     - Useful skew was bounded only by the 100 ps limit, while the failing endpoints hold about +11 ps
+       at FF, port registers stay within 5% of the period of the mean and the trees stop at 35 ps (30 at
+       the top).
+     - serious
+     - Bounds stated before any skew or threshold-flavor step, and hold at FF in both modes timed after
+       each, with the hold buffers counted against the setup gained.
+     - Run record 028: every class met at the measurement, so no skew or flavor step was taken; the trees
+       keep ``-max_skew 25`` and the flow's skew checks.
+     - exists
+   * - 52
+     - A pending miss other than the period would let a release run without ``--release`` carry the
+       grade.
+     - serious
+     - Any pending row means no release 3.0: the run goes without ``--release``, no grade is claimed and
+       the README lists what is open.
+     - The release record.
+     - exists
+   * - 53
+     - Sign-off refuses ``--record`` with ``--release``, and renewing ``runs/signoff.csv`` after the
+       release run would leave the release commit checked against 0.892 ns figures.
+     - serious
+     - ``--record`` on the final design, the renewed file committed as the release commit, then the
+       clean-clone ``--release`` run on that commit.
+     - The release record.
+     - exists
+   * - 54
+     - Holding revision B's nets on M1 to M3 puts the update grant's D net on the kit's most resistive
+       layers, on the dispatcher's class and revision B's changed registers.
+     - serious
+     - The layer range from the measurement run on, so that every figure carries its cost; a miss in
+       revision B alone goes to its 150-cell fallback first.
+     - Run record 028: the dispatcher's class +50.7 ps (revision B +48.4), revision B's changed
+       registers +22.8 ps, with the grant net on M1 to M3.
+     - exists
+   * - 55
+     - Nothing held the configurations to the 1.2 GHz grade, since the locked limits' period is a
+       longest bound.
+     - minor
+     - Each of the four configurations has a goal of ``period_clk_ns`` at most 0.833 ns.
+     - Sign-off's goals check. With release 2.0's constraints all four failed it (run record 028).
+     - exists
+   * - 56
+     - Synthesized against 0.833 ns the netlists grew by about 1%, and the outline step's rounding moved
+       the partition height from 84.24 to 86.40 um, which changed the die and shut in the update
+       partition's north pins at the top's global route.
+     - serious
+     - The released partition height is kept (``PARTITION_HEIGHT``), as the core widths are; a later
+       netlist changes only the utilization that a partition starts from (52.7% and 52.6%).
+     - The pin-plans and routed-floorplan checks and sign-off's die-area goal on the released outline.
+       Run record 028.
+     - exists
+   * - 57
+     - With the period in a file of its own, the model step's copy of the constraints, written to a work
+       folder, sourced the period file beside it, where it is not.
+     - minor
+     - The model step writes the period file into its copy in place of the line that sources it.
+     - ``make model-timing`` and ``make model-stops`` on the 0.833 ns views (run record 027).
      - exists
