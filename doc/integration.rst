@@ -3,9 +3,16 @@ WLEQ cluster integration
 
 The WLEQ cluster is delivered as a hard block in ASAP7, 300.672 x 184.68 um, that routes on M1 to M7 and
 leaves M8 and M9 to the chip. It contains four copies of the lane partition and one update partition,
-placed inside the top level, and 23 register files. You place it 64 times. The outline, pins and
-constraints below come from the routed layout of release 2.0, revision B included, which is built for a
-core clock of 0.892 ns (1.12 GHz). Release 1.2 and the releases before it were built for 1.06 GHz.
+placed inside the top level, and 23 register files. You place it 64 times. It is built for a core clock
+of 0.833 ns (1.2 GHz), and the constraints below are those of that period. Release 2.0 was built for
+0.892 ns (1.12 GHz), and release 1.2 and the releases before it for 1.06 GHz.
+
+The outline and the pins are release 2.0's and are fixed. The partitions keep their core widths and
+their height of 84.24 um, so a netlist synthesized against a shorter period changes only the utilization
+that a partition starts from, never the outline or the die. Synthesized against 0.833 ns, the netlists
+grew by about 1%, and the lane now starts at 52.7% and the update partition at 52.6% of its core, against
+the 52% that sized the outline (run record 028). The figures below that were measured on a layout or on
+its models are release 2.0's, at 0.892 ns, unless the text names the measurement at 0.833 ns.
 
 
 Choosing a revision
@@ -29,15 +36,17 @@ one for each build.
        update has waited 12 cycles, pairs are held off its lane until the grant.
      - ``build/views/revision_b``
 
-Revision B rewires spare cells of revision A's top on metal and via layers only. Every cell, filler
-and tap of revision A stays in its place, so the two revisions share their base layers, and wafers of one
-base can be finished as either revision as late as the metal masks. The change touches the wiring of 48
-signal nets. It draws new wires on M1 to M3 only and takes old ones away up to M7, so it changes the 12
-masks from V1 to M7 and leaves only M1 as it is. Its partitions are revision A's, so the partitions' LEF, Liberty, netlists, SPEF
-and port budget SDC are copied from the same partition builds into both folders. The views that differ
-are the cluster's GDS, netlist, SPEF, Liberty models and SDC. Because the pins do not move, you can swap
-one revision for the other without touching the chip's floorplan or routing to the cluster. The specification gives the behaviour of both rules
-and their rates.
+Revision B rewires spare cells of revision A's top on metal and via layers only. Every cell, filler and
+tap of revision A stays in its place, so the two revisions share their base layers, and wafers of one base
+can be finished as either revision as late as the metal masks. Revision A already holds every net that the
+change cuts, taps or lifts on M2 and M3, the layers that the change routes on, so the change draws and
+takes away wires on M1 to M3 only. In the measurement at 0.833 ns it rewired 49 signal nets and changed 4
+masks (V1, M2, V2 and M3), and M1 and every layer above M3 stayed as they were (run record 028). Its
+partitions are revision A's, so the partitions' LEF, Liberty, netlists, SPEF and port budget SDC are
+copied from the same partition builds into both folders. The views that differ are the cluster's GDS,
+netlist, SPEF, Liberty models and SDC. Because the pins do not move, you can swap one revision for the
+other without touching the chip's floorplan or routing to the cluster. The specification gives the
+behaviour of both rules and their rates.
 
 
 Hand-off views
@@ -122,7 +131,7 @@ The SDC files are written from the loaded layout, so the port budgets count from
 clock arrival of the routed tree, as at sign-off. They name register clock pins inside the level
 (``-reference_pin``), so you read them with that level's netlist. The views build compares every port
 delay in them with the sign-off configuration's budgets and stops on a difference. In ``func`` a
-partition's budget is 60% of the period as external delay on every port (535.2 ps at 0.892 ns), except
+partition's budget is 60% of the period as external delay on every port (499.8 ps at 0.833 ns), except
 on the update partition's ``err_`` inputs, which keep a fixed 615 ps. In ``shift`` it is 6 ns. The
 specification's Budgets section derives them.
 
@@ -149,12 +158,13 @@ register, the clock mux and the tree to the pin.
      - 293 ps
      - 296 ps
 
-The figures are for an ideal edge on ``clk`` and 5.76 fF on the pin. Every ``s_axi_`` input has its
-setup and hold and every ``s_axi_`` output its delay against the rising edge of ``axi_clk_out``. These
-tables are looked up by the slew at ``axi_clk_out``, which stands for its load, so they stay right for
-whatever load your master and wiring put on the pin, up to its limit of 92.16 fF. The setup and hold figures hold the cluster's 5%
-on-chip variation, as the models' other checks do. ``s_axi_bresp`` and ``s_axi_rresp`` are constant,
-and ``s_axi_wdata[31:16]`` and ``s_axi_wstrb[3:2]`` reach no register, so these pins have no arcs.
+The figures are release 2.0's models at 0.892 ns, for an ideal edge on ``clk`` and 5.76 fF on the pin.
+Every ``s_axi_`` input has its setup and hold and every ``s_axi_`` output its delay against the rising
+edge of ``axi_clk_out``. These tables are looked up by the slew at ``axi_clk_out``, which stands for its
+load, so they stay right for whatever load your master and wiring put on the pin, up to its limit of
+92.16 fF. The setup and hold figures hold the cluster's 5% on-chip variation, as the models' other checks
+do. ``s_axi_bresp`` and ``s_axi_rresp`` are constant, and ``s_axi_wdata[31:16]`` and ``s_axi_wstrb[3:2]``
+reach no register, so these pins have no arcs.
 
 To time the interface on a model, you define a clock on the ``clk`` pin and a generated clock at the
 instance's ``axi_clk_out`` pin, divided by 2 from the instance's ``clk`` pin, and make both propagated.
@@ -219,8 +229,8 @@ same figures within 0.1 ps. Each cell holds the model's slack, then the flat one
      - 77.5 / 77.8 ps
      - 52.6 / 52.9 ps
 
-On every AXI4-Lite port and edge, at all three corners, the functional model reads 0.22 to 2.68 ps
-less slack than flat timing. The margins behind that are given under Limits of the views.
+On every AXI4-Lite port and edge, at all three corners, release 2.0's functional model reads 0.22 to
+2.68 ps less slack than flat timing. The margins behind that are given under Limits of the views.
 
 Checking the models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,19 +248,19 @@ functional mode, and the bound on the wire from the resets. The resets are then 
 recovery check that the model holds, with a budget of 0 at the mean arrival.
 
 The target compares the slack of every port for setup and hold and for a rising and a falling edge. It
-fails where the model reads a check more than 0.01 ps better than flat timing, the rounding of the
-model's tables, or more than its group's bound worse. It also fails on a port or check timed on one
-side only, a negative slack, a missing view or corner, a session that ends without its result, and in
-the functional mode on a missing arc from ``clk`` to ``axi_clk_out`` or an AXI4-Lite pin still related
-to ``clk``. It prints the worst slack, optimism and pessimism of each port group for each mode and
-corner. ``MODEL_TIMING_REVISION`` chooses the revision (``revision_a`` by default),
-``MODEL_TIMING_CORNERS`` and ``MODEL_TIMING_MODES`` narrow the run, and ``MODEL_TIMING_VIEWS`` times
-another views folder. It reads the views that ``make views`` wrote, builds none, and takes about a minute
-for a revision.
+fails where the model reads a check more than 0.01 ps better than flat timing, the rounding of the model's
+tables, or more than 4 ps worse, the bound of every group. It also fails on a port or check timed on one
+side only, a negative slack, a missing view or corner, a session that ends without its result, and in the
+functional mode on a missing arc from ``clk`` to ``axi_clk_out`` or an AXI4-Lite pin still related to
+``clk``. It prints the worst slack, optimism and pessimism of each port group for each mode and corner.
+``MODEL_TIMING_REVISION`` chooses the revision (``revision_a`` by default), ``MODEL_TIMING_CORNERS`` and
+``MODEL_TIMING_MODES`` narrow the run, and ``MODEL_TIMING_VIEWS`` times another views folder. It reads the
+views that ``make views`` wrote, builds none, and takes about a minute for a revision.
 
 The models carry the margins below on the model writer's tables, except the functional model's
-AXI4-Lite tables, which carry their own. Setup and hold margins are added to the checks. Early margins
-are taken off the minimum output delays and late ones added to the maximum delays.
+AXI4-Lite tables, which carry their own (see Limits of the views). Setup and hold margins are added to
+the checks. Early margins are taken off the minimum output delays and late ones added to the maximum
+delays.
 
 .. list-table::
    :header-rows: 1
@@ -261,50 +271,81 @@ are taken off the minimum output delays and late ones added to the maximum delay
      - Early
      - Late
    * - ``bin_`` inputs
-     - 1.7 ps
-     - 3.7 ps
+     - 0
+     - 2.7 ps
      -
      -
    * - ``err_`` inputs
-     - 2.5 ps
-     - 0.9 ps
+     - 0.8 ps
+     - 0
      -
      -
    * - ``scan_in`` (shift model)
-     - 1.8 ps
-     - 1.4 ps
+     - 0.2 ps
+     - 0.9 ps
      -
      -
    * - ``rst_n``, ``axi_rst_n``
-     - 1.8 ps
+     - 0.2 ps
      -
      -
      -
    * - ``s_axi_`` ports (shift model)
-     - 1.8 ps
-     - 1.4 ps
-     - 1.9 ps
-     - 0.9 ps
+     - 0.2 ps
+     - 1.0 ps
+     - 0.2 ps
+     - 0
    * - ``eq_`` outputs
      -
      -
-     - 1.9 ps
-     - 0.9 ps
+     - 0.2 ps
+     - 0.1 ps
    * - ``scan_out``
      -
      -
-     - 3.1 ps
-     - 0.9 ps
+     - 1.9 ps
+     - 0
    * - ``axi_clk_out`` (shift model)
      -
      -
-     - 1.5 ps
-     - 0.9 ps
+     - 0.2 ps
+     - 0
 
-The table gives, for each group over both modes, the three corners and both revisions of release 2.0's
-layout at 0.892 ns, how close the delivered models come to flat timing and how far below it they read,
-as ``make model-timing`` printed them. No check of the delivered models reads better than flat timing,
-and the closest comes within 0.22 ps (setup of ``s_axi_rvalid`` on the functional model).
+Each margin is the gap of one traced cause to flat timing, the worst of both modes and the three corners,
+rounded up to 0.1 ps. The causes were traced on release 2.0's layout at 0.892 ns (run record 027), and a
+kind of table that read worse than flat timing in every case there carries a margin of 0. The die
+derates an output delay early by 0.95, and its margin with it, so an early margin is its gap divided by
+0.95. The resets have no hold table, because the constraints cut their hold. Every cause lies in how a
+Liberty pin stands for a wire:
+
+- An input pin is one lumped capacitance, which the writer drives with a ramp, while flat timing drives
+  the port wire behind it. On a long port wire the data lands later on the model, so the hold of the
+  ``bin_``, ``scan_in`` and ``s_axi_`` inputs reads better.
+- The update partition's model holds the top's wire in front of its ``err_`` pins as a lumped pin, so
+  their setup reads better.
+- The lane model's clock-to-output arc of a chain end drives the lane's and the top's wire as one lumped
+  load, so ``scan_out`` reaches the top's first buffer later and its early delay reads later.
+- The ``clk`` pin is a lumped capacitance as well, so the clock lands slightly later on the model. Setup
+  and the early output delays read better (the resets' recovery, ``eq_``, ``axi_clk_out`` and the setup
+  of the ``s_axi_`` inputs).
+
+The shift model's AXI4-Lite inputs had a gap of another kind. The writer's setup and hold tables of some
+of them read up to 7.8 ps above the worst check that its own session timed for the same pin, edge and
+slews, by the same amount at every slew, and flat timing agreed with the session. The model step
+therefore measures these checks itself, as it already did for the functional model's AXI4-Lite tables.
+After the writer it sweeps ``clk`` and the inputs over the writer's own slews, times each input against
+the pin without budgets or uncertainty, and writes those rows in place of the writer's. The shift
+model's ``s_axi_`` margins above are then added to the measured rows. Why the writer's tables exceed its
+own session's checks was not followed.
+
+The margins carry no spare. Each covers the worst port, mode and corner of its class on release 2.0's
+layout alone, so a later layout that moves a gap fails ``make model-timing`` on that class.
+
+The table below gives, for each group over both modes, the three corners and both revisions of release
+2.0's layout at 0.892 ns, how close release 2.0's delivered models come to flat timing and how far below
+it they read, as ``make model-timing`` printed them. Those models carried the margins that were fitted
+per class before their causes were traced. No check of them reads better than flat timing, and the
+closest comes within 0.22 ps (setup of ``s_axi_rvalid`` on the functional model).
 
 .. list-table::
    :header-rows: 1
@@ -312,52 +353,39 @@ and the closest comes within 0.22 ps (setup of ``s_axi_rvalid`` on the functiona
    * - Ports
      - Least pessimism
      - Largest pessimism
-     - Bound on pessimism
    * - ``bin_`` inputs
      - 1.05 ps
      - 4.77 ps
-     - 6 ps
    * - ``err_`` inputs
      - 1.09 ps
      - 2.57 ps
-     - 4 ps
    * - ``eq_`` outputs
      - 0.93 ps
      - 2.34 ps
-     - 4 ps
    * - ``scan_in`` (shift model)
      - 0.58 ps
      - 2.77 ps
-     - 4 ps
    * - ``scan_out``
      - 1.09 ps
      - 3.85 ps
-     - 5.5 ps
    * - ``rst_n``, ``axi_rst_n``
      - 1.70 ps
      - 1.76 ps
-     - 4 ps
    * - ``s_axi_`` inputs, shift model
      - 0.48 ps
      - 9.60 ps
-     - 11 ps (AW, W and AR), 4 ps (B and R)
    * - ``s_axi_`` outputs, shift model
      - 1.07 ps
      - 2.18 ps
-     - 4 ps
    * - ``axi_clk_out`` (shift model)
      - 1.18 ps
      - 1.58 ps
-     - 4 ps
    * - ``s_axi_`` ports, functional model
      - 0.22 ps
      - 2.68 ps
-     - 4 ps
 
-Three groups have a wider bound than 4 ps. The ``bin_`` inputs and ``scan_out`` carry the largest
-margins, which cover the largest gap seen on four layouts at 0.943 and 0.892 ns and add to the
-pessimism. The shift model reads some inputs of the AW, W and AR channels up to 9.60 ps worse than flat timing (setup of ``s_axi_arvalid`` at the slow corner), against
-1.90 ps on the B and R inputs. The cause was not traced.
+Two groups of release 2.0's models, the ``bin_`` inputs and the shift model's ``s_axi_`` inputs, read
+more than 4 ps worse than flat timing, so ``make model-timing`` fails on those models.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -376,11 +404,11 @@ like the other arcs.
 
 The margins of the models were measured with the constraints' BUFx4 on every input, ``clk`` included.
 Your driver sees a model pin as one lumped capacitance, while flat timing drives the wires behind it.
-With BUFx4 the die sees the clock at the ``clk`` pin 0.04 to 0.07 ps later than flat timing does at the
-slow corner, and the model writer's tables read the hold of a ``bin_`` input up to 2.6 ps better. A
-weaker driver widens both, so give the ports more margin if yours is weaker than BUFx4.
+On release 2.0's layout with BUFx4, the die saw the clock at the ``clk`` pin 0.04 to 0.07 ps later than
+flat timing did at the slow corner, and the model writer's tables read the hold of a ``bin_`` input up to
+2.6 ps better. A weaker driver widens both, so give the ports more margin if yours is weaker than BUFx4.
 
-The cluster's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 519 ps at the
+Release 2.0's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 519 ps at the
 slow corner for an ideal rising edge. It runs to the AXI4-Lite registers, which ``clk`` reaches through
 the divider, the clock mux and the divided clock's own tree. In a flat timing session of release 2.0's
 layout without derates, the core clock reached the divider at 298 to 309 ps, the divided clock's root
@@ -393,17 +421,19 @@ derates (1.05 late, 0.95 early). Your derates scale each delay as one piece, whi
 the registers' branch of the AXI clock tree late and the branch to the pin early, so with the cluster's
 derates the die reads flat timing's figures. Use those derates on the model. A wider derate of yours
 scales the whole delay but not the pin's branch, and then reads the outputs better than flat timing with
-the same derate, by about 0.28 ps for each added percent at the slow corner (the branch from the last
-buffer shared with the registers is 28 ps there).
+the same derate, by about 0.28 ps for each added percent at the slow corner of release 2.0's layout (the
+branch from the last buffer shared with the registers is 28 ps there).
 
-Every AXI4-Lite table carries a margin of 0.3 ps against flat timing, and the inputs' hold tables carry
-1.7 ps. The model step times the top on the partitions' models, whose clock pins load the tree as
-lumped capacitances, and that can read the ports slightly better than flat timing at equal slews. An
-input pin is one lumped capacitance to your timer, which puts a ramp from your driver on it. Flat timing
-drives the wires behind the pin from the driver itself, and with the BUFx4 of the cluster's constraints
-read an input's hold up to 1.20 ps worse than the model without its margin (``s_axi_wdata[8]``, slow
-corner). The same effect leaves the model's setup up to 2.68 ps worse than flat timing.
-``make model-timing`` checks the margins with that driver only.
+Every AXI4-Lite table of the functional model carries a margin of 0.1 ps against flat timing, and the
+inputs' hold tables carry 1.3 ps. The model step times the top on the partitions' models, whose clock
+pins load the tree as lumped capacitances, and the die's clock lands later on the lumped ``clk`` pin.
+On release 2.0's layout the two together read the tables up to 0.08 ps better than flat timing (setup of
+``s_axi_rvalid``, slow corner). An input pin is one lumped capacitance to your timer, which puts a ramp
+from your driver on it. Flat timing drives the wires behind the pin from the driver itself, and with the
+BUFx4 of the cluster's constraints read an input's hold up to 1.20 ps worse than the model without its
+margin (``s_axi_wdata[8]``, slow corner, release 2.0's layout). On release 2.0's models the same effect
+left the setup up to 2.68 ps worse than flat timing. ``make model-timing`` checks the margins with that
+driver only.
 
 The AXI4-Lite tables cover a ``clk`` slew of 0 to 160 ps, 2.88 to 92.16 fF on ``axi_clk_out``, input
 slews of 0 to 160 ps and output loads of 2.88 to 92.16 fF. The die-level run reads the early output
@@ -430,12 +460,12 @@ The cluster takes one clock and forwards a divided copy of it to your AXI4-Lite 
      - Source and use
    * - ``clk``
      - ``clk``
-     - 1.12 GHz
+     - 1.2 GHz (0.833 ns)
      - your core clock. The cluster builds its own tree from this pin, within 100 ps of skew over all its
-       levels (39.3 ps measured flat at the slow corner).
+       levels (39.3 ps measured flat at the slow corner in release 2.0).
    * - ``axi_clk_out``
      - ``axi_clk``
-     - 560.5 MHz
+     - 600.2 MHz (1.666 ns)
      - made inside by dividing ``clk`` by 2, and synchronous to it. Clock your AXI4-Lite master's
        interface from this pin. The AXI4-Lite ports are timed against it with 945 ps each way.
    * - ``clk``
@@ -443,11 +473,11 @@ The cluster takes one clock and forwards a divided copy of it to your AXI4-Lite 
      - 100 MHz
      - your tester's shift clock, with ``scan_mode`` and ``scan_en`` at 1
 
-At the slow corner the clock reaches the cluster's registers 268 to 354 ps after ``clk`` for an ideal
-edge at the pin, early and late with the cluster's derates. The top's own registers see it at 283 to
-348 ps. The partitions' registers see it at 122 to 143 ps on their ``clk`` pins plus 144 to 212 ps in
-their own trees, and they hold both ends of the range. Your clock tree must allow for that insertion
-delay.
+In release 2.0's layout at the slow corner, the clock reaches the cluster's registers 268 to 354 ps after
+``clk`` for an ideal edge at the pin, early and late with the cluster's derates. The top's own registers
+see it at 283 to 348 ps. The partitions' registers see it at 122 to 143 ps on their ``clk`` pins plus 144
+to 212 ps in their own trees, and they hold both ends of the range. Your clock tree must allow for that
+insertion delay.
 
 ``axi_clk_out`` runs whenever ``clk`` runs and either reset is high. While ``rst_n`` and ``axi_rst_n``
 are both low it stops high, and it restarts a few ``clk`` cycles after either reset is released. Its
@@ -550,9 +580,9 @@ Process monitor keep-out
 The keep-out for your process monitor is a 30 x 30 um square from (160.336, 40) to (190.336, 70) in the
 cluster's coordinates, 10 um east of the die's center line in the south half. It holds no cells of the
 cluster and no wires on M1 to M5, and the LEF abstract leaves it open on those layers and the implant
-layers. The cluster routes 123 signal nets over it on M6 and M7, among them the pair buses to
-``u_lane1`` and ``u_lane3`` and the grant bus to ``u_lane1``, and its supply straps cross it on both
-layers.
+layers. In release 2.0 the cluster routes 123 signal nets over it on M6 and M7, among them the pair
+buses to ``u_lane1`` and ``u_lane3`` and the grant bus to ``u_lane1``, and its supply straps cross it on
+both layers.
 
 Inside the keep-out, an opening from (166.336, 46) to (175.336, 55) is free on M6 and M7 for the
 monitor's own signals and supply, so that they can reach your routing and grid above M7. The abstract
@@ -633,5 +663,5 @@ Every flop except the reset synchronizers is a scan flop, and every clock gate's
 chains, so the 15 partition chains continue 15 of the top's chains and the top's own flops head every
 chain and make up the 16th. In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) the AXI clock domain
 shifts on ``clk`` too, at 100 MHz. The chains are stitched in layout, so the RTL ties ``scan_out`` to 0,
-and the final netlists hold the stitched chains. Chains 0 to 14 are 1,180 flops long and chain 15 is
-1,176, so a full load takes 1,180 shift cycles (11.8 us at 100 MHz).
+and the final netlists hold the stitched chains. In release 2.0, chains 0 to 14 are 1,180 flops long and
+chain 15 is 1,176, so a full load takes 1,180 shift cycles (11.8 us at 100 MHz).

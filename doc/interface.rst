@@ -31,7 +31,7 @@ mode.
      - 1
      -
      -
-     - core clock, 1.12 GHz, and the scan shift clock (100 MHz) in shift mode
+     - core clock, 1.2 GHz (0.833 ns), and the scan shift clock (100 MHz) in shift mode
    * - ``rst_n``
      - in
      - 1
@@ -49,7 +49,7 @@ mode.
      - 1
      - ``axi_clk``
      -
-     - forwarded AXI clock, 560.5 MHz
+     - forwarded AXI clock, 600.2 MHz (1.666 ns)
    * - ``bin_a_valid``
      - in
      - 1

@@ -3,9 +3,10 @@ WLEQ cluster specification
 
 The WLEQ cluster equalizes 128 bin pairs of one digital subcarrier slice in an 800G coherent receiver.
 Receiver IQ imbalance and skew leak each subcarrier into its mirror image, so every frequency bin is
-equalized together with its mirror bin. The cluster is built in ASAP7 and runs at 1.12 GHz at the slow
-corner (SS, 0.63 V, 100 C), the DSP's faster speed grade. Releases up to 1.2 were built for the 1.06 GHz
-grade (0.943 ns) with the same function, cycle for cycle. The receiver's DSP holds 64 of these clusters.
+equalized together with its mirror bin. The cluster is built in ASAP7 for 1.2 GHz, a core period of
+0.833 ns, at the slow corner (SS, 0.63 V, 100 C). Release 3.0 claims that grade if its sign-off passes.
+Release 2.0 was built for 1.12 GHz (0.892 ns), and the releases up to 1.2 for 1.06 GHz (0.943 ns), with
+the same function, cycle for cycle. The receiver's DSP holds 64 of these clusters.
 
 The RTL, the reference model, the testbench and the layout are checked against this specification. You
 will find the ports and registers, and what you see at them when two requests meet, in the interface
@@ -593,15 +594,15 @@ The cluster has two functional clocks and a scan clock, and all of them come fro
      - Mode
    * - ``clk``
      - port ``clk``
-     - 0.892 ns
+     - 0.833 ns
      - func
    * - ``axi_clk``
      - ``clk`` divided by 2, defined on the buffer ``u_axi_clk_buf`` after the divider register
-     - 1.784 ns
+     - 1.666 ns
      - func
    * - ``axi_clk_out``
      - ``axi_clk`` forwarded on port ``axi_clk_out``
-     - 1.784 ns
+     - 1.666 ns
      - func
    * - ``scan_clk``
      - port ``clk``
@@ -713,9 +714,11 @@ region runs at 32%, which leaves room for the channel registers and the buffers 
 
 The flow's outline step reads all three synthesized netlists, sizes each partition's core at 52% (cells,
 scan flop growth, 5% for the clock tree and port buffers, and macros) and picks the one partition height
-that puts the grid at 1.6:1. The partitions' core widths were sized that way once and are now fixed in their
-flow settings (``PARTITION_CORE_WIDTH``), so that a later netlist changes only the utilization that a
-partition starts from, never the outline or the die. Channels are 11.664 um between columns (27 sites) and 11.88 um between rows
+that puts the grid at 1.6:1. The released outline was sized that way once. Its partitions' core widths
+(``PARTITION_CORE_WIDTH`` in each partition's flow settings) and their common height of 84.24 um
+(``PARTITION_HEIGHT``) are now fixed, so that a later netlist changes only the utilization that a
+partition starts from, never the outline or the die. The step still prints the height that the netlists
+alone would give. Channels are 11.664 um between columns (27 sites) and 11.88 um between rows
 (44 rows), the largest steps of those grids under 12 um. With four real multipliers per complex product
 the first synthesis gives these outlines (run ``010_complex_mults_4`` in ``runs/``).
 
@@ -842,44 +845,50 @@ inside the die is the period less the external delay and the setup uncertainty.
      - west
      - ``clk``
      - 425 ps
-     - 437 ps
+     - 378 ps
    * - ``err_`` inputs
      - north
      - ``clk``
      - 520 ps
-     - 342 ps
+     - 283 ps
    * - ``eq_`` outputs
      - east
      - ``clk``
      - 380 ps
-     - 482 ps
+     - 423 ps
    * - ``s_axi_`` inputs and outputs
      - south
      - ``axi_clk_out`` at its pin
      - 945 ps
-     - 809 ps
+     - 691 ps
 
 The die's port delays are fixed in picoseconds by the neighbouring blocks, so they do not shrink with the
 period. A budget that the project derives as a share of the period keeps its share when the period
-moves, and a budget built from fixed delays stays in picoseconds. The SDCs set the period once and derive
-the shares from it, and the sign-off configurations give the same rules as shares (``input_pct``,
-``output_pct``).
+moves, and a budget built from fixed delays stays in picoseconds. The period is set once, as
+``core_period`` in ``constraints/clock.sdc``, which every functional SDC and the top's shift SDC read,
+and the SDCs derive the shares from it. The sign-off configurations give the same rules as shares
+(``input_pct``, ``output_pct``).
 
 Every partition port is registered at both ends. Each side of a partition boundary gets 40% of the
-period, 357 ps at 0.892 ns, so a partition's SDC sets 60% of the period (535 ps) of external delay on
-every registered port. The two sides together use 714 ps, and the remaining 178 ps covers the clock skew
-between the levels (at most 100 ps) and leaves 78 ps for variation between the two levels' clock paths.
+period, 333.2 ps at 0.833 ns, so a partition's SDC sets 60% of the period (499.8 ps) of external delay on
+every registered port. The two sides together use 666.4 ps, and the remaining 166.6 ps covers the clock
+skew between the levels (at most 100 ps) and leaves 66.6 ps for variation between the two levels' clock
+paths.
 
 The error inputs are the exception, because their die pins lead straight to the update partition's input
-registers. A 40% budget there would leave the top 892 - 520 - 357 = 15 ps for its port buffer and wire,
-which derating and skew make negative. The update partition's budget on ``err_`` is therefore derived
-from the die's: 520 ps outside, plus 50 ps for the top's port buffer (BUFx4 at the slow corner), 15 ps
-for the wire to the partition edge and a skew allowance of 30 ps, gives 615 ps of external delay. It is
-built from fixed delays, so it stays 615 ps at any period, and leaves the partition 277 ps for its
-pin-to-register path at 0.892 ns. Flat timing of the error paths checks both allowances.
+registers. A 40% budget there would leave the top 833 - 520 - 333 = -20 ps for its port buffer and wire.
+The update partition's budget on ``err_`` is therefore derived from the die's: 520 ps outside, plus 50 ps
+for the top's port buffer (BUFx4 at the slow corner), 15 ps for the wire to the partition edge and a skew
+allowance of 30 ps, gives 615 ps of external delay. It is built from fixed delays, so it stays 615 ps at
+any period, and leaves the partition 218 ps for its pin-to-register path at 0.833 ns. Flat timing of the
+error paths checks both allowances.
 
 In the functional mode the top's scan chain ends are timed at the core clock, and each end gets half the
-period (446 ps of external delay at 0.892 ns).
+period (416.5 ps of external delay at 0.833 ns).
+
+The wire from ``rst_n`` and ``axi_rst_n`` to the set pins of their synchronizers' first two flops is
+bounded at one core period (833 ps) in both modes. The shift mode reads that bound from the same period
+file, although its own clock runs at 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -888,14 +897,17 @@ period (446 ps of external delay at 0.892 ns).
      - Budget
      - Derivation or measure
    * - partition ports
-     - 357 ps each side, 535 ps external delay
+     - 333.2 ps each side, 499.8 ps external delay
      - 40% of the period inside, 60% outside
    * - update partition ``err_`` inputs
      - 615 ps external delay
      - 520 + 50 + 15 + 30 ps, fixed
    * - top scan ends, functional mode
-     - 446 ps external delay
+     - 416.5 ps external delay
      - 50% of the period
+   * - reset pins to their synchronizers
+     - 833 ps, both modes
+     - one core period
    * - core skew
      - 100 ps over all levels, flat
      - own flat timing script
@@ -927,7 +939,7 @@ period (446 ps of external delay at 0.892 ns).
      - at most 150 cells added or moved, partitions untouched, clock tree frozen
      - sign-off of revision B
 
-At 1.12 GHz a cycle holds about 11 to 14 simple gate levels at the slow corner, so a 16 x 13-bit
+At 1.2 GHz a cycle holds about 10 to 13 simple gate levels at the slow corner, so a 16 x 13-bit
 multiplier takes two pipeline stages and a four-input adder tree one.
 
 

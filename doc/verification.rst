@@ -318,8 +318,14 @@ Models against flat timing
 models as the integration notes describe under Checking the models against flat timing. It times every
 port of the functional and the shift model at the slow, typical and fast corners on a die, and again
 flat from the same views, and fails where a model reads any setup or hold check more than 0.01 ps
-better than flat timing. It prints the worst optimism and pessimism of each port group for each mode
-and corner, and ends with one line:
+better than flat timing or more than 4 ps worse. The bound of 4 ps holds for every port group. It prints
+the worst optimism and pessimism of each port group for each mode and corner, and ends with one line.
+
+Each margin of the models is now set from the cause of its class's gap to flat timing, as the
+integration notes give, and the model step measures the shift model's AXI4-Lite input checks again in
+place of the model writer's tables. Both were derived on release 2.0's layout at 0.892 ns (run record
+027). With release 2.0's delivered models, which carried margins fitted per class and wider bounds for
+four groups, the target ended on that layout with:
 
 .. code-block:: text
 
@@ -327,9 +333,25 @@ and corner, and ends with one line:
 
 That is release 2.0's layout at 0.892 ns, and revision B gives the same figures. The worst slack is the
 shift-mode hold of ``axi_clk_out`` at the fast corner, which the target's flat session reads at +1.8 ps
-against the registers' mean clock arrival and sign-off's own timing does not name among its worst. The
-margins were first fitted to release 1.2's layout and failed twice on later layouts (up to 0.52 ps
-better on the model), and now cover the largest gap seen on four layouts with about 0.5 ps to spare.
+against the registers' mean clock arrival and sign-off's own timing does not name among its worst.
+
+Under the common bound the target fails on those models, as it should:
+
+.. code-block:: text
+
+  shift slow: s_axi_arvalid setup rise -9.60 ps on the model, pessimistic beyond 4.0
+
+Revision A's models, rebuilt on the same layout with the margins from their causes and the measured
+shift checks, passed:
+
+.. code-block:: text
+
+  PASS model_timing: worst_slack_ps 1.7 checks 10080 ports 843 largest_optimism_ps -0.01 largest_pessimism_ps +3.07 (rounding 0.01, pessimism bound 4.0; 29 s)
+
+Their largest pessimism is the setup of ``bin_b_data[4]``, where the die's later data reads 3.07 ps worse
+than flat timing. Revision B's models were not rebuilt for that run. The margins carry no spare, so a
+later layout that moves a gap fails the target on that class.
+
 Run on a copy of revision A's views with release 1.2's models, which carry no margins outside the
 functional AXI4-Lite tables, the same target failed on 4,157 checks, the worst being the hold of ``bin_b_data[37]`` at the slow corner, 2.57 ps better
 on the model, and the hold of ``scan_out[2]``, 2.02 ps better at the typical corner:
@@ -341,7 +363,10 @@ on the model, and the hold of ``scan_out[2]``, 2.02 ps better at the typical cor
 That run used the bounds of its day, 2 ps and more for four groups.
 
 The model step stops with FLW-0986 when the writer gives a table to a port that no class of margins
-covers. It was seen to stop on a raw shift model whose ``rst_n`` pin had been renamed.
+covers. It was seen to stop on a raw shift model whose ``rst_n`` pin had been renamed. The shift model's
+checks stop the step on more than one clock in the mode (FLW-0987), on AXI4-Lite tables that differ in
+their slews (FLW-0988), on a model without AXI4-Lite input tables (FLW-0989) and on a table without a
+path in the session (FLW-0990). FLW-0987 and FLW-0990 were not seen to fire.
 
 Revision B
 ----------
@@ -433,10 +458,13 @@ Verilator, where the four-state checks of idle ``eq_`` outputs cannot see an unk
 wait counter of revision B is checked against the pending cycles only through the starvation run's wait
 bound. The partitions' design files list every file that their benches need, and ``make sim-lists`` (in
 CI) elaborates each level and its bench from its lists alone in the four-state simulator, but runs no
-test there. The models' margins are checked with the constraints' BUFx4 driver on every input only, and
-they are fixed per port class, fitted on four layouts, so a later layout can exceed one, which ``make
-model-timing`` then names. The shift model's AXI4-Lite inputs read up to 9.6 ps worse than flat timing,
-for a reason that was not traced. The sweep check allows a write in the first cycle of a reset, where a
+test there. The models' margins are checked with the constraints' BUFx4 driver on every input only.
+They come from the worst port of each class on release 2.0's layout at 0.892 ns, traced mostly at one
+corner, and carry no spare. Why the model writer's AXI4-Lite input tables exceed its own session's checks
+was not followed. The gaps of ``err_`` and ``scan_out`` were traced to the partition's pin and its wire,
+not into the partition models, and those of ``eq_``, the resets, ``axi_clk_out`` and the ``s_axi_``
+output delays, each within 0.14 ps, were put down to the clock pin from their size and sign alone. The
+sweep check allows a write in the first cycle of a reset, where a
 pair in the pipeline's last stage may still write, so a fault that writes only in that cycle would pass.
 The register files' clock gates are not observable at the ports, since a gate that is always
 on gives the same reads and writes, so a mutant of sign-off's that held a gate's enable high would
