@@ -348,8 +348,8 @@ or the layout. Each now has a check or a run that was seen to fail on a faulty c
      - minor
      - The second was removed, since the sweep changes only slews and loads. Stops for an unknown mode
        and for unequal cell and net derates were added.
-     - ``make model-stops`` (part of ``make signoff``), which passes only when FLW-0974, 0980, 0982 and
-       0985 each end the model step on their own bad input. It fails when FLW-0982 is disabled.
+     - ``make model-stops`` (part of ``make signoff``), which passes only when FLW-0974, 0980, 0982,
+       0985 and 0991 each end the model step on their own bad input. It fails when FLW-0982 is disabled.
      - exists
    * - 30
      - The partitions' design files did not list ``rtl/wleq_axi_reset_sync.sv`` for their benches, so

@@ -404,9 +404,11 @@ like the other arcs.
 
 The margins of the models were measured with the constraints' BUFx4 on every input, ``clk`` included.
 Your driver sees a model pin as one lumped capacitance, while flat timing drives the wires behind it.
-On release 2.0's layout with BUFx4, the die saw the clock at the ``clk`` pin 0.04 to 0.07 ps later than
-flat timing did at the slow corner, and the model writer's tables read the hold of a ``bin_`` input up to
-2.6 ps better. A weaker driver widens both, so give the ports more margin if yours is weaker than BUFx4.
+With BUFx4 on the 0.833 ns layout the die's clock reaches the registers 0.71 to 1.42 ps later than flat
+timing's, because the writer's ramp crosses the wire from the ``clk`` port to the first clock buffer. The
+model step measures that term with BUFx4 and builds the setup, hold and output delay margins on it. The
+model writer's tables read the hold of a ``bin_`` input up to 3.1 ps better than flat timing before the
+clock term. A weaker driver widens both, so give the ports more margin if yours is weaker than BUFx4.
 
 Release 2.0's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 519 ps at the
 slow corner for an ideal rising edge. It runs to the AXI4-Lite registers, which ``clk`` reaches through
@@ -440,10 +442,11 @@ slews of 0 to 160 ps and output loads of 2.88 to 92.16 fF. The die-level run rea
 delays from the timing groups that the model writer marks with ``sdf_cond``, its own convention, and
 was tried with one timer only.
 
-``make model-stops`` runs the model step at revision A's slow corner on four bad inputs, and passes
+``make model-stops`` runs the model step at revision A's slow corner on five bad inputs, and passes
 only when each ends on its own stop: an unknown mode (FLW-0974), loads on ``axi_clk_out`` given in
-falling order (FLW-0980), a raw model without the pin group of ``s_axi_bready`` (FLW-0982), and
-constraints whose cell and net derates differ (FLW-0985).
+falling order (FLW-0980), a raw model without the pin group of ``s_axi_bready`` (FLW-0982),
+constraints whose cell and net derates differ (FLW-0985), and constraints that drive ``clk`` alone, so
+that the die's drive on the clock pin cannot be measured (FLW-0991).
 
 
 Clocks

@@ -87,12 +87,15 @@ set_clock_latency -source 0 [all_clocks]
 # Liberty of the shift mode at this corner, with scan_mode and scan_en at 1
 # as the mode's constraints hold them. clk reaches the AXI4-Lite registers
 # through the clock mux, so the writer's arcs on clk stand, with the
-# AXI4-Lite inputs' checks measured again and the margins of every port.
+# AXI4-Lite inputs' checks measured again, the die's clock measured and the
+# margins of every port.
 if {$view_mode eq "shift"} {
   set checks_input $::env(VIEW_WORK)/wleq_cluster_shift_${view_corner}.raw.lib
   set checks_output $::env(VIEW_WORK)/wleq_cluster_shift_${view_corner}.checks.lib
   log_cmd write_timing_model -scene $view_corner $checks_input
   source $::env(FLOW_DIR)/shift_checks.tcl
+  set drive_liberty $checks_input
+  source $::env(FLOW_DIR)/clock_drive.tcl
   set margin_input $checks_output
   set margin_output $::env(VIEW_LIBERTY)
   source $::env(FLOW_DIR)/model_margins.tcl
@@ -106,6 +109,8 @@ if {$view_mode eq "shift"} {
 # clock.
 log_cmd write_timing_model -scene $view_corner $::env(VIEW_WORK)/wleq_cluster_${view_corner}.raw.lib
 source $::env(FLOW_DIR)/forwarded_clock.tcl
+set drive_liberty $::env(VIEW_WORK)/wleq_cluster_${view_corner}.raw.lib
+source $::env(FLOW_DIR)/clock_drive.tcl
 set margin_input $::env(VIEW_LIBERTY)
 set margin_output $::env(VIEW_LIBERTY)
 source $::env(FLOW_DIR)/model_margins.tcl

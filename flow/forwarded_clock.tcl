@@ -73,16 +73,17 @@ proc port_slack {port property} {
 }
 
 # Margins of the AXI4-Lite tables, in ps, from the causes of their gaps to
-# flat timing on release 2.0's layout at 0.892 ns, rounded up to 0.1 ps.
-# This session times the top on the partitions' models, whose clock pins
-# load the tree as lumped capacitances, and the die's clock lands later on
-# the lumped clk pin. Together they read the tables up to 0.08 ps better
-# than flat timing (setup of s_axi_rvalid, slow). An input pin is one lumped
+# flat timing, rounded up to 0.1 ps. This session times the top on the
+# partitions' models, whose clock pins load the tree as lumped
+# capacitances, and the die's clock lands later on the lumped clk pin.
+# Together they read the tables up to 0.15 ps better than flat timing on
+# the 0.833 ns measurement layout (run record 028, setup of s_axi_rvalid,
+# slow), against 0.08 ps on release 2.0's. An input pin is one lumped
 # capacitance to the chip's timer, which drives it with a ramp into the
 # tables. Flat timing drives the wire inside from the real driver, and with
 # the constraints' BUFx4 read the hold of s_axi_wdata[8] 1.20 ps worse
-# than the model did (slow).
-set table_margin 0.1
+# than the model did on release 2.0's layout (slow).
+set table_margin 0.2
 set input_hold_margin 1.3
 
 # Measure setup and hold of the inputs with the constraints' derates, as the

@@ -1,43 +1,57 @@
 # Margins on the model writer's own tables
 
-# Margins in ps of each port class, first match wins. Each covers the
-# cause of its class's gap to flat timing on release 2.0's layout at
-# 0.892 ns, the worst of the three corners and both modes, rounded up to
-# 0.1 ps. The die drives every model pin as one lumped capacitance, where
-# flat timing drives the wire behind the port. A kind of table whose gap is
-# pessimistic in every case gets 0. The die derates an output delay, and so
-# its margin, early by 0.95, so an early margin is the gap divided by 0.95.
-# Setup and hold margins are added to the checks, early ones taken off the
-# output delays in the sdf_cond groups and late ones added to the others.
+# Margins of each port class, first match wins. The die's clock reaches
+# the registers later than flat timing's by the figures that
+# clock_drive.tcl measures on this layout (clock_early, clock_late), so
+# setup checks and early output delays read better by clock_early, and hold
+# checks and late output delays worse by clock_late. Each margin is that
+# clock term with the class's own term below, rounded up to 0.1 ps. The own
+# terms, in ps, are the largest that the clock term left uncovered on the 0.833 ns
+# measurement layout (run record 028), over both revisions, both modes and
+# three corners. The die derates an output delay, and so its margin, by 0.95
+# early and 1.05 late. Setup and hold margins are added to the checks, early
+# ones taken off the output delays in the sdf_cond groups and late ones
+# added to the others.
 set model_margins {
-  bin_*        {setup 0.0 hold 2.7}
-  err_*        {setup 0.8 hold 0.0}
-  scan_in*     {setup 0.2 hold 0.9}
-  *rst_n       {setup 0.2}
-  s_axi_*      {setup 0.2 hold 1.0 early 0.2 late 0.0}
-  eq_*         {early 0.2 late 0.1}
-  scan_out*    {early 1.9 late 0.0}
-  axi_clk_out  {early 0.2 late 0.0}
+  bin_*        {setup 0.00 hold 3.14}
+  err_*        {setup 0.15 hold 0.29}
+  scan_in*     {setup 0.00 hold 0.66}
+  *rst_n       {setup 0.00}
+  s_axi_*      {setup 0.00 hold 0.85 early 0.00 late 0.00}
+  eq_*         {early 0.00 late 0.18}
+  scan_out*    {early 1.30 late 0.11}
+  axi_clk_out  {early 0.00 late 0.00}
+}
+set derate_early 0.95
+set derate_late 1.05
+
+# Causes of the own terms:
+# - hold of bin_, scan_in and s_axi_ inputs on a long port wire: the die's
+#   BUFx4 drives the pin's lumped capacitance, and the writer's ramp at the
+#   pin reaches the first buffer later and slower than the real driver's
+#   edge on the wire (bin_b_data[41] 3.14 ps, scan_in[15] 0.66 ps,
+#   s_axi_wdata[10] 0.85 ps, slow)
+# - setup of err_: the update partition's model holds the top wire in front
+#   of its pin as a lumped pin (err_a_data[26] 0.15 ps, slow)
+# - early of scan_out: the lane model's clock-to-output arc of a chain end
+#   drives the lane's and the top's wire as a lumped load (scan_out[4]
+#   1.30 ps, slow)
+# - hold of err_ and late of eq_ and scan_out: not traced, and covered by
+#   the clock term on this layout (0.29, 0.18 and 0.11 ps)
+
+proc round_up {value} {
+  return [expr {max(0.0, ceil($value * 10.0 - 1e-6) / 10.0)}]
 }
 
-# Causes behind the margins:
-# - clk: the die's BUFx4 into the pin's lumped 1.9 to 2.4 fF, and the slower
-#   edge that the tables see there, put the clock up to 0.14 ps later than
-#   flat timing, so setup and the early output delays read better
-#   (setup of inputs, early of outputs, the resets' recovery)
-# - hold of bin_, scan_in and s_axi_ inputs on a long port wire: the die's
-#   BUFx4 is 2.5 ps slower into bin_b_data[4]'s lumped 8.3 fF than into its
-#   wire, and the writer's ramp at the pin reaches the first buffer 8 ps
-#   slower, so the data lands 2.64 ps later (typical). scan_in[15] gives
-#   0.82 ps and s_axi_wdata[8] 0.98 ps.
-# - setup of err_: the update partition's model holds the 12.7 ps of wire
-#   from the top's last buffer as a lumped pin, 0.75 ps (err_b_data[47],
-#   typical)
-# - early of scan_out: the lane model's clock-to-output arc of a chain end
-#   drives the lane's and the top's wire as a lumped load and reaches the
-#   top's first buffer 1.2 ps later, with an edge that costs 0.6 ps more
-#   there, 1.77 ps (scan_out[4], slow)
-# - late of eq_: 0.01 ps (eq_lower[21], slow), the rounding of the tables
+# Margin of a table from its kind and the edge of clk behind it
+proc kind_margin {own kind edge clock_early clock_late derate_early derate_late} {
+  switch $kind {
+    setup { return [round_up [expr {$own + [dict get $clock_early $edge]}]] }
+    hold { return [round_up [expr {$own - [dict get $clock_late $edge]}]] }
+    early { return [round_up [expr {($own + [dict get $clock_early $edge]) / $derate_early}]] }
+    late { return [round_up [expr {($own - [dict get $clock_late $edge]) / $derate_late}]] }
+  }
+}
 
 # Pins that keep the writer's tables as written. In the functional model
 # forwarded_clock.tcl writes the AXI4-Lite tables with margins of their own.
@@ -64,7 +78,8 @@ proc pin_margin {margins skipped pin kind} {
 }
 
 # Read the model, then walk its pins: the kind of a table follows from its
-# group's timing_type and sdf_cond, which come before the tables
+# group's timing_type and sdf_cond, which come before the tables. The edge
+# of clk is the group's own, or the table's through a combinational arc.
 set handle [open $margin_input]
 set lines [split [read $handle] \n]
 close $handle
@@ -79,7 +94,10 @@ foreach line $lines {
     set kind ""
   } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
     set kind ""
+    set sense positive_unate
+  } elseif {[regexp {^\s*timing_sense : (\w+);} $line -> sense]} {
   } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    set clock_edge [expr {[string match *falling* $type] ? "fall" : "rise"}]
     switch -glob $type {
       setup_* { set kind setup }
       hold_* { set kind hold }
@@ -88,14 +106,19 @@ foreach line $lines {
     }
   } elseif {$kind eq "late" && [regexp {^\s*sdf_cond : } $line]} {
     set kind early
-  } elseif {$kind ne "" && [regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line]} {
-    set margin [pin_margin $model_margins $margin_skipped $pin $kind]
-    if {$margin eq "skip"} {
+  } elseif {$kind ne "" && [regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line -> table_name]} {
+    set own [pin_margin $model_margins $margin_skipped $pin $kind]
+    set edge $clock_edge
+    if {$type eq "combinational"} {
+      set edge [expr {($table_name eq "cell_rise") == ($sense ne "negative_unate") ? "rise" : "fall"}]
+    }
+    if {$own eq "skip"} {
       set margin 0.0
-    } elseif {$margin eq "none"} {
+    } elseif {$own eq "none"} {
       lappend unmatched "$pin $kind"
       set margin 0.0
     } else {
+      set margin [kind_margin $own $kind $edge $clock_early $clock_late $derate_early $derate_late]
       dict incr shifted "$kind $margin"
     }
     if {$kind eq "early"} {

@@ -7,6 +7,7 @@ CLUSTER_VIEWS_TCL := flow/cluster_views.tcl
 FORWARDED_CLOCK_TCL := flow/forwarded_clock.tcl
 MODEL_MARGINS_TCL := flow/model_margins.tcl
 SHIFT_CHECKS_TCL := flow/shift_checks.tcl
+CLOCK_DRIVE_TCL := flow/clock_drive.tcl
 SDC_VIEWS_TCL := flow/sdc_views.tcl
 MANIFEST_VIEWS_TCL := flow/manifest_views.tcl
 SDC_HELPER := /opt/signoff/sdc.tcl
@@ -82,7 +83,7 @@ endef
 define cluster_model
 $(call view_stamp,$(1),model_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.func.sdc constraints/clock.sdc \
-	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(FORWARDED_CLOCK_TCL) $(MODEL_MARGINS_TCL) \
+	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(FORWARDED_CLOCK_TCL) $(CLOCK_DRIVE_TCL) $(MODEL_MARGINS_TCL) \
 	  $(call LEVEL_CONFIGS,wleq_cluster) $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(call view_out,$(1))/lib $(call view_out,$(1))/lef $(call view_work,$(1)) && \
 	  $(call view_run,wleq_cluster,$(CLUSTER_VIEWS_TCL),model_$(4),$(1)) CORNERS=$(4) VIEW_MODE=func \
@@ -91,7 +92,7 @@ $(call view_stamp,$(1),model_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	    VIEW_PARTITION_LIBS="$(foreach p,$(PARTITIONS),$(abspath $(call final,$(p))_$(4).lib))" \
 	    VIEW_LIBERTY=$(call view_out,$(1))/lib/wleq_cluster_$(4).lib \
 	    $(if $(filter slow,$(4)),VIEW_LEF=$(call view_out,$(1))/lef/wleq_cluster.lef) && \
-	  echo "lib/wleq_cluster_$(4).lib write_timing_model -scene $(4) in $(CLUSTER_VIEWS_TCL), $(4) corner alone, AXI4-Lite ports on axi_clk_out by $(FORWARDED_CLOCK_TCL), margins by $(MODEL_MARGINS_TCL)" \
+	  echo "lib/wleq_cluster_$(4).lib write_timing_model -scene $(4) in $(CLUSTER_VIEWS_TCL), $(4) corner alone, AXI4-Lite ports on axi_clk_out by $(FORWARDED_CLOCK_TCL), margins by $(MODEL_MARGINS_TCL) with the clock term of $(CLOCK_DRIVE_TCL)" \
 	    > $(call view_work,$(1))/model_$(4).files$(if $(filter slow,$(4)), && \
 	  echo "lef/wleq_cluster.lef write_abstract_lef -bloat_occupied_layers in $(CLUSTER_VIEWS_TCL) with the keep-out opened below M6 and the monitor opening on M6 and M7" \
 	    >> $(call view_work,$(1))/model_$(4).files)'
@@ -101,7 +102,7 @@ endef
 define cluster_shift_model
 $(call view_stamp,$(1),model_shift_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.shift.sdc constraints/clock.sdc \
-	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(SHIFT_CHECKS_TCL) $(MODEL_MARGINS_TCL) \
+	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(SHIFT_CHECKS_TCL) $(CLOCK_DRIVE_TCL) $(MODEL_MARGINS_TCL) \
 	  $(call LEVEL_CONFIGS,wleq_cluster) $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(call view_out,$(1))/lib $(call view_work,$(1)) && \
 	  $(call view_run,wleq_cluster,$(CLUSTER_VIEWS_TCL),model_shift_$(4),$(1)) CORNERS=$(4) VIEW_MODE=shift \
@@ -109,7 +110,7 @@ $(call view_stamp,$(1),model_shift_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	    VIEW_SDC=$(CURDIR)/constraints/wleq_cluster.shift.sdc VIEW_WORK=$(call view_work,$(1)) \
 	    VIEW_PARTITION_LIBS="$(foreach p,$(PARTITIONS),$(abspath $(call final,$(p))_$(4).lib))" \
 	    VIEW_LIBERTY=$(call view_out,$(1))/lib/wleq_cluster_shift_$(4).lib && \
-	  echo "lib/wleq_cluster_shift_$(4).lib write_timing_model -scene $(4) in $(CLUSTER_VIEWS_TCL), $(4) corner alone, shift mode from constraints/wleq_cluster.shift.sdc, AXI4-Lite input checks by $(SHIFT_CHECKS_TCL), margins by $(MODEL_MARGINS_TCL)" \
+	  echo "lib/wleq_cluster_shift_$(4).lib write_timing_model -scene $(4) in $(CLUSTER_VIEWS_TCL), $(4) corner alone, shift mode from constraints/wleq_cluster.shift.sdc, AXI4-Lite input checks by $(SHIFT_CHECKS_TCL), margins by $(MODEL_MARGINS_TCL) with the clock term of $(CLOCK_DRIVE_TCL)" \
 	    > $(call view_work,$(1))/model_shift_$(4).files'
 
 endef
@@ -152,7 +153,8 @@ model-timing:
 # The model step's own stops, each fired by a bad input of its own on
 # revision A's slow corner. Every case has to end on its stop and message.
 # The damaged Liberty is revision A's raw model without the pin group of
-# s_axi_bready, and the damaged SDC derates the nets later than the cells.
+# s_axi_bready, one damaged SDC derates the nets later than the cells, and
+# the other drives clk alone.
 MODEL_STOPS_WORK = $(call view_work,model_stops)
 MODEL_STOPS_RAW = $(call view_work,revision_a)/wleq_cluster_slow.raw.lib
 
@@ -177,13 +179,17 @@ model-stops: $(call view_stamp,revision_a,model_slow)
 	sed '/^    pin("s_axi_bready") {$$/,/^    }$$/d' $(MODEL_STOPS_RAW) > $(MODEL_STOPS_WORK)/no_bready.raw.lib
 	sed 's/^set_timing_derate -late -net_delay 1.05$$/set_timing_derate -late -net_delay 1.10/' \
 	  constraints/wleq_cluster.func.sdc > $(MODEL_STOPS_WORK)/net_derate.sdc
+	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [get_ports clk]/' \
+	  constraints/wleq_cluster.func.sdc > $(MODEL_STOPS_WORK)/clock_drive.sdc
 	cp constraints/clock.sdc $(MODEL_STOPS_WORK)/clock.sdc
 	@if cmp -s $(MODEL_STOPS_RAW) $(MODEL_STOPS_WORK)/no_bready.raw.lib || \
-	  cmp -s constraints/wleq_cluster.func.sdc $(MODEL_STOPS_WORK)/net_derate.sdc; then \
+	  cmp -s constraints/wleq_cluster.func.sdc $(MODEL_STOPS_WORK)/net_derate.sdc || \
+	  cmp -s constraints/wleq_cluster.func.sdc $(MODEL_STOPS_WORK)/clock_drive.sdc; then \
 	  echo "FAIL model-stops: a bad input came out unchanged"; exit 1; \
 	fi
 	$(call model_stop,mode,0974,No cluster model of the mode capture,VIEW_MODE=capture VIEW_SDC=$(CURDIR)/constraints/wleq_cluster.func.sdc)
 	$(call model_stop,loads,0980,The slew of axi_clk_out does not grow with its load,VIEW_MODE=func VIEW_SDC=$(CURDIR)/constraints/wleq_cluster.func.sdc VIEW_CLOCK_LOADS="5.76 2.88 1.44")
 	$(call model_stop,pin,0982,No pin group in the model for s_axi_bready,VIEW_MODE=func VIEW_SDC=$(CURDIR)/constraints/wleq_cluster.func.sdc VIEW_RAW_LIBERTY=$(MODEL_STOPS_WORK)/no_bready.raw.lib)
 	$(call model_stop,derate,0985,The late derates of cells (1.05) and nets (1.1) differ,VIEW_MODE=func VIEW_SDC=$(MODEL_STOPS_WORK)/net_derate.sdc)
-	@echo "PASS model-stops: FLW-0974, FLW-0980, FLW-0982 and FLW-0985 each stopped the model step on its own bad input"
+	$(call model_stop,drive,0991,No set_driving_cell on all inputs,VIEW_MODE=func VIEW_SDC=$(MODEL_STOPS_WORK)/clock_drive.sdc)
+	@echo "PASS model-stops: FLW-0974, FLW-0980, FLW-0982, FLW-0985 and FLW-0991 each stopped the model step on its own bad input"
