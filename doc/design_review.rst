@@ -502,7 +502,8 @@ or the layout. Each now has a check or a run that was seen to fail on a faulty c
      - Each class's gap is traced to its cause; the shift model's AXI4-Lite input checks are measured
        again in the model step, and each remaining margin follows its cause.
      - ``make model-timing`` on both revisions (never more than 0.01 ps optimistic, pessimism within
-       4 ps), which fails on release 2.0's models. Run record 027.
+       4 ps). It failed on release 2.0's models at 0.892 ns, and at 0.833 ns on margins that did not
+       measure the clock pin's drive term (+0.92 ps). Run records 027 and 029.
      - exists
    * - 46
      - No target compared the final pins with the pin plans.
@@ -560,7 +561,8 @@ or the layout. Each now has a check or a run that was seen to fail on a faulty c
      - serious
      - Any pending row means no release 3.0: the run goes without ``--release``, no grade is claimed and
        the README lists what is open.
-     - The release record.
+     - Run record 029: SIGNOFF PASS under ``--release`` on all four configurations, ``signoff/pending``
+       empty.
      - exists
    * - 53
      - Sign-off refuses ``--record`` with ``--release``, and renewing ``runs/signoff.csv`` after the
@@ -568,7 +570,8 @@ or the layout. Each now has a check or a run that was seen to fail on a faulty c
      - serious
      - ``--record`` on the final design, the renewed file committed as the release commit, then the
        clean-clone ``--release`` run on that commit.
-     - The release record.
+     - Run record 029: the ``--record`` runs, then the renewed file committed as 307536a, then the
+       clean-clone ``--release`` run of 307536a.
      - exists
    * - 54
      - Holding revision B's nets on M1 to M3 puts the update grant's D net on the kit's most resistive

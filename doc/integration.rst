@@ -4,15 +4,19 @@ WLEQ cluster integration
 The WLEQ cluster is delivered as a hard block in ASAP7, 300.672 x 184.68 um, that routes on M1 to M7 and
 leaves M8 and M9 to the chip. It contains four copies of the lane partition and one update partition,
 placed inside the top level, and 23 register files. You place it 64 times. It is built for a core clock
-of 0.833 ns (1.2 GHz), and the constraints below are those of that period. Release 2.0 was built for
-0.892 ns (1.12 GHz), and release 1.2 and the releases before it for 1.06 GHz.
+of 0.833 ns (1.2 GHz), the grade of release 3.0, and the constraints below are those of that period.
+Release 2.0 was built for 0.892 ns (1.12 GHz), and release 1.2 and the releases before it for 1.06 GHz.
 
-The outline and the pins are release 2.0's and are fixed. The partitions keep their core widths and
-their height of 84.24 um, so a netlist synthesized against a shorter period changes only the utilization
-that a partition starts from, never the outline or the die. Synthesized against 0.833 ns, the netlists
+The outline and the pins are those of release 2.0 and are fixed. The partitions keep their core widths
+and their height of 84.24 um, so a netlist synthesized against a shorter period changes only the
+utilization that a partition starts from, never the outline or the die. Synthesized against 0.833 ns, the netlists
 grew by about 1%, and the lane now starts at 52.7% and the update partition at 52.6% of its core, against
-the 52% that sized the outline (run record 028). The figures below that were measured on a layout or on
-its models are release 2.0's, at 0.892 ns, unless the text names the measurement at 0.833 ns.
+the 52% that sized the outline (run record 028). The figures below that were measured on a layout are
+release 3.0's (commit 307536a), from its ``--record`` sign-off runs and the project's checks in the same
+``make signoff`` run, which the clean-clone release run repeated on byte-identical layouts with the same
+figures (run record 029). Those measured on the models come
+from ``make model-timing`` on both revisions' models of the same layout (run record 027). A figure that
+comes from an earlier release says so.
 
 
 Choosing a revision
@@ -40,13 +44,13 @@ Revision B rewires spare cells of revision A's top on metal and via layers only.
 tap of revision A stays in its place, so the two revisions share their base layers, and wafers of one base
 can be finished as either revision as late as the metal masks. Revision A already holds every net that the
 change cuts, taps or lifts on M2 and M3, the layers that the change routes on, so the change draws and
-takes away wires on M1 to M3 only. In the measurement at 0.833 ns it rewired 49 signal nets and changed 4
-masks (V1, M2, V2 and M3), and M1 and every layer above M3 stayed as they were (run record 028). Its
-partitions are revision A's, so the partitions' LEF, Liberty, netlists, SPEF and port budget SDC are
-copied from the same partition builds into both folders. The views that differ are the cluster's GDS,
-netlist, SPEF, Liberty models and SDC. Because the pins do not move, you can swap one revision for the
-other without touching the chip's floorplan or routing to the cluster. The specification gives the
-behaviour of both rules and their rates.
+takes away wires on M1 to M3 only. In release 3.0 it rewires 49 signal nets and changes 4 masks (V1, M2,
+V2 and M3), and the M1 mask and every layer above M3 stay as they were. Its partitions are revision A's,
+so the partitions' LEF, Liberty, netlists, SPEF and port budget SDC are copied from the same partition
+builds into both folders. The views that differ are the cluster's GDS, netlist, SPEF, Liberty models
+and SDC. Because the pins do not move, you can swap one revision for the other without touching the
+chip's floorplan or routing to the cluster. The specification gives the behaviour of both rules and
+their rates.
 
 
 Hand-off views
@@ -149,16 +153,17 @@ register, the clock mux and the tree to the pin.
      - ``clk`` to ``axi_clk_out`` rising
      - ``clk`` to ``axi_clk_out`` falling
    * - slow
-     - 517 ps
-     - 534 ps
+     - 445 ps
+     - 461 ps
    * - typical
-     - 374 ps
-     - 381 ps
+     - 321 ps
+     - 328 ps
    * - fast
-     - 293 ps
-     - 296 ps
+     - 250 ps
+     - 253 ps
 
-The figures are release 2.0's models at 0.892 ns, for an ideal edge on ``clk`` and 5.76 fF on the pin.
+The figures are read from release 3.0's functional models (both revisions give the same), for an ideal
+edge on ``clk`` and 5.76 fF on the pin.
 Every ``s_axi_`` input has its setup and hold and every ``s_axi_`` output its delay against the rising
 edge of ``axi_clk_out``. These tables are looked up by the slew at ``axi_clk_out``, which stands for its
 load, so they stay right for whatever load your master and wiring put on the pin, up to its limit of
@@ -178,8 +183,8 @@ model, which needs no generated clock.
 A port group is the inputs or the outputs of one AXI4-Lite channel (AW inputs are ``s_axi_awvalid`` and
 ``s_axi_awaddr``). The table gives the worst slack of each group, over setup and hold and both edges, as
 ``make model-timing`` (described below) printed it for revision A's functional models and for flat
-timing of the same views. The figures are from release 2.0's layout at 0.892 ns. Revision B gives the
-same figures within 0.1 ps. Each cell holds the model's slack, then the flat one.
+timing of the same views. Revision B's models give the same figures. Each cell holds the model's slack,
+then the flat one.
 
 .. list-table::
    :header-rows: 1
@@ -189,48 +194,48 @@ same figures within 0.1 ps. Each cell holds the model's slack, then the flat one
      - Typical
      - Fast
    * - AW inputs
-     - 156.1 / 157.8 ps
-     - 101.2 / 102.8 ps
-     - 72.9 / 74.6 ps
+     - 108.4 / 108.7 ps
+     - 118.6 / 119.8 ps
+     - 83.0 / 84.0 ps
    * - AW output
-     - 161.2 / 161.5 ps
-     - 104.2 / 104.5 ps
-     - 72.2 / 72.5 ps
+     - 162.4 / 162.6 ps
+     - 104.2 / 104.4 ps
+     - 72.0 / 72.2 ps
    * - W inputs
-     - 163.6 / 165.3 ps
-     - 101.7 / 103.4 ps
-     - 70.3 / 72.0 ps
+     - 109.5 / 110.2 ps
+     - 110.2 / 111.5 ps
+     - 76.6 / 77.8 ps
    * - W output
-     - 159.9 / 160.2 ps
-     - 103.3 / 103.6 ps
-     - 71.5 / 71.8 ps
+     - 160.9 / 161.1 ps
+     - 103.1 / 103.3 ps
+     - 71.2 / 71.4 ps
    * - B input
-     - 199.1 / 200.7 ps
-     - 135.2 / 136.8 ps
-     - 95.7 / 97.3 ps
+     - 185.6 / 186.1 ps
+     - 132.0 / 133.1 ps
+     - 91.5 / 92.7 ps
    * - B outputs
-     - 158.8 / 159.1 ps
-     - 101.1 / 101.4 ps
-     - 69.2 / 69.5 ps
+     - 166.0 / 166.3 ps
+     - 106.0 / 106.3 ps
+     - 73.1 / 73.4 ps
    * - AR inputs
-     - 152.7 / 154.3 ps
-     - 98.5 / 100.2 ps
-     - 68.3 / 70.0 ps
+     - 142.2 / 142.7 ps
+     - 109.8 / 110.9 ps
+     - 75.5 / 76.7 ps
    * - AR output
-     - 175.6 / 175.8 ps
-     - 112.5 / 112.8 ps
-     - 77.6 / 77.9 ps
+     - 181.8 / 182.0 ps
+     - 119.7 / 119.9 ps
+     - 84.4 / 84.5 ps
    * - R input
-     - 176.8 / 178.3 ps
-     - 120.5 / 122.0 ps
-     - 85.4 / 87.0 ps
+     - 191.8 / 193.1 ps
+     - 122.5 / 123.7 ps
+     - 85.4 / 86.6 ps
    * - R outputs
-     - 120.7 / 120.9 ps
-     - 77.5 / 77.8 ps
-     - 52.6 / 52.9 ps
+     - 124.6 / 124.8 ps
+     - 80.3 / 80.6 ps
+     - 55.0 / 55.2 ps
 
-On every AXI4-Lite port and edge, at all three corners, release 2.0's functional model reads 0.22 to
-2.68 ps less slack than flat timing. The margins behind that are given under Limits of the views.
+On every AXI4-Lite port and edge, at all three corners, the functional model reads 0.06 to 1.80 ps less
+slack than flat timing. The margins behind that are given under Limits of the views.
 
 Checking the models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,67 +262,114 @@ functional mode on a missing arc from ``clk`` to ``axi_clk_out`` or an AXI4-Lite
 ``MODEL_TIMING_MODES`` narrow the run, and ``MODEL_TIMING_VIEWS`` times another views folder. It reads the
 views that ``make views`` wrote, builds none, and takes about a minute for a revision.
 
-The models carry the margins below on the model writer's tables, except the functional model's
-AXI4-Lite tables, which carry their own (see Limits of the views). Setup and hold margins are added to
-the checks. Early margins are taken off the minimum output delays and late ones added to the maximum
-delays.
+The models carry margins on the model writer's tables, except the functional model's AXI4-Lite tables,
+which carry their own (see Limits of the views). Setup and hold margins are added to the checks. Early
+margins are taken off the minimum output delays and late ones added to the maximum delays.
+
+Each margin is built from two terms, rounded up to 0.1 ps and never below zero. The clock term is how
+much later the die's clock reaches the registers through the lumped ``clk`` pin than flat timing's does
+through the routed wire. The model step measures it on each layout (``flow/clock_drive.tcl``), with the
+constraints' BUFx4 on the pin, by corner and by edge:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Setup
-     - Hold
-     - Early
-     - Late
-   * - ``bin_`` inputs
-     - 0
-     - 2.7 ps
-     -
-     -
-   * - ``err_`` inputs
+   * - Corner
+     - Early, rise / fall
+     - Late, rise / fall
+   * - slow
+     - +0.71 / +0.91 ps
+     - +1.02 / +1.09 ps
+   * - typical
+     - +0.85 / +1.15 ps
+     - +1.05 / +1.42 ps
+   * - fast
+     - +0.80 / +1.07 ps
+     - +1.04 / +1.41 ps
+
+These are release 3.0's figures, the same in both revisions and both modes within 0.01 ps. The own
+term of a class is the gap to flat timing that the clock term leaves, the largest over both revisions,
+both modes and the three corners of release 3.0's layout (run record 027). It is a fixed number in
+``flow/model_margins.tcl``, and 0 where a kind of table reads worse than flat timing without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tables
+     - Own term
+     - Cause
+   * - hold of ``bin_`` inputs
+     - 3.14 ps
+     - the port wire (``bin_b_data[41]``, slow)
+   * - hold of ``scan_in``
+     - 0.66 ps
+     - the port wire (``scan_in[15]``, slow)
+   * - hold of ``s_axi_`` inputs, shift model
+     - 0.85 ps
+     - the port wire (``s_axi_wdata[10]``, slow)
+   * - setup of ``err_`` inputs
+     - 0.15 ps
+     - the update partition's lumped pin (``err_a_data[26]``, slow)
+   * - early delay of ``scan_out``
+     - 1.30 ps
+     - the lane model's chain-end arc into a lumped load (``scan_out[4]``, slow)
+   * - hold of ``err_``, late delays of ``eq_`` and ``scan_out``
+     - 0.29, 0.18 and 0.11 ps
+     - not traced, and covered by the late clock term on this layout
+
+Setup adds the early clock term to the own term, and hold takes the late one off. An early output delay
+adds the early term and a late one takes off the late term, and both are divided by the die's derate of
+the delay (0.95 early, 1.05 late), because the die derates the margin with the delay. The resets have no
+hold table, because the constraints cut their hold. The model step moved the tables of release 3.0's
+models by these margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tables
+     - Slow
+     - Typical
+     - Fast
+   * - setup of ``bin_``, ``scan_in`` and the shift model's ``s_axi_`` inputs, recovery of ``rst_n``
+       and ``axi_rst_n``
      - 0.8 ps
-     - 0
-     -
-     -
-   * - ``scan_in`` (shift model)
-     - 0.2 ps
      - 0.9 ps
-     -
-     -
-   * - ``rst_n``, ``axi_rst_n``
-     - 0.2 ps
-     -
-     -
-     -
-   * - ``s_axi_`` ports (shift model)
-     - 0.2 ps
+     - 0.9 ps
+   * - setup of ``err_``
+     - 0.9 ps
      - 1.0 ps
-     - 0.2 ps
+     - 1.0 ps
+   * - hold of ``bin_``
+     - 2.2 ps
+     - 2.1 ps
+     - 2.2 ps
+   * - hold of ``err_``, ``scan_in`` and the shift model's ``s_axi_`` inputs
      - 0
-   * - ``eq_`` outputs
-     -
-     -
-     - 0.2 ps
-     - 0.1 ps
-   * - ``scan_out``
-     -
-     -
-     - 1.9 ps
      - 0
-   * - ``axi_clk_out`` (shift model)
-     -
-     -
-     - 0.2 ps
+     - 0
+   * - early delays of ``eq_``, the shift model's ``s_axi_`` outputs and ``axi_clk_out`` rising
+     - 0.8 ps
+     - 0.9 ps
+     - 0.9 ps
+   * - early delay of ``axi_clk_out`` falling, shift model
+     - 1.0 ps
+     - 1.3 ps
+     - 1.2 ps
+   * - early delays of ``scan_out``
+     - 2.2 ps
+     - 2.3 ps
+     - 2.3 ps
+   * - late delays
+     - 0
+     - 0
      - 0
 
-Each margin is the gap of one traced cause to flat timing, the worst of both modes and the three corners,
-rounded up to 0.1 ps. The causes were traced on release 2.0's layout at 0.892 ns (run record 027), and a
-kind of table that read worse than flat timing in every case there carries a margin of 0. The die
-derates an output delay early by 0.95, and its margin with it, so an early margin is its gap divided by
-0.95. The resets have no hold table, because the constraints cut their hold. Every cause lies in how a
-Liberty pin stands for a wire:
+Every cause lies in how a Liberty pin stands for a wire:
 
+- The ``clk`` pin is one lumped capacitance. The die's driver is slower into it than into the wire, and
+  the writer's ramp at the pin then crosses the wire from the ``clk`` port to the first clock buffer, so
+  the clock lands later on the model. Setup and the early output delays read better, hold and the late
+  delays worse. This is the clock term.
 - An input pin is one lumped capacitance, which the writer drives with a ramp, while flat timing drives
   the port wire behind it. On a long port wire the data lands later on the model, so the hold of the
   ``bin_``, ``scan_in`` and ``s_axi_`` inputs reads better.
@@ -325,27 +377,27 @@ Liberty pin stands for a wire:
   their setup reads better.
 - The lane model's clock-to-output arc of a chain end drives the lane's and the top's wire as one lumped
   load, so ``scan_out`` reaches the top's first buffer later and its early delay reads later.
-- The ``clk`` pin is a lumped capacitance as well, so the clock lands slightly later on the model. Setup
-  and the early output delays read better (the resets' recovery, ``eq_``, ``axi_clk_out`` and the setup
-  of the ``s_axi_`` inputs).
 
 The shift model's AXI4-Lite inputs had a gap of another kind. The writer's setup and hold tables of some
-of them read up to 7.8 ps above the worst check that its own session timed for the same pin, edge and
-slews, by the same amount at every slew, and flat timing agreed with the session. The model step
-therefore measures these checks itself, as it already did for the functional model's AXI4-Lite tables.
-After the writer it sweeps ``clk`` and the inputs over the writer's own slews, times each input against
-the pin without budgets or uncertainty, and writes those rows in place of the writer's. The shift
-model's ``s_axi_`` margins above are then added to the measured rows. Why the writer's tables exceed its
-own session's checks was not followed.
+of them read above the worst check that its own session timed for the same pin, edge and slews, by the
+same amount at every slew (up to 7.8 ps on release 2.0's layout), and flat timing agreed with the
+session. The model step therefore measures these checks itself, as it already did for the functional
+model's AXI4-Lite tables. After the writer it sweeps ``clk`` and the inputs over the writer's own slews,
+times each input against the pin without budgets or uncertainty, and writes those rows in place of the
+writer's. On release 3.0's layout the measured rows differ from the writer's by -7.18 to +0.65 ps over
+the three corners. The shift model's ``s_axi_`` margins are then added to the measured rows. Why the
+writer's tables exceed its own session's checks was not followed.
 
-The margins carry no spare. Each covers the worst port, mode and corner of its class on release 2.0's
-layout alone, so a later layout that moves a gap fails ``make model-timing`` on that class.
+Only the clock term is measured on each layout. The own terms carry no spare and cover the worst port,
+mode and corner of their class on release 3.0's layout alone, so a later layout that lengthens a port
+wire or moves a partition pin fails ``make model-timing`` on that class.
 
-The table below gives, for each group over both modes, the three corners and both revisions of release
-2.0's layout at 0.892 ns, how close release 2.0's delivered models come to flat timing and how far below
-it they read, as ``make model-timing`` printed them. Those models carried the margins that were fitted
-per class before their causes were traced. No check of them reads better than flat timing, and the
-closest comes within 0.22 ps (setup of ``s_axi_rvalid`` on the functional model).
+The table below gives, for each group over both modes, the three corners and both revisions, how close
+release 3.0's models come to flat timing and how far below it they read, as ``make model-timing``
+printed them. No check reads better than flat timing. The closest come within 0.01 ps (the early delays
+of ``eq_`` and of the shift model's ``s_axi_`` outputs at the typical corner), and the farthest is the
+setup of ``bin_b_data[41]`` at the slow corner, 3.66 ps below flat timing, where the long port wire
+makes the die's data later while the setup margin carries the whole clock term.
 
 .. list-table::
    :header-rows: 1
@@ -354,38 +406,39 @@ closest comes within 0.22 ps (setup of ``s_axi_rvalid`` on the functional model)
      - Least pessimism
      - Largest pessimism
    * - ``bin_`` inputs
-     - 1.05 ps
-     - 4.77 ps
+     - 0.05 ps
+     - 3.66 ps
    * - ``err_`` inputs
-     - 1.09 ps
-     - 2.57 ps
+     - 0.03 ps
+     - 1.30 ps
    * - ``eq_`` outputs
-     - 0.93 ps
-     - 2.34 ps
+     - 0.01 ps
+     - 1.80 ps
    * - ``scan_in`` (shift model)
-     - 0.58 ps
-     - 2.77 ps
+     - 0.09 ps
+     - 1.04 ps
    * - ``scan_out``
-     - 1.09 ps
-     - 3.85 ps
+     - 0.08 ps
+     - 3.28 ps
    * - ``rst_n``, ``axi_rst_n``
-     - 1.70 ps
-     - 1.76 ps
+     - 0.13 ps
+     - 0.21 ps
    * - ``s_axi_`` inputs, shift model
-     - 0.48 ps
-     - 9.60 ps
+     - 0.10 ps
+     - 1.69 ps
    * - ``s_axi_`` outputs, shift model
-     - 1.07 ps
-     - 2.18 ps
+     - 0.01 ps
+     - 1.81 ps
    * - ``axi_clk_out`` (shift model)
-     - 1.18 ps
-     - 1.58 ps
+     - 0.04 ps
+     - 1.66 ps
    * - ``s_axi_`` ports, functional model
-     - 0.22 ps
-     - 2.68 ps
+     - 0.06 ps
+     - 1.80 ps
 
-Two groups of release 2.0's models, the ``bin_`` inputs and the shift model's ``s_axi_`` inputs, read
-more than 4 ps worse than flat timing, so ``make model-timing`` fails on those models.
+Release 2.0's models, whose margins were fitted per class before their causes were traced, read up to
+9.60 ps below flat timing (the shift model's ``s_axi_arvalid``), and ``make model-timing`` fails on them
+under the common bound of 4 ps (run record 027).
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -404,19 +457,21 @@ like the other arcs.
 
 The margins of the models were measured with the constraints' BUFx4 on every input, ``clk`` included.
 Your driver sees a model pin as one lumped capacitance, while flat timing drives the wires behind it.
-With BUFx4 on the 0.833 ns layout the die's clock reaches the registers 0.71 to 1.42 ps later than flat
+With BUFx4 on release 3.0's layout the die's clock reaches the registers 0.71 to 1.42 ps later than flat
 timing's, because the writer's ramp crosses the wire from the ``clk`` port to the first clock buffer. The
 model step measures that term with BUFx4 and builds the setup, hold and output delay margins on it. The
 model writer's tables read the hold of a ``bin_`` input up to 3.1 ps better than flat timing before the
 clock term. A weaker driver widens both, so give the ports more margin if yours is weaker than BUFx4.
 
-Release 2.0's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 519 ps at the
-slow corner for an ideal rising edge. It runs to the AXI4-Lite registers, which ``clk`` reaches through
-the divider, the clock mux and the divided clock's own tree. In a flat timing session of release 2.0's
-layout without derates, the core clock reached the divider at 298 to 309 ps, the divided clock's root
-at 426 to 443 ps and the AXI4-Lite registers at 504 to 529 ps. The core clock's registers see the much
-shorter insertion delay given in the Clocks section, and your tree must be balanced to that figure, not
-to the model's. Your AXI4-Lite master is clocked from ``axi_clk_out``, whose own arc is described above.
+Release 3.0's Liberty models give a clock tree path from ``clk`` (max_clock_tree_path) of 449 ps at the
+slow corner for an ideal rising edge (519 ps in release 2.0). It runs to the AXI4-Lite registers, which
+``clk`` reaches through the divider, the clock mux and the divided clock's own tree. Sign-off's timing
+of release 3.0's top puts the mean clock arrival of the AXI4-Lite port registers at 465 ps at the slow
+corner. In a flat timing session of release 2.0's layout without derates, the core clock reached the
+divider at 298 to 309 ps, the divided clock's root at 426 to 443 ps and the AXI4-Lite registers at 504
+to 529 ps. That session was not repeated on release 3.0's layout. The core clock's registers see the
+much shorter insertion delay given in the Clocks section, and your tree must be balanced to that
+figure, not to the model's. Your AXI4-Lite master is clocked from ``axi_clk_out``, whose own arc is described above.
 
 The output delays against ``axi_clk_out`` are flat timing's derated delays, divided by the cluster's
 derates (1.05 late, 0.95 early). Your derates scale each delay as one piece, while flat timing derates
@@ -426,16 +481,16 @@ scales the whole delay but not the pin's branch, and then reads the outputs bett
 the same derate, by about 0.28 ps for each added percent at the slow corner of release 2.0's layout (the
 branch from the last buffer shared with the registers is 28 ps there).
 
-Every AXI4-Lite table of the functional model carries a margin of 0.1 ps against flat timing, and the
+Every AXI4-Lite table of the functional model carries a margin of 0.2 ps against flat timing, and the
 inputs' hold tables carry 1.3 ps. The model step times the top on the partitions' models, whose clock
 pins load the tree as lumped capacitances, and the die's clock lands later on the lumped ``clk`` pin.
-On release 2.0's layout the two together read the tables up to 0.08 ps better than flat timing (setup of
-``s_axi_rvalid``, slow corner). An input pin is one lumped capacitance to your timer, which puts a ramp
-from your driver on it. Flat timing drives the wires behind the pin from the driver itself, and with the
-BUFx4 of the cluster's constraints read an input's hold up to 1.20 ps worse than the model without its
-margin (``s_axi_wdata[8]``, slow corner, release 2.0's layout). On release 2.0's models the same effect
-left the setup up to 2.68 ps worse than flat timing. ``make model-timing`` checks the margins with that
-driver only.
+On release 3.0's layout the two together read the setup of ``s_axi_rvalid`` 0.15 ps better than flat
+timing without the margin (slow corner, run record 027). An input pin is one lumped capacitance to your
+timer, which puts a ramp from your driver on it. Flat timing drives the wires behind the pin from the
+driver itself, and with the BUFx4 of the cluster's constraints read an input's hold up to 1.20 ps worse
+than the model without its margin (``s_axi_wdata[8]``, slow corner, release 2.0's layout). Release 3.0's
+functional models read the AXI4-Lite checks at most 1.80 ps worse than flat timing (setup of
+``s_axi_wdata[10]``, slow corner). ``make model-timing`` checks the margins with that driver only.
 
 The AXI4-Lite tables cover a ``clk`` slew of 0 to 160 ps, 2.88 to 92.16 fF on ``axi_clk_out``, input
 slews of 0 to 160 ps and output loads of 2.88 to 92.16 fF. The die-level run reads the early output
@@ -465,7 +520,7 @@ The cluster takes one clock and forwards a divided copy of it to your AXI4-Lite 
      - ``clk``
      - 1.2 GHz (0.833 ns)
      - your core clock. The cluster builds its own tree from this pin, within 100 ps of skew over all its
-       levels (39.3 ps measured flat at the slow corner in release 2.0).
+       levels (51.6 ps measured flat at the slow corner in release 3.0).
    * - ``axi_clk_out``
      - ``axi_clk``
      - 600.2 MHz (1.666 ns)
@@ -476,11 +531,16 @@ The cluster takes one clock and forwards a divided copy of it to your AXI4-Lite 
      - 100 MHz
      - your tester's shift clock, with ``scan_mode`` and ``scan_en`` at 1
 
-In release 2.0's layout at the slow corner, the clock reaches the cluster's registers 268 to 354 ps after
-``clk`` for an ideal edge at the pin, early and late with the cluster's derates. The top's own registers
-see it at 283 to 348 ps. The partitions' registers see it at 122 to 143 ps on their ``clk`` pins plus 144
-to 212 ps in their own trees, and they hold both ends of the range. Your clock tree must allow for that
-insertion delay.
+In release 3.0's flat timing at the slow corner, the clock reaches the clock pins of the cluster's
+registers and register files 238 to 342 ps after a rising edge at ``clk``, early and late with the
+cluster's derates, and 249 to 358 ps after a falling one. For a rising edge the earliest is the AXI
+clock divider and the latest a park register file. The core skew of 51.6 ps is the spread of the
+registers' mean clock arrival, from 254 ps at the divider to 306 ps at a bin input register. Sign-off
+of each level puts the mean arrival at its port registers at 296 ps in the top, and at 180 ps in the
+lane and 177 ps in the update partition from their own ``clk`` pins. The split of the range between the
+top and the partitions was measured on release 2.0's layout only. There the top's own registers saw the
+clock at 283 to 348 ps, and the partitions' registers at 122 to 143 ps on their ``clk`` pins plus 144 to
+212 ps in their own trees. Your clock tree must allow for that insertion delay.
 
 ``axi_clk_out`` runs whenever ``clk`` runs and either reset is high. While ``rst_n`` and ``axi_rst_n``
 are both low it stops high, and it restarts a few ``clk`` cycles after either reset is released. Its
@@ -544,33 +604,33 @@ of your own grid above M7 comes on top of both.
      - Static IR drop (limit 1.5%)
    * - lane partition
      - 4
-     - 26.6 mW
-     - 106.4 mW (66.6%)
+     - 27.6 mW
+     - 110.4 mW (66.5%)
      - 10 mW
-     - 0.65%
+     - 0.67%
    * - update partition
      - 1
-     - 26.6 mW
-     - 26.6 mW (16.7%)
+     - 27.5 mW
+     - 27.5 mW (16.5%)
      - 15 mW
-     - 0.75%
+     - 0.56%
    * - top level, own cells
      - 1
-     - 26.7 mW
-     - 26.7 mW (16.7%)
+     - 28.2 mW
+     - 28.2 mW (17.0%)
      - 6 mW
-     - 1.23%
+     - 1.29%
    * - cluster
      -
      -
-     - 159.7 mW
+     - 166.1 mW
      - 61 mW
-     - at most 1.98% (update and top)
+     - at most 1.96% (lane and top)
 
-The figures are release 2.0's at 1.12 GHz, from its sign-off (run record 026), with the power at TT on
-the sustained workload. Revision B's top draws 0.14 mW more.
+The figures are release 3.0's at 1.2 GHz, from its sign-off runs (run record 029), with the power at TT on
+the sustained workload. Revision B's top draws 0.15 mW more.
 The top's sign-off counts each partition copy with the power of its own run, and the top's own share is
-the cluster's 159.7 mW less those. A register file's power is the kit view's pin energies at the
+the cluster's 166.1 mW less those. A register file's power is the kit view's pin energies at the
 workload's activity plus the fixed figure in the table, and neither is a measurement. The view charges
 its clock pins on every edge, so the clock gates in front of the register files' ports (see the
 specification's memories section) saved 93 mW at 1.06 GHz in release 1.2. A real register file draws less on a
@@ -583,9 +643,11 @@ Process monitor keep-out
 The keep-out for your process monitor is a 30 x 30 um square from (160.336, 40) to (190.336, 70) in the
 cluster's coordinates, 10 um east of the die's center line in the south half. It holds no cells of the
 cluster and no wires on M1 to M5, and the LEF abstract leaves it open on those layers and the implant
-layers. In release 2.0 the cluster routes 123 signal nets over it on M6 and M7, among them the pair
+layers. In release 2.0 the cluster routed 123 signal nets over it on M6 and M7, among them the pair
 buses to ``u_lane1`` and ``u_lane3`` and the grant bus to ``u_lane1``, and its supply straps cross it on
-both layers.
+both layers. In release 3.0 the routed floorplan check found no cell of the cluster inside it, no wire,
+via, supply or port shape on M1 to M5, and none on M6 and M7 in the opening. That check does not count
+the nets that cross above, so their number is not given for release 3.0.
 
 Inside the keep-out, an opening from (166.336, 46) to (175.336, 55) is free on M6 and M7 for the
 monitor's own signals and supply, so that they can reach your routing and grid above M7. The abstract
@@ -666,5 +728,5 @@ Every flop except the reset synchronizers is a scan flop, and every clock gate's
 chains, so the 15 partition chains continue 15 of the top's chains and the top's own flops head every
 chain and make up the 16th. In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) the AXI clock domain
 shifts on ``clk`` too, at 100 MHz. The chains are stitched in layout, so the RTL ties ``scan_out`` to 0,
-and the final netlists hold the stitched chains. In release 2.0, chains 0 to 14 are 1,180 flops long and
-chain 15 is 1,176, so a full load takes 1,180 shift cycles (11.8 us at 100 MHz).
+and the final netlists hold the stitched chains. In release 3.0, as in release 2.0, chains 0 to 14 are
+1,180 flops long and chain 15 is 1,176, so a full load takes 1,180 shift cycles (11.8 us at 100 MHz).

@@ -10,6 +10,7 @@ at a fixed count. The release run record of each release gives its full figures.
 ======= ======= =================== ================ ===================
 Release Commit  Core clock          Release run      Other run records
 ======= ======= =================== ================ ===================
+3.0     307536a 1.2 GHz (0.833 ns)  run record 029   027, 028
 2.0     42d157d 1.12 GHz (0.892 ns) run record 026   025
 1.2     6859bbb 1.06 GHz (0.943 ns) run record 024   021 to 023
 1.1     94f8c3e 1.06 GHz (0.943 ns) run record 020   019
@@ -24,6 +25,116 @@ wait rule as an ECO on revision A's routed top (``eco/``), with the same partiti
 clock tree. From release 1.1 on it is a metal-only change that rewires spare cells of revision A and
 adds, removes, moves or resizes no cell, filler or tap, so both revisions share their base layers and
 the choice between them can be made as late as the metal masks.
+
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 307536a, the 1.2 GHz grade: a core period of 0.833 ns at SS, 0.63 V, 100 C with
+5% OCV and 30 ps setup uncertainty, with the same function, outline, pins and register files as release
+2.0. The RTL is unchanged. From a clean clone of that commit, ``make -j2 signoff NUM_CORES=4
+SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with the release bars on all four configurations (29, 29, 30 and
+31 checks), each of which holds a goal of a core period of at most 0.833 ns, and every check that ``make
+signoff`` adds passed, ``make model-timing`` on both revisions among them, in 40 minutes (run record 029).
+Before it, the ``--record`` runs of the same design renewed ``runs/signoff.csv``; their ``make signoff`` read
+cluster models written before the model step measured the clock term, and its model timing failed on them
+(up to 0.92 ps optimistic) while every other check passed. The release run's final DEFs are byte-identical
+to the record runs', so the figures below hold for both. Run record 028 gives the measurement at the new
+period, and run record 027 the model margins.
+
+The new grade needed no change to the design. Synthesis and repair against the shorter period took back
+the 59 ps, and no lever of the plan (threshold flavors, placement, useful skew or RTL) was taken. The
+flow and the checks changed as follows:
+
+- The core period has one source, ``constraints/clock.sdc``. Every functional SDC and the top's shift SDC
+  source it, the flow's and the model step's copies of the constraints take it in, and ``make
+  period-source`` checks that the design files and every SDC agree with it.
+- Revision A holds the nets that revision B's change cuts, taps or lifts on M2 and M3, the ECO's top
+  layer, in global and detailed routing and in the routed repair. Both revisions pick these nets with
+  ``flow/eco_select.tcl``. Revision B now takes away no wire above M3 and changes 4 masks instead of 12.
+- ``make checks`` compares every signal pin of each level's final DEF with the level's pin plan, and
+  ``make pin-plans-fault`` shows that the comparison fails on a lane DEF with ``clk`` moved one track.
+- Flat timing gives the AXI4-Lite inputs and outputs and the ``eq_`` outputs classes of their own.
+- Each model margin follows the cause of its class's gap to flat timing. The model step measures the
+  shift model's AXI4-Lite input checks in place of the writer's tables, and it measures the clock term,
+  the die's later clock on the lumped ``clk`` pin, on each layout. Every margin is that term plus its
+  class's own term, and every port group is held to the common pessimism bound of 4 ps.
+- The outline step keeps the released partition height of 84.24 um (``PARTITION_HEIGHT``). The larger
+  netlists would have rounded it to 86.40 um, which changed the die and left the update partition's
+  north pins without access at the top.
+- The README was shortened, and the release history moved to this document.
+
+Release 3.0 also carries the fixes for the findings of the release 2.0 review (design review, rows 44 to
+48), for the faults that the review of the 1.2 GHz plan found (rows 49 to 54) and the checks of the new
+grade (rows 55 to 57).
+
+Revision B's ECO rewires spare cells only. It reroutes 49 signal nets on M1 to M3 with 0 cells added,
+moved, removed or resized, and changes 4 masks (V1, M2, V2 and M3). Its M1 statements change only where
+the mask stays the same. Its changed registers read +22.8 ps of setup in flat timing, and the
+dispatcher's class +48.4 ps, against +50.7 ps in revision A.
+
+================================= ============================== ==============================
+Figure                            Release 2.0, 0.892 ns          Release 3.0, 0.833 ns
+================================= ============================== ==============================
+setup slack, lane / update / top  +14.3 / +21.4 / +34.8 ps       +21.0 / +3.5 / +15.0 ps
+                                  (revision B's top +35.0 ps)    (revision B's top +15.0 ps)
+hold slack, lane / update / top   +9.8 / +10.2 / +10.9 ps        +10.1 / +11.7 / +7.7 ps
+                                  (revision B's top +11.0 ps)    (revision B's top +7.7 ps)
+flat timing setup / hold          +9.9 / +10.8 ps                +19.2 / +7.4 ps
+flat core skew, slow corner       39.3 ps                        51.6 ps
+synthesized cells, lane / update  15,467 / 15,741 / 9,005        15,781 / 16,134 / 8,941
+/ top (die)                       (86,614)                       (88,199)
+synthesized cell area, lane /     2,342.9 / 2,384.0 / 1,363.7    2,364.3 / 2,410.7 / 1,362.8
+update / top                      um2                            um2
+placed cells, lane / update /     19,922 / 19,993 / 19,137       19,886 / 20,862 / 18,801
+top (die)                         (118,818)                      (119,207)
+placed cell area, lane / update   2,940 / 2,964 / 2,414 um2      2,942 / 3,036 / 2,402 um2
+/ top
+SLVT share of the routed cells    10.0%                          11.0% (lane 12.2%, update
+                                                                 10.3%, top 6.3%)
+static IR drop, lane / update /   0.65 / 0.75 / 1.23%            0.67 / 0.56 / 1.29%
+top
+power, lane / update / top's own  26.6 / 26.6 / 26.7 mW          27.6 / 27.5 / 28.2 mW
+cells
+power, cluster                    159.7 mW (revision B 159.9)    166.1 mW (revision B 166.2)
+revision B: nets rerouted, masks  48 nets, 12 masks (V1 to M7)   49 nets, 4 masks (V1, M2, V2,
+changed                                                          M3)
+models against flat timing,       -0.22 / +9.60 ps, with wider   -0.01 / +3.66 ps, one bound
+largest optimism / pessimism      bounds for four groups         of 4 ps
+================================= ============================== ==============================
+
+Synthesis against the shorter period added 314 cells to each lane and 393 to the update partition and
+took 64 from the top, 1,585 over the die, with more LVT and SLVT cells in the partitions (synthesized
+SLVT cells: lane 1,782 to 2,151, update 1,816 to 2,039, top 134 to 183). After placement and repair
+each lane holds 36 cells fewer, the update partition 869 more and the top 336 fewer, 389 more over the
+die. The lane's setup rose by 6.7 ps and the top's fell by 19.8 ps. The update partition's fell by
+17.9 ps to +3.5 ps, the smallest margin of the release, on an ``err_b_data`` input behind the hold
+buffers that the port's least delay needs. Flat setup rose by 9.3 ps on the update partition's complex
+products, and flat hold fell by 3.4 ps to +7.4 ps on the scan hop from the AXI clock divider. The core
+skew grew from 39.3 to 51.6 ps, within the limit of 100 ps.
+
+Sign-off's power at TT on the sustained workload, with ``make power-flavors`` against release 2.0's
+sign-off folders (``POWER_FLAVORS_BEFORE``) splitting the cluster's figure by threshold flavor:
+
+========================= ========== ========== ========= ======================
+Part of the cluster       2.0        3.0        change    clock rate alone
+========================= ========== ========== ========= ======================
+RVT cells                 28.53 mW   29.27 mW   +0.74 mW  +2.02 mW
+LVT cells                 20.75 mW   22.39 mW   +1.64 mW  +1.47 mW
+SLVT cells                5.32 mW    6.37 mW    +1.05 mW  +0.38 mW
+register files, pins      44.12 mW   47.04 mW   +2.92 mW
+register files, fixed     61.00 mW   61.00 mW   0         0
+cluster, revision A       159.73 mW  166.08 mW  +6.35 mW
+cluster, revision B       159.86 mW  166.23 mW  +6.36 mW
+========================= ========== ========== ========= ======================
+
+The clock rate alone raises the dynamic power of release 2.0's activity by a factor of 0.892 / 0.833 =
+1.0708. On the 54.60 mW of the logic cells that gives +3.87 mW, and the cells added 3.43 mW, so the new
+netlists and their threshold mix net about -0.44 mW. The SLVT cells come out about 0.67 mW and the LVT
+cells 0.17 mW above the rate, with 1,158 more SLVT cells (13,060) and 3,346 more LVT cells (31,923), and
+the RVT cells about 1.28 mW below it, with 4,115 fewer (74,224). The register files' pin power rose with
+the rate (+2.91 mW on their 41.16 mW of dynamic power). Both tops meet their goal of at most 222.3 mW,
+and revision B draws 0.15 mW more than revision A.
 
 
 Release 2.0
@@ -104,38 +215,42 @@ four NOR3x1 cells and removed tie cells and tie buffers, so it needed base layer
 Figures by release
 ------------------
 
-The main figures of each release run come from run records 018, 020, 024 and 026. Setup is at SS and
-hold at FF on the routed levels, and each level's figure is given as lane / update / top. Revision B's
-figure follows in parentheses where it differs from revision A's.
+The main figures of each release run come from run records 018, 020, 024 and 026, and those of release
+3.0 from the release run of 307536a (run record 029). Setup is at
+SS and hold at FF on the routed levels, and each level's figure is given as lane / update / top.
+Revision B's figure follows in parentheses where it differs from revision A's.
 
-======================= ================== ================== ================== ==================
-Figure                  1.0                1.1                1.2                2.0
-======================= ================== ================== ================== ==================
-setup slack (ps)        +24.7 / +28.0 /    +24.7 / +28.0 /    +24.4 / +23.2 /    +14.3 / +21.4 /
-                        +46.8 (B +46.7)    +37.2              +56.5              +34.8 (B +35.0)
-hold slack (ps)         +6.1 / +14.3 /     +6.1 / +14.3 /     +9.0 / +10.6 /     +9.8 / +10.2 /
-                        +6.1               +11.5              +10.9              +10.9 (B +11.0)
-flat setup / hold (ps)  +18.3 / +8.7       +18.3 / +11.1      +17.7 / +10.3      +9.9 / +10.8
+======================= ================== ================== ================== ================== ==================
+Figure                  1.0                1.1                1.2                2.0                3.0
+======================= ================== ================== ================== ================== ==================
+setup slack (ps)        +24.7 / +28.0 /    +24.7 / +28.0 /    +24.4 / +23.2 /    +14.3 / +21.4 /    +21.0 / +3.5 /
+                        +46.8 (B +46.7)    +37.2              +56.5              +34.8 (B +35.0)    +15.0
+hold slack (ps)         +6.1 / +14.3 /     +6.1 / +14.3 /     +9.0 / +10.6 /     +9.8 / +10.2 /     +10.1 / +11.7 /
+                        +6.1               +11.5              +10.9              +10.9 (B +11.0)    +7.7
+flat setup / hold (ps)  +18.3 / +8.7       +18.3 / +11.1      +17.7 / +10.3      +9.9 / +10.8       +19.2 / +7.4
                         (B hold +7.8)
-flat core skew (ps)     37.1               40.7               40.9               39.3
-placed cells            116,667            117,074            117,791            118,818
-SLVT share              10.7%              10.5%              10.5%              10.0%
-static IR drop (%)      1.34 / 0.87 /      1.34 / 0.87 /      0.64 / 0.71 /      0.65 / 0.75 /
-                        1.19               1.19               1.27               1.23
-cluster power (mW)      246.7 (B 246.9)    247.0 (B 247.1)    153.8 (B 154.0)    159.7 (B 159.9)
-revision B's masks      not metal-only     12 (V1 to M7)      10 (V1 to M6)      12 (V1 to M7)
-======================= ================== ================== ================== ==================
+flat core skew (ps)     37.1               40.7               40.9               39.3               51.6
+placed cells            116,667            117,074            117,791            118,818            119,207
+SLVT share              10.7%              10.5%              10.5%              10.0%              11.0%
+static IR drop (%)      1.34 / 0.87 /      1.34 / 0.87 /      0.64 / 0.71 /      0.65 / 0.75 /      0.67 / 0.56 /
+                        1.19               1.19               1.27               1.23               1.29
+cluster power (mW)      246.7 (B 246.9)    247.0 (B 247.1)    153.8 (B 154.0)    159.7 (B 159.9)    166.1 (B 166.2)
+revision B's masks      not metal-only     12 (V1 to M7)      10 (V1 to M6)      12 (V1 to M7)      4 (V1 to M3)
+======================= ================== ================== ================== ================== ==================
 
 Sign-off's power at TT on the sustained workload, by level:
 
-====================== ================= ================= ================= =================
-Level                  1.1, 1.06 GHz     1.2, 1.06 GHz     2.0, revision A   2.0, revision B
-====================== ================= ================= ================= =================
-each lane partition    43.1 mW           25.6 mW           26.6 mW           the same
+====================== ================= ================= ================= ================= =================
+Level                  1.1, 1.06 GHz     1.2, 1.06 GHz     2.0, revision A   2.0, revision B   3.0, 1.2 GHz
+====================== ================= ================= ================= ================= =================
+each lane partition    43.1 mW           25.6 mW           26.6 mW           the same          27.6 mW
                                                                              partitions
-update partition       49.1 mW           26.1 mW           26.6 mW           the same partition
-top level, own cells   25.6 mW           25.5 mW           26.7 mW           26.8 mW
-cluster                247.0 mW          153.8 mW          159.7 mW          159.9 mW
-                       (revision B       (revision B
-                       247.1 mW)         154.0 mW)
-====================== ================= ================= ================= =================
+update partition       49.1 mW           26.1 mW           26.6 mW           the same          27.5 mW
+                                                                             partition
+top level, own cells   25.6 mW           25.5 mW           26.7 mW           26.8 mW           28.2 mW
+                                                                                               (revision B
+                                                                                               28.4 mW)
+cluster                247.0 mW          153.8 mW          159.7 mW          159.9 mW          166.1 mW
+                       (revision B       (revision B                                           (revision B
+                       247.1 mW)         154.0 mW)                                             166.2 mW)
+====================== ================= ================= ================= ================= =================

@@ -4,9 +4,9 @@ WLEQ cluster specification
 The WLEQ cluster equalizes 128 bin pairs of one digital subcarrier slice in an 800G coherent receiver.
 Receiver IQ imbalance and skew leak each subcarrier into its mirror image, so every frequency bin is
 equalized together with its mirror bin. The cluster is built in ASAP7 for 1.2 GHz, a core period of
-0.833 ns, at the slow corner (SS, 0.63 V, 100 C). Release 3.0 claims that grade if its sign-off passes.
-Release 2.0 was built for 1.12 GHz (0.892 ns), and the releases up to 1.2 for 1.06 GHz (0.943 ns), with
-the same function, cycle for cycle. The receiver's DSP holds 64 of these clusters.
+0.833 ns, at the slow corner (SS, 0.63 V, 100 C), the grade of release 3.0 (commit 307536a). Release
+2.0 was built for 1.12 GHz (0.892 ns), and the releases up to 1.2 for 1.06 GHz (0.943 ns), with the same
+function, cycle for cycle. The receiver's DSP holds 64 of these clusters.
 
 The RTL, the reference model, the testbench and the layout are checked against this specification. You
 will find the ports and registers, and what you see at them when two requests meet, in the interface
@@ -947,8 +947,9 @@ Results
 -------
 
 The first synthesis and the reference model gave the first figures. The figures below come from the
-sign-off of release 2.0 at 0.892 ns from a clean checkout (run record 026) and the project's checks in
-the same run.
+``--record`` sign-off runs of release 3.0 at 0.833 ns (commit 307536a) and the project's checks in the
+same ``make signoff`` run. The release run from a clean checkout repeated them on byte-identical layouts
+(run record 029).
 
 .. list-table::
    :header-rows: 1
@@ -963,25 +964,25 @@ the same run.
    * - uncontended latency
      - 18 cycles
      - 18 (``test=latency``)
-   * - setup and hold, all modes and corners, 0.892 ns
+   * - setup and hold, all modes and corners, 0.833 ns
      - met
-     - setup slack +14.3 ps (lane), +21.4 ps (update), +34.8 ps (top; revision B +35.0 ps); hold slack
-       +9.8, +10.2 and +10.9 ps; flat over all levels +9.9 ps setup and +10.8 ps hold
+     - setup slack +21.0 ps (lane), +3.5 ps (update), +15.0 ps (top, and in revision B); hold slack
+       +10.1, +11.7 and +7.7 ps; flat over all levels +19.2 ps setup and +7.4 ps hold
    * - core skew, flat
      - 100 ps
-     - 39.3 ps
+     - 51.6 ps
    * - static IR drop, top and partition
      - 1.5% each
-     - top 1.23%, lane 0.65%, update 0.75%
+     - top 1.29%, lane 0.67%, update 0.56%
    * - SLVT share
      - 32%
-     - 10.0% of the routed cells
+     - 11.0% of the routed cells
    * - cells (cluster)
      - 111,000 planned
-     - 86,614 after synthesis and 118,818 placed, spares included
-   * - power, sustained workload at TT, 1.12 GHz
+     - 88,199 after synthesis and 119,207 placed, spares included
+   * - power, sustained workload at TT, 1.2 GHz
      - 222.3 mW (release target)
-     - 159.7 mW in revision A and 159.9 mW in revision B
+     - 166.1 mW in revision A and 166.2 mW in revision B
    * - park overwrite margin
      - at least 2 cycles
      - 7 cycles in revision A and 4 in revision B in the reference model's schedule run; at least 4

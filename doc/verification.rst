@@ -273,7 +273,8 @@ Target          Figure                    Check
                                           setup and hold path of each path class at each corner
                                           (the lanes' tap sum and filter, the update partition's
                                           products, power and error-bin inputs, revision B's
-                                          changed registers, the dispatcher). Before routing it
+                                          changed registers, the dispatcher, the AXI4-Lite inputs
+                                          and outputs and the ``eq_`` outputs). Before routing it
                                           uses estimated parasitics and ideal clocks, and fails.
 ``slvt-share``  ``slvt_share_pct``        SLVT cells over all standard cells except taps, fillers and
                                           decaps, each lane counted four times, at most 32%.
@@ -294,8 +295,9 @@ spare-cell script now clocks.
 
 The pin check compares in database units, so a pin must sit exactly where its plan puts it. It cannot
 run, and fails, on a missing DEF or plan, on any line of the DEF's PINS section or of the plan that it
-cannot read, on a pin count that differs from the PINS line, and on an empty PINS section or plan. On
-release 2.0's build all three levels passed (374, 413 and 455 pins), and so did revision B's top.
+cannot read, on a pin count that differs from the PINS line, and on an empty PINS section or plan. In
+release 3.0's ``make signoff`` run all three levels passed (374, 413 and 455 pins), and so did revision
+B's top.
 ``make pin-plans-fault`` copies the lane's final DEF to the checks folder, moves ``clk`` one M4 track
 south there (``tests/cases/pin_moved_clk.patch``), and passes only if the check fails on that copy
 with ``clk`` as its one mismatch:
@@ -321,36 +323,41 @@ flat from the same views, and fails where a model reads any setup or hold check 
 better than flat timing or more than 4 ps worse. The bound of 4 ps holds for every port group. It prints
 the worst optimism and pessimism of each port group for each mode and corner, and ends with one line.
 
-Each margin of the models is now set from the cause of its class's gap to flat timing, as the
-integration notes give, and the model step measures the shift model's AXI4-Lite input checks again in
-place of the model writer's tables. Both were derived on release 2.0's layout at 0.892 ns (run record
-027). With release 2.0's delivered models, which carried margins fitted per class and wider bounds for
-four groups, the target ended on that layout with:
+Each margin of the models is set from the cause of its class's gap to flat timing, as the integration
+notes give. The model step measures the shift model's AXI4-Lite input checks again in place of the model
+writer's tables, and it measures the clock term, the die's later clock on the lumped ``clk`` pin, on
+each layout. The own term of each class is a fixed number from release 3.0's layout (run record 027).
+With release 3.0's models the target ended on revision A, and then on revision B
+(``MODEL_TIMING_REVISION=revision_b``), with:
 
 .. code-block:: text
 
-  PASS model_timing: worst_slack_ps 0.5 checks 10080 ports 843 largest_optimism_ps -0.22 largest_pessimism_ps +9.60 (rounding 0.01, pessimism bound 4.0, bin in 6.0, scan out 5.5, shift AW in 11.0, shift W in 11.0, shift AR in 11.0; 73 s)
+  PASS model_timing: worst_slack_ps 10.0 checks 10080 ports 843 largest_optimism_ps -0.01 largest_pessimism_ps +3.66 (rounding 0.01, pessimism bound 4.0; 29 s)
+  PASS model_timing: worst_slack_ps 10.0 checks 10080 ports 843 largest_optimism_ps -0.01 largest_pessimism_ps +3.66 (rounding 0.01, pessimism bound 4.0; 33 s)
 
-That is release 2.0's layout at 0.892 ns, and revision B gives the same figures. The worst slack is the
-shift-mode hold of ``axi_clk_out`` at the fast corner, which the target's flat session reads at +1.8 ps
-against the registers' mean clock arrival and sign-off's own timing does not name among its worst.
+The worst slack is the shift model's ``axi_clk_out`` at the fast corner, 10.0 ps on the model against
+10.2 ps flat. The closest checks come within 0.01 ps, the early delays of ``eq_`` and of the shift
+model's ``s_axi_`` outputs at the typical corner. The largest pessimism is the setup of
+``bin_b_data[41]`` at the slow corner, where the die's later data reads 3.66 ps worse than flat timing.
+Only the clock term follows the layout, so a later layout that moves a class's own gap fails the target
+on that class.
 
-Under the common bound the target fails on those models, as it should:
+The same ``make signoff`` run timed models written before the model step measured the clock term, and
+the target failed on both revisions, as it should:
+
+.. code-block:: text
+
+  FAIL model_timing: worst_slack_ps 10.2 checks 10080 ports 843 largest_optimism_ps +0.92 largest_pessimism_ps +3.66 (rounding 0.01, pessimism bound 4.0; 27 s)
+
+Its worst check was the shift model's hold of ``axi_clk_out`` falling at the typical corner, 0.92 ps
+better on the model. Those models carried the own terms of release 2.0's layout as fixed margins.
+Release 2.0's delivered models, which carried margins fitted per class and wider bounds for four
+groups, were not timed again on release 3.0's layout. On their own layout they read up to 9.60 ps worse
+than flat timing and fail under the common bound (run record 027):
 
 .. code-block:: text
 
   shift slow: s_axi_arvalid setup rise -9.60 ps on the model, pessimistic beyond 4.0
-
-Revision A's models, rebuilt on the same layout with the margins from their causes and the measured
-shift checks, passed:
-
-.. code-block:: text
-
-  PASS model_timing: worst_slack_ps 1.7 checks 10080 ports 843 largest_optimism_ps -0.01 largest_pessimism_ps +3.07 (rounding 0.01, pessimism bound 4.0; 29 s)
-
-Their largest pessimism is the setup of ``bin_b_data[4]``, where the die's later data reads 3.07 ps worse
-than flat timing. Revision B's models were not rebuilt for that run. The margins carry no spare, so a
-later layout that moves a gap fails the target on that class.
 
 Run on a copy of revision A's views with release 1.2's models, which carry no margins outside the
 functional AXI4-Lite tables, the same target failed on 4,157 checks, the worst being the hold of ``bin_b_data[37]`` at the slow corner, 2.57 ps better
@@ -458,13 +465,16 @@ Verilator, where the four-state checks of idle ``eq_`` outputs cannot see an unk
 wait counter of revision B is checked against the pending cycles only through the starvation run's wait
 bound. The partitions' design files list every file that their benches need, and ``make sim-lists`` (in
 CI) elaborates each level and its bench from its lists alone in the four-state simulator, but runs no
-test there. The models' margins are checked with the constraints' BUFx4 driver on every input only.
-They come from the worst port of each class on release 2.0's layout at 0.892 ns, traced mostly at one
-corner, and carry no spare. Why the model writer's AXI4-Lite input tables exceed its own session's checks
-was not followed. The gaps of ``err_`` and ``scan_out`` were traced to the partition's pin and its wire,
-not into the partition models, and those of ``eq_``, the resets, ``axi_clk_out`` and the ``s_axi_``
-output delays, each within 0.14 ps, were put down to the clock pin from their size and sign alone. The
-sweep check allows a write in the first cycle of a reset, where a
+test there. The models' margins are checked with the constraints' BUFx4 driver on every input only,
+and the clock term that the model step measures assumes that driver on ``clk``. Only the clock term is
+measured on each layout. The own term of each class is a fixed number from the worst port of the class
+on release 3.0's layout, without spare, so a layout that lengthens a port wire or moves a partition pin
+fails ``make model-timing`` on that class. Why the model writer's AXI4-Lite input tables exceed its own
+session's checks was not followed. The gaps of ``err_`` and ``scan_out`` were traced to the partition's
+pin and its wire, not into the partition models, and the own terms of the hold of ``err_`` and of the
+late delays of ``eq_`` and ``scan_out`` (0.29, 0.18 and 0.11 ps) were not traced at all, since the late
+clock term covers them on this layout. The clock drive step's stops FLW-0992, FLW-0994 and FLW-0995
+were not seen to fire. The sweep check allows a write in the first cycle of a reset, where a
 pair in the pipeline's last stage may still write, so a fault that writes only in that cycle would pass.
 The register files' clock gates are not observable at the ports, since a gate that is always
 on gives the same reads and writes, so a mutant of sign-off's that held a gate's enable high would

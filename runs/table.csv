@@ -128,3 +128,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 028_speed_grade_measurement,wleq_cluster,cts,6.4,0.0,7.2,not kept,n/a,2082.9
 028_speed_grade_measurement,wleq_cluster,grt,-0.2,-0.2,7.0,0,n/a,2502.1
 028_speed_grade_measurement,wleq_cluster,final,20.4,0.0,7.4,0,0,2502.1
+029_release_3_0,wleq_lane,signoff,21.0,n/a,10.1,0,0,2941.7
+029_release_3_0,wleq_update,signoff,3.5,n/a,11.7,0,0,3036.2
+029_release_3_0,wleq_cluster,signoff,15.0,n/a,7.7,0,0,2402.2
+029_release_3_0,wleq_cluster-eco,signoff,15.0,n/a,7.7,0,0,2402.2
