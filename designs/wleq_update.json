@@ -16,8 +16,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.833,
-      "target_ns": 0.833
+      "period_ns": 0.769,
+      "target_ns": 0.769
     }
   ],
   "reset": {

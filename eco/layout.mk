@@ -15,15 +15,19 @@ eco_orfs = $(call orfs,wleq_cluster) WORK_HOME=$(eco_home) FLOW_VARIANT=$(ECO_VA
 # is the lowest top that the router keeps to: with M2 it still ran wires on M3.
 ECO_TOP_LAYER ?= M3
 
+# ECO_REPORT=1 states a timing miss of the changed registers and writes every
+# output (measurement and closure runs); unset, the step stops on it.
+ECO_REPORT ?= 0
+
 # Spare cells rewired on a copy of revision A's final database. The patched
 # RTL's netlist is an input so that the change is made again with it.
 $(call eco_stamp,layout): $(call stamp,wleq_cluster,final) $(ECO_SYNTH)/wleq_cluster.v FORCE
-	$(STAGE) $@ $(filter-out FORCE,$^) $(THREADS_KEY) ECO_TOP_LAYER=$(ECO_TOP_LAYER) flow/eco_revb.tcl flow/eco_select.tcl tools/net_layers.tcl -- \
+	$(STAGE) $@ $(filter-out FORCE,$^) $(THREADS_KEY) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_REPORT=$(ECO_REPORT) flow/eco_revb.tcl flow/eco_select.tcl tools/net_layers.tcl -- \
 	  bash -c 'mkdir -p $(eco_results) && \
 	  cp $(call results,wleq_cluster)/6_final.odb $(eco_results)/6_final_reva.odb && \
 	  cp $(call results,wleq_cluster)/6_final.sdc $(eco_results)/6_final_reva.sdc && \
 	  cp $(call results,wleq_cluster)/6_final.sdc $(eco_results)/5_route.sdc && \
-	  $(eco_orfs) ECO_TOP_LAYER=$(ECO_TOP_LAYER) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=5_5_revb'
+	  $(eco_orfs) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_REPORT=$(ECO_REPORT) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=5_5_revb'
 
 # Extraction, final netlist and DEF, then timing at every corner
 $(call eco_stamp,final): $(call eco_stamp,layout) FORCE

@@ -179,8 +179,16 @@ set report $::env(REPORTS_DIR)/5_5_revb.timing.rpt
 report_checks -path_delay max -corner slow -to [get_pins $ends] -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -corner fast -to [get_pins $ends] -format full_clock_expanded -digits 1 >> $report
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
+# ECO_REPORT=1 is the measurement and closure mode: a miss is stated and every
+# output is still written, so that it can be measured and carried. The release
+# build leaves it unset and keeps the stop.
+set report_mode [expr {[info exists ::env(ECO_REPORT)] && $::env(ECO_REPORT) == 1}]
 if {$setup < 0 || $hold < $hold_target} {
-  utl::error FLW 1005 "ECO: the changed registers miss timing, see 5_5_revb.timing.rpt."
+  if {$report_mode} {
+    utl::warn FLW 1011 "ECO: the changed registers miss timing (setup $setup, hold $hold), see 5_5_revb.timing.rpt; ECO_REPORT=1 carries the miss."
+  } else {
+    utl::error FLW 1005 "ECO: the changed registers miss timing, see 5_5_revb.timing.rpt."
+  }
 }
 
 # Count the change against the start, fillers and taps included. A

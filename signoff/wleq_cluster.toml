@@ -103,4 +103,4 @@ max = 222.3
 # Speed grade: the core clock period that the SDC sets
 [[goal]]
 figure = "period_clk_ns"
-max = 0.833
+max = 0.769

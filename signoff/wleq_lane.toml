@@ -181,4 +181,4 @@ reason = "the lane takes the timing and slot of a filter or tap update from its 
 # Speed grade: the core clock period that the SDC sets
 [[goal]]
 figure = "period_clk_ns"
-max = 0.833
+max = 0.769

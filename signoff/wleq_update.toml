@@ -204,4 +204,4 @@ sources.VSS = [
 # Speed grade: the core clock period that the SDC sets
 [[goal]]
 figure = "period_clk_ns"
-max = 0.833
+max = 0.769
