@@ -13,6 +13,10 @@ import levels
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 # The specification's limit on the core clock skew over all levels
 SKEW_LIMIT_PS = 100.0
+ERR_FRAME = re.compile(r"^flat_timing: err_frame corner \S+ latest (\S+) at (\S+) earliest (\S+) at (\S+) "
+                       r"update_mean_clock (\S+) registers \d+ loads \d+ ports latest (\S+) earliest (\S+)", re.M)
+# The update partition's constraints hold the error bins' input delay in these two settings, in ps
+ERR_SETTING = re.compile(r"^set err_input_(max|min) (-?[0-9.]+)\s*$", re.M)
 RESULT = re.compile(r"flat_timing: corner (\S+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) "
                     r"hold_tns (\S+) skew (\S+) registers (\d+)")
 
@@ -61,6 +65,42 @@ def level_inputs(pnr, folder):
     return inputs
 
 
+def err_budget(frames, results):
+    """The update partition's error-bin input delay against the arrivals.
+
+    The latest arrival at SS and the earliest at FF behind the err_ pins, each
+    less the mean clock arrival of the partition's registers at that corner,
+    are the input delays that the partition's own constraints must cover."""
+    sdc = levels.ROOT / "constraints/wleq_update.func.sdc"
+    settings = dict(ERR_SETTING.findall(sdc.read_text()))
+    ok = True
+    if set(settings) != {"max", "min"}:
+        print(f"  err_budget: {sdc} sets no err_input_max and err_input_min")
+        ok = False
+    for corner, side, key in (("slow", "max", "latest"), ("fast", "min", "earliest")):
+        if corner not in results:
+            continue
+        frame = frames.get(corner)
+        if frame is None:
+            print(f"  err_budget: no error-bin arrival measured at the {corner} corner")
+            ok = False
+            continue
+        delay = frame[key] - frame["mean"]
+        bound = float(settings.get(side, "nan"))
+        spare = bound - delay if side == "max" else delay - bound
+        port = frame["port_" + key]
+        print(f"  err_budget: {corner} {key} arrival {frame[key]:.1f} ps at {frame[key + '_pin']}, partition's mean "
+              f"clock {frame['mean']:.1f} ps: input delay {delay:.1f} ps against the constraints' {side} "
+              f"{bound:.1f} ps, {spare:+.1f} ps to spare (at the die's pins {port:.1f} ps, so "
+              f"{port - frame['mean']:+.1f} ps from the clock references and the die's budget, "
+              f"{frame[key] - port:.1f} ps in the top's buffers and wire)")
+        if not spare >= 0:
+            ok = False
+    if not ok:
+        print("  err_budget: the update partition's error-bin budget does not cover the arrivals")
+    return ok
+
+
 def main():
     parser = argparse.ArgumentParser(description="Time all levels flat at every corner")
     parser.add_argument("--corners", nargs="*", default=list(CORNERS))
@@ -88,6 +128,7 @@ def main():
 
         # One session a corner
         results = {}
+        err_frames = {}
         for corner in args.corners:
             log = folder / f"{corner}.log"
             print(f"flat_timing: {corner} corner, log in {log}")
@@ -109,6 +150,18 @@ def main():
                     print(f"  {line}")
             for line in re.findall(r"^flat_timing: (class .*)$", text, re.M):
                 print(f"  {line}")
+            # Every path falls in a class; the timer names any worst path outside them
+            unclassified = re.findall(r"^flat_timing: (unclassified .*)$", text, re.M)
+            for line in unclassified:
+                print(f"  {line}")
+            if unclassified:
+                raise levels.MissingInput(f"a worst path at the {corner} corner falls in no class")
+            frame = ERR_FRAME.search(text)
+            if frame:
+                err_frames[corner] = {"latest": float(frame.group(1)), "latest_pin": frame.group(2),
+                                      "earliest": float(frame.group(3)), "earliest_pin": frame.group(4),
+                                      "mean": float(frame.group(5)), "port_latest": float(frame.group(6)),
+                                      "port_earliest": float(frame.group(7))}
             paths = re.findall(r"^Startpoint: (\S+).*?^Endpoint: (\S+)", text, re.M | re.S)
             for check, (start_point, end_point) in zip(("setup", "hold"), paths):
                 print(f"  worst {check} path from {start_point} to {end_point}")
@@ -133,7 +186,8 @@ def main():
         print(f"FAIL flat_timing: {figures} (placement estimate), core_skew_ps not measured")
         return 1
     figures += f" core_skew_ps {skew:.1f}"
-    if setup < 0 or hold < 0 or skew > SKEW_LIMIT_PS:
+    err_ok = err_budget(err_frames, results)
+    if setup < 0 or hold < 0 or skew > SKEW_LIMIT_PS or not err_ok:
         print(f"FAIL flat_timing: {figures} (skew limit {SKEW_LIMIT_PS:.0f})")
         return 1
     print(f"PASS flat_timing: {figures} (skew limit {SKEW_LIMIT_PS:.0f})")
