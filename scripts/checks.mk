@@ -47,7 +47,17 @@ pin_plans_def = $(if $(and $(filter wleq_cluster,$(1)),$(TOP_FINAL)),$(TOP_FINAL
 check_pin-plans = $(CHECKS_PYTHON) scripts/pin_plans.py \
   $(foreach level,$(PIN_PLANS_LEVELS),--level $(level) $(call pin_plans_def,$(level)) flow/$(level)/pins.txt)
 
-CHECKS = scan-shift reset-sim flat-timing slvt-share routed-floorplan pin-plans
+# Supply feed points of each partition's sign-off where the top's M7 straps
+# cross its M6 pins, against the top's final DEF
+FEED_POINTS = wleq_lane:u_lane0 wleq_update:u_update
+check_feed-points = ( failed=""; for entry in $(FEED_POINTS); do \
+    level=$${entry%%:*}; \
+    $(CHECKS_PYTHON) flow/feed_points.py $(or $(TOP_FINAL),$(or $(BUILD),build)/wleq_cluster/final)/wleq_cluster.def \
+      $(or $(BUILD),build)/$$level/final/$$level.def $${entry\#\#*:} M7 M6 --check signoff/$$level.toml || failed="$$failed $$level"; \
+  done; \
+  if [ -n "$$failed" ]; then echo "FAIL feed-points:$$failed"; exit 1; fi; echo "PASS feed-points" )
+
+CHECKS = scan-shift reset-sim flat-timing slvt-share routed-floorplan pin-plans feed-points
 .PHONY: checks $(CHECKS)
 $(foreach check,$(CHECKS),$(eval $(check): ; $$(check_$(check))))
 
