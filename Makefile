@@ -29,21 +29,13 @@ stamp = $(BUILD)/$(1)/stamps/$(2)
 # threaded hash it beside their input files
 THREADS_KEY := NUM_CORES=$(NUM_CORES)
 
-FLOORPLAN_TCL := flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
-  flow/scan_swap.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_TCL := flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl
-BACKEND_MK := flow/backend.mk
-CTS_TCL := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_check.tcl flow/stage_report.tcl
-GRT_TCL := flow/pre_global_route.tcl flow/post_global_route.tcl
-ECO_TCL := flow/eco.tcl
-VIEWS_TCL := flow/views.tcl
-VIEW_CORNERS := slow typical fast
-
+# Each stage's scripts, the hooks that the flow's steps source and every file
+# that those read are found by flow/stage_inputs.py from the stage's command,
+# so the rules below list only results of other stages, the netlists and
+# constraints, the configuration and settings.
 # The top reads the partitions' final views and chain lists when it loads its
-# netlist, and its own hooks under flow/wleq_cluster, with the revision B
-# change's selection that they read, count as its inputs
-import_deps_wleq_cluster := $(foreach p,$(PARTITIONS),$(call stamp,$(p),views) $(call stamp,$(p),abstract)) \
-  flow/eco_select.tcl tools/net_layers.tcl
+# netlist
+import_deps_wleq_cluster := $(foreach p,$(PARTITIONS),$(call stamp,$(p),views) $(call stamp,$(p),abstract))
 
 .PHONY: all FORCE
 all: $(foreach l,$(LEVELS),$(call stamp,$(l),place))
@@ -51,21 +43,17 @@ FORCE:
 
 # Partition height shared by all partitions, from all netlists
 $(BUILD)/stamps/outline: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v) FORCE
-	$(STAGE) $@ $(filter-out FORCE,$^) flow/outline.tcl flow/geometry.tcl flow/common.mk -- \
+	$(STAGE) $@ $(filter-out FORCE,$^) -- \
 	  $(call orfs,wleq_lane) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=outline
 
 outline_deps_wleq_lane := $(BUILD)/stamps/outline
 outline_deps_wleq_update := $(BUILD)/stamps/outline
 
-# Grid additions of the partitions
-grid_deps_wleq_lane := flow/partition_pdn.tcl
-grid_deps_wleq_update := flow/partition_pdn.tcl
-
 define level_rules
 
 # Netlist and constraints into the flow's database
 $(call stamp,$(1),import): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).sdc $(import_deps_$(1)) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) flow/common.mk flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl flow/$(1)/*.py) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
 	  bash -c 'mkdir -p $(call results,$(1)) && \
 	  cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v && \
 	  cp $(BUILD)/$(1)/synth/$(1).sdc $(call results,$(1))/1_2_yosys.sdc && \
@@ -73,12 +61,12 @@ $(call stamp,$(1),import): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).s
 
 # Outline, pins, scan flops, macros, taps and grid
 $(call stamp,$(1),floorplan): $(call stamp,$(1),import) $(outline_deps_$(1)) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(FLOORPLAN_TCL) $(grid_deps_$(1)) $(wildcard flow/$(1)/pins.txt) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
 	  $(call orfs,$(1)) do-floorplan
 
 # Global placement, spare cells and scan stitching, then timing
 $(call stamp,$(1),gplace): $(call stamp,$(1),floorplan) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) $(PLACE_TCL) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) -- \
 	  bash -c '$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_3_report REPORT_STAGE=3_3_place_gp'
 
@@ -99,14 +87,14 @@ $(call stamp,$(1),abstract): $(call stamp,$(1),place) FORCE
 
 # Clock tree with the register files on the register tree, then repair
 # against the built tree
-$(call stamp,$(1),cts): $(call stamp,$(1),place) $(BACKEND_MK) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) $(CTS_TCL) -- \
+$(call stamp,$(1),cts): $(call stamp,$(1),place) FORCE
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) -- \
 	  bash -c '$(call orfs,$(1)) do-cts && \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_report REPORT_STAGE=4_cts'
 
 # Global routing with repair on its parasitics, judged before detailed routing
 $(call stamp,$(1),grt): $(call stamp,$(1),cts) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) $(GRT_TCL) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) -- \
 	  bash -c '$(call orfs,$(1)) do-5_1_grt && \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_1_report REPORT_STAGE=5_1_grt'
 
@@ -117,7 +105,7 @@ $(call stamp,$(1),route): $(call stamp,$(1),grt) FORCE
 
 # Repair of the last misses on the routed database, from the filled copy
 $(call stamp,$(1),eco): $(call stamp,$(1),route) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) $(ECO_TCL) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(THREADS_KEY) -- \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Extraction, final netlist and DEF, then timing at every corner
@@ -132,7 +120,7 @@ $(call stamp,$(1),gds): $(call stamp,$(1),final) FORCE
 # Hand-off files: the final database, the GDS and, for a partition, its LEF
 # and a Liberty view of each corner, each written in a session of its own
 $(call stamp,$(1),views): $(call stamp,$(1),gds) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(VIEWS_TCL) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
 	  bash -c 'mkdir -p $(BUILD)/$(1)/final && \
 	  for kind in gds def v sdc spef; do \
 	    cp $(call results,$(1))/6_final.$$$$kind $(BUILD)/$(1)/final/$(1).$$$$kind || exit 1; \

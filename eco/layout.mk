@@ -22,7 +22,7 @@ ECO_REPORT ?= 0
 # Spare cells rewired on a copy of revision A's final database. The patched
 # RTL's netlist is an input so that the change is made again with it.
 $(call eco_stamp,layout): $(call stamp,wleq_cluster,final) $(ECO_SYNTH)/wleq_cluster.v FORCE
-	$(STAGE) $@ $(filter-out FORCE,$^) $(THREADS_KEY) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_REPORT=$(ECO_REPORT) flow/eco_revb.tcl flow/eco_select.tcl tools/net_layers.tcl -- \
+	$(STAGE) $@ $(filter-out FORCE,$^) $(THREADS_KEY) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_REPORT=$(ECO_REPORT) -- \
 	  bash -c 'mkdir -p $(eco_results) && \
 	  cp $(call results,wleq_cluster)/6_final.odb $(eco_results)/6_final_reva.odb && \
 	  cp $(call results,wleq_cluster)/6_final.sdc $(eco_results)/6_final_reva.sdc && \
@@ -46,7 +46,7 @@ $(call eco_stamp,gds): $(call eco_stamp,final) FORCE
 # ECO_TOP_LAYER and on a mask that differs where the DEFs do not.
 ECO_LAYER_MAP := $(ASAP7_DIR)/KLayout/asap7.lyp
 
-$(call eco_stamp,views): $(call eco_stamp,gds) $(call stamp,wleq_cluster,views) flow/eco_wires.py $(ECO_LAYER_MAP) FORCE
+$(call eco_stamp,views): $(call eco_stamp,gds) $(call stamp,wleq_cluster,views) $(ECO_LAYER_MAP) FORCE
 	$(STAGE) $@ $(filter-out FORCE,$^) ECO_TOP_LAYER=$(ECO_TOP_LAYER) $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(ECO_BUILD)/final $(ECO_BUILD)/reports && \
 	  for kind in gds def v sdc spef; do \

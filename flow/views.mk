@@ -11,7 +11,6 @@ CLOCK_DRIVE_TCL := flow/clock_drive.tcl
 SDC_VIEWS_TCL := flow/sdc_views.tcl
 MANIFEST_VIEWS_TCL := flow/manifest_views.tcl
 SDC_HELPER := /opt/signoff/sdc.tcl
-LEVEL_CONFIGS = flow/common.mk flow/backend.mk flow/$(1)/config.mk
 
 # Each revision's top: the results folder of its final database, and the
 # stamp of the stage that writes its GDS. Revision B is the ECO on the routed
@@ -73,7 +72,7 @@ $(foreach l,$(LEVELS),$(foreach m,$(VIEW_MODES),$(call level_sdc,$(1),$(2),$(3),
 $(call view_stamp,$(1),manifest): $(call view_stamp,$(1),copy) \
   $(foreach c,$(VIEW_CORNERS),$(call view_stamp,$(1),model_$(c)) $(call view_stamp,$(1),model_shift_$(c))) \
   $(foreach l,$(LEVELS),$(foreach m,$(VIEW_MODES),$(call view_stamp,$(1),sdc_$(l)_$(m)))) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(MANIFEST_VIEWS_TCL) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) -- \
 	  tclsh $(MANIFEST_VIEWS_TCL) $(1) $(call view_out,$(1)) $(call view_work,$(1))
 
 .PHONY: views-$(1)
@@ -82,9 +81,8 @@ endef
 
 define cluster_model
 $(call view_stamp,$(1),model_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.func.sdc constraints/clock.sdc \
-	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(FORWARDED_CLOCK_TCL) $(CLOCK_DRIVE_TCL) $(MODEL_MARGINS_TCL) \
-	  $(call LEVEL_CONFIGS,wleq_cluster) $(THREADS_KEY) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef \
+	  $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(call view_out,$(1))/lib $(call view_out,$(1))/lef $(call view_work,$(1)) && \
 	  $(call view_run,wleq_cluster,$(CLUSTER_VIEWS_TCL),model_$(4),$(1)) CORNERS=$(4) VIEW_MODE=func \
 	    VIEW_DATABASE=$(abspath $(2)/6_final.odb) VIEW_PARASITICS=$(abspath $(2)/6_final.spef) \
@@ -101,9 +99,8 @@ endef
 
 define cluster_shift_model
 $(call view_stamp,$(1),model_shift_$(4)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
-	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef constraints/wleq_cluster.shift.sdc constraints/clock.sdc \
-	  $(SDC_HELPER) $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(CLUSTER_VIEWS_TCL) $(SHIFT_CHECKS_TCL) $(CLOCK_DRIVE_TCL) $(MODEL_MARGINS_TCL) \
-	  $(call LEVEL_CONFIGS,wleq_cluster) $(THREADS_KEY) -- \
+	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(2)/6_final.odb $(2)/6_final.spef \
+	  $(foreach p,$(PARTITIONS),$(call final,$(p))_$(4).lib) $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(call view_out,$(1))/lib $(call view_work,$(1)) && \
 	  $(call view_run,wleq_cluster,$(CLUSTER_VIEWS_TCL),model_shift_$(4),$(1)) CORNERS=$(4) VIEW_MODE=shift \
 	    VIEW_DATABASE=$(abspath $(2)/6_final.odb) VIEW_PARASITICS=$(abspath $(2)/6_final.spef) \
@@ -118,8 +115,7 @@ endef
 define level_sdc
 $(call view_stamp,$(1),sdc_$(4)_$(5)): $(3) $(PARTITION_VIEW_STAMPS) FORCE
 	$(STAGE) $$@ $$(filter-out FORCE,$$^) $(call view_database,$(4),$(2)) $(call view_parasitics,$(4),$(2)) \
-	  constraints/$(4).$(5).sdc constraints/clock.sdc signoff/$(4).toml signoff/$(4).limits.toml $(SDC_HELPER) $(SDC_VIEWS_TCL) \
-	  $(call LEVEL_CONFIGS,$(4)) $(THREADS_KEY) -- \
+	  $(THREADS_KEY) -- \
 	  bash -c 'mkdir -p $(call view_out,$(1))/sdc $(call view_work,$(1)) && \
 	  $(call view_run,$(4),$(SDC_VIEWS_TCL),sdc_$(4)_$(5),$(1)) VIEW_MODE=$(5) \
 	    VIEW_DATABASE=$(abspath $(call view_database,$(4),$(2))) \
