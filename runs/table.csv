@@ -132,3 +132,19 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 029_release_3_0,wleq_update,signoff,3.5,n/a,11.7,0,0,3036.2
 029_release_3_0,wleq_cluster,signoff,15.0,n/a,7.7,0,0,2402.2
 029_release_3_0,wleq_cluster-eco,signoff,15.0,n/a,7.7,0,0,2402.2
+030_speed_grade_measurement,wleq_lane,place,-1.8,-3.0,-9.5,not kept,n/a,2789.6
+030_speed_grade_measurement,wleq_lane,cts,-13.7,-53.5,5.4,not kept,n/a,3010.8
+030_speed_grade_measurement,wleq_lane,grt,-8.6,-25.1,12.1,0,n/a,3048.6
+030_speed_grade_measurement,wleq_lane,final,-2.2,-2.2,11.5,0,0,3048.6
+030_speed_grade_measurement,wleq_update,place,5.9,0.0,-6.1,not kept,n/a,2863.4
+030_speed_grade_measurement,wleq_update,cts,6.3,0.0,-29.0,not kept,n/a,3032.4
+030_speed_grade_measurement,wleq_update,grt,4.8,0.0,-18.7,0,n/a,3061.5
+030_speed_grade_measurement,wleq_update,final,1.6,0.0,-14.8,0,0,3082.5
+030_speed_grade_measurement,wleq_cluster,place,0.2,0.0,-0.2,not kept,n/a,2025.9
+030_speed_grade_measurement,wleq_cluster,cts,-51.2,-185.9,8.2,not kept,n/a,2093.6
+030_speed_grade_measurement,wleq_cluster,grt,-6.2,-12.0,10.0,0,n/a,2479.1
+030_speed_grade_measurement,wleq_cluster,final,8.6,0.0,9.7,0,0,2479.1
+030_speed_grade_measurement,wleq_lane,signoff,0.4,n/a,11.5,0,0,3048.6
+030_speed_grade_measurement,wleq_update,signoff,4.9,n/a,-15.1,0,0,3082.5
+030_speed_grade_measurement,wleq_cluster,signoff,21.1,n/a,6.8,0,0,2479.1
+030_speed_grade_measurement,wleq_cluster-eco,signoff,21.9,n/a,7.0,0,0,2479.1
