@@ -13,6 +13,11 @@ import levels
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 # The specification's limit on the core clock skew over all levels
 SKEW_LIMIT_PS = 100.0
+ERR_END = re.compile(r"^flat_timing: err_end (\S+) setup (\S+) hold (\S+)$", re.M)
+ERR_OWN = re.compile(r"^err_own: (\S+) setup (\S+) hold (\S+)$", re.M)
+# Margin of the error-bin budget over what flat timing derives, in ps: the top's wire, buffers and tree,
+# and the mean clock arrival of all levels, move a few ps from one layout to the next
+ERR_MARGIN_PS = 3.0
 ERR_FRAME = re.compile(r"^flat_timing: err_frame corner \S+ latest (\S+) at (\S+) earliest (\S+) at (\S+) "
                        r"update_mean_clock (\S+) registers \d+ loads \d+ ports latest (\S+) earliest (\S+)", re.M)
 # The update partition's constraints hold the error bins' input delay in these two settings, in ps
@@ -65,39 +70,69 @@ def level_inputs(pnr, folder):
     return inputs
 
 
-def err_budget(frames, results):
-    """The update partition's error-bin input delay against the arrivals.
+def err_budget(frames, results, ends, own):
+    """The update partition's error-bin budget against flat timing.
 
-    The latest arrival at SS and the earliest at FF behind the err_ pins, each
-    less the mean clock arrival of the partition's registers at that corner,
-    are the input delays that the partition's own constraints must cover."""
+    The partition times its err_ inputs from its own registers' mean clock
+    arrival with the budget of its constraints (err_input_max, err_input_min),
+    flat timing from the die's 520 ps and 0 ps at the top's mean clock arrival.
+    At each error-bin register the difference of the two slacks is what the
+    budget misstates: setup at SS, hold at FF. The budget that makes the
+    partition's own timing of every such register no better than flat timing,
+    less a margin, is the constraints' value plus the largest setup difference
+    (at most) and plus the smallest hold difference (at least). The frame of
+    the arrivals (the latest at SS and the earliest at FF behind the err_ pins,
+    against the partition's mean clock arrival) is printed for the record."""
     sdc = levels.ROOT / "constraints/wleq_update.func.sdc"
-    settings = dict(ERR_SETTING.findall(sdc.read_text()))
+    settings = {side: float(value) for side, value in ERR_SETTING.findall(sdc.read_text())}
     ok = True
     if set(settings) != {"max", "min"}:
         print(f"  err_budget: {sdc} sets no err_input_max and err_input_min")
-        ok = False
-    for corner, side, key in (("slow", "max", "latest"), ("fast", "min", "earliest")):
-        if corner not in results:
-            continue
+        return False
+    for corner, key in (("slow", "latest"), ("fast", "earliest")):
         frame = frames.get(corner)
         if frame is None:
-            print(f"  err_budget: no error-bin arrival measured at the {corner} corner")
-            ok = False
             continue
-        delay = frame[key] - frame["mean"]
-        bound = float(settings.get(side, "nan"))
-        spare = bound - delay if side == "max" else delay - bound
         port = frame["port_" + key]
         print(f"  err_budget: {corner} {key} arrival {frame[key]:.1f} ps at {frame[key + '_pin']}, partition's mean "
-              f"clock {frame['mean']:.1f} ps: input delay {delay:.1f} ps against the constraints' {side} "
-              f"{bound:.1f} ps, {spare:+.1f} ps to spare (at the die's pins {port:.1f} ps, so "
-              f"{port - frame['mean']:+.1f} ps from the clock references and the die's budget, "
-              f"{frame[key] - port:.1f} ps in the top's buffers and wire)")
-        if not spare >= 0:
+              f"clock {frame['mean']:.1f} ps ({frame[key] - frame['mean']:.1f} ps after it); at the die's pins "
+              f"{port:.1f} ps, {port - frame['mean']:+.1f} ps from the partition's mean clock, and "
+              f"{frame[key] - port:.1f} ps in the top's buffers and wire")
+    # Setup at SS bounds the maximum, hold at FF the minimum
+    for corner, side, index in (("slow", "max", 0), ("fast", "min", 1)):
+        if corner not in results:
+            continue
+        flat, mine = ends.get(corner, {}), own.get(corner, {})
+        common = sorted(set(flat) & set(mine))
+        if not common or len(common) != len(mine) or len(common) != len(flat):
+            print(f"  err_budget: {corner}: error-bin registers timed {len(flat)} flat and {len(mine)} in the "
+                  f"partition, {len(common)} in both")
+            ok = False
+            continue
+        # Own slack less flat slack, in ps. A larger maximum takes as much from every own setup slack, a
+        # larger minimum adds as much to every own hold slack, so the register with the largest difference
+        # bounds either.
+        gaps = sorted((mine[name][index] - flat[name][index], name) for name in common)
+        gap, name = gaps[-1]
+        # The bound at which the partition's own timing equals flat timing's at that register: the
+        # constraints must lie beyond it. A new setting takes the margin beyond it as well.
+        if side == "max":
+            bound = settings["max"] + gap
+            spare = settings["max"] - bound
+            setting = bound + ERR_MARGIN_PS
+        else:
+            bound = settings["min"] - gap
+            spare = bound - settings["min"]
+            setting = bound - ERR_MARGIN_PS
+        check = "setup" if side == "max" else "hold"
+        print(f"  err_budget: {corner} {check} at {len(common)} error-bin registers: the partition's own slack is "
+              f"{gap:+.1f} ps from flat timing's at {name}, so its own timing equals flat timing's there at a "
+              f"{side} of {bound:.1f} ps; the constraints hold {settings[side]:.1f} ps, {spare:+.1f} ps to spare "
+              f"(a new setting with the {ERR_MARGIN_PS:.0f} ps margin: {setting:.1f} ps)")
+        if spare < 0:
             ok = False
     if not ok:
-        print("  err_budget: the update partition's error-bin budget does not cover the arrivals")
+        print("  err_budget: the update partition's error-bin budget does not cover flat timing")
     return ok
 
 
@@ -129,6 +164,8 @@ def main():
         # One session a corner
         results = {}
         err_frames = {}
+        err_ends = {}
+        err_own = {}
         for corner in args.corners:
             log = folder / f"{corner}.log"
             print(f"flat_timing: {corner} corner, log in {log}")
@@ -156,6 +193,18 @@ def main():
                 print(f"  {line}")
             if unclassified:
                 raise levels.MissingInput(f"a worst path at the {corner} corner falls in no class")
+            err_ends[corner] = {name: (float(setup), float(hold)) for name, setup, hold in ERR_END.findall(text)}
+            if corner in ("slow", "fast") and routed:
+                own_log = folder / f"{corner}.err_own.log"
+                code = run_tool(pnr, levels.ROOT / "scripts/err_own.tcl", own_log, {
+                    "OWN_CORNER": corner, "OWN_LIBS": " ".join(libraries(corner)),
+                    "OWN_NETLIST": str(inputs["wleq_update"][0]), "OWN_SPEF": str(inputs["wleq_update"][1]),
+                    "OWN_SDC": str(levels.ROOT / "constraints/wleq_update.func.sdc")})
+                own_text = own_log.read_text()
+                if code != 0 or not re.search(r"^err_own: corner", own_text, re.M):
+                    raise levels.MissingInput(f"the update partition's own timing at the {corner} corner ended "
+                                              f"without its result (exit code {code}), see {own_log}")
+                err_own[corner] = {name: (float(setup), float(hold)) for name, setup, hold in ERR_OWN.findall(own_text)}
             frame = ERR_FRAME.search(text)
             if frame:
                 err_frames[corner] = {"latest": float(frame.group(1)), "latest_pin": frame.group(2),
@@ -186,7 +235,7 @@ def main():
         print(f"FAIL flat_timing: {figures} (placement estimate), core_skew_ps not measured")
         return 1
     figures += f" core_skew_ps {skew:.1f}"
-    err_ok = err_budget(err_frames, results)
+    err_ok = err_budget(err_frames, results, err_ends, err_own)
     if setup < 0 or hold < 0 or skew > SKEW_LIMIT_PS or not err_ok:
         print(f"FAIL flat_timing: {figures} (skew limit {SKEW_LIMIT_PS:.0f})")
         return 1

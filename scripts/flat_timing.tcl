@@ -69,6 +69,7 @@ set path_classes {
   revision_b_wait   {to {u_dispatch.update_wait_q* u_dispatch.pair_mask_q*}}
   top_dispatch      {to {u_dispatch.*}}
   top_other         {to {*}}
+  other_outputs     {out {*}}
 }
 set data_pins [all_registers -data_pins]
 # Inputs of the register files other than their clocks (address, data and
@@ -90,6 +91,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   }
 }
 set claimed {}
+set claimed_ports {}
 set class_setup {}
 set class_hold {}
 foreach {name rule} $path_classes {
@@ -99,7 +101,13 @@ foreach {name rule} $path_classes {
     set ports [get_ports -quiet -filter "direction == input" $patterns]
     set options [list -from $ports]
   } elseif {$kind eq "out"} {
-    set ports [get_ports -quiet -filter "direction == output" $patterns]
+    set ports {}
+    foreach port [get_ports -quiet -filter "direction == output" $patterns] {
+      if {![dict exists $claimed_ports [get_full_name $port]]} {
+        lappend ports $port
+        dict set claimed_ports [get_full_name $port] 1
+      }
+    }
     set options [list -to $ports]
   } else {
     set candidates [dict get {to data_pins cells regfile_pins gates gate_pins} $kind]
@@ -138,8 +146,23 @@ foreach {name rule} $path_classes {
   puts $line
 }
 
-# Every path falls in a class: the worst setup and hold over the whole design
-# must each be some class's worst
+# Every path falls in a class: every register data pin, register-file input,
+# clock-gate enable and output port belongs to one, and the worst setup and
+# hold over the whole design must each be some class's worst
+set unclaimed {}
+foreach pin [concat $data_pins $regfile_pins $gate_pins] {
+  if {![dict exists $claimed [get_full_name $pin]]} {
+    lappend unclaimed [get_full_name $pin]
+  }
+}
+foreach port [get_ports -filter "direction == output" *] {
+  if {![dict exists $claimed_ports [get_full_name $port]]} {
+    lappend unclaimed [get_full_name $port]
+  }
+}
+if {[llength $unclaimed] > 0} {
+  puts "flat_timing: unclassified endpoints [llength $unclaimed], first [lindex $unclaimed 0]"
+}
 foreach {check wns} [list setup $setup_wns hold $hold_wns] {
   set values [set class_$check]
   set worst [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : 1e30}]
@@ -229,12 +252,33 @@ foreach port [get_ports -filter "direction == input" err_*] {
     set front $next
   }
 }
-if {$update_count > 0 && $err_loads > 0} {
+# Flat timing's setup and hold at each error-bin register, for the comparison
+# with the partition's own timing of the same registers (flat_timing.py)
+foreach pin $data_pins {
+  set name [get_full_name $pin]
+  if {[string match u_update/err_*_q*/D $name]} {
+    puts [format "flat_timing: err_end %s setup %.3f hold %.3f" [string range $name 9 end] \
+      [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+}
+
+# The top's insertion delay to the partition's clock pin: the clock's arrival
+# at the first cells inside, midway between early and late
+set pin_clock_sum 0.0
+set pin_clock_count 0
+foreach inner [get_pins -quiet -of_objects [get_nets -quiet u_update/clk] -filter "direction == input"] {
+  if {![get_property $inner is_hierarchical]} {
+    set pin_clock_sum [expr {$pin_clock_sum + ([get_property $inner arrival_max_rise] + [get_property $inner arrival_min_rise]) / 2.0}]
+    incr pin_clock_count
+  }
+}
+if {$update_count > 0 && $err_loads > 0 && $pin_clock_count > 0} {
   set update_mean [expr {$update_sum / $update_count}]
-  puts [format "flat_timing: err_frame corner %s latest %.2f at %s earliest %.2f at %s update_mean_clock %.2f registers %d loads %d ports latest %.2f earliest %.2f" \
-    $corner $err_latest $err_latest_pin $err_earliest $err_earliest_pin $update_mean $update_count $err_loads $err_port_latest $err_port_earliest]
+  puts [format "flat_timing: err_frame corner %s latest %.2f at %s earliest %.2f at %s update_mean_clock %.2f registers %d loads %d ports latest %.2f earliest %.2f update_pin_clock %.2f" \
+    $corner $err_latest $err_latest_pin $err_earliest $err_earliest_pin $update_mean $update_count $err_loads $err_port_latest $err_port_earliest \
+    [expr {$pin_clock_sum / $pin_clock_count}]]
 } else {
-  puts "flat_timing: err_frame not measured (update registers $update_count, err_ loads $err_loads)"
+  puts "flat_timing: err_frame not measured (update registers $update_count, err_ loads $err_loads, clock pin loads $pin_clock_count)"
 }
 
 # Core clock skew over the registers of all levels, from each clock pin's mean of early and late arrival
