@@ -53,8 +53,25 @@ set_output_delay {*}$core_edge -max $channel_delay $channel_outputs
 set_output_delay {*}$core_edge -min 0 $channel_outputs
 
 # Error bins
-# These come straight from the die's pins, so their budget follows the die's 520 ps rather than the channel rule,
-# and stays in picoseconds when the period moves. Add the top's port buffer (BUFx4 at the slow corner, 50 ps), its
-# wire to this edge (15 ps) and a skew allowance between the top's registers and this partition's (30 ps).
-set_input_delay {*}$core_edge -max 615 [get_ports err_*]
-set_input_delay {*}$core_edge -min 0 [get_ports err_*]
+# These come straight from the die's pins, so their budget follows the die's 520 ps (and 0 ps at least) rather
+# than the channel rule, and stays in picoseconds when the period moves. The two numbers below are this
+# project's split of that budget, not a specification port budget, and flat timing judges the die's 520 ps and
+# 0 ps. They follow from the top's measured arrival at this partition's pins (make flat-timing, on every
+# build): flat timing and this partition's own timing both time each error-bin register, at SS for setup and
+# at FF for hold, and the register whose own slack comes closest to flat timing's bounds the budget that keeps
+# the partition's own timing no better than flat timing, less a 3 ps margin. The comparison carries the
+# offset between the two levels' clock references (the top counts from its registers' mean clock arrival,
+# this partition from its own, with the top's insertion delay to its clock pin between them), the derates on
+# both and the clock paths that flat timing shares, in place of the fixed port buffer, wire and 30 ps skew
+# allowance of the earlier split (615 ps and 0 ps). On the 0.769 ns layouts (run records 030 and 031):
+#   SS: own setup at least 5.8 ps below flat timing's at every register: at most 610 ps (609.3 derived)
+#   FF: own hold at least 13.3 ps below flat timing's at every register: at least 18 ps (18.3 derived)
+# (SS hold: at least 17.8 ps below, which allows more). The arrivals behind the pins read 607.8 ps (SS,
+# latest) and 12.3 ps (FF, earliest) after the partition's mean clock arrival: the die's 520 ps and 0 ps,
+# +27.5 ps and -5.8 ps between the two levels' clock references, and 60.3 ps and 18.1 ps of the top's port
+# buffer and wire. The margin covers the change of the top's wire, buffers and tree from one layout to the
+# next, which moved the die pins' arrival by 2.6 ps between the two layouts.
+set err_input_max 610
+set err_input_min 18
+set_input_delay {*}$core_edge -max $err_input_max [get_ports err_*]
+set_input_delay {*}$core_edge -min $err_input_min [get_ports err_*]

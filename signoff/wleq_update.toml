@@ -6,11 +6,12 @@ synth = "build/wleq_update/synth/wleq_update.v"
 def = "build/wleq_update/final/wleq_update.def"
 gds = "build/wleq_update/final/wleq_update.gds"
 
-# Error bins, straight from the die's pins: the die's budget plus the top's port buffer, wire and skew
+# Error bins, straight from the die's pins: the die's budget as the top delivers it to this partition,
+# from flat timing with a 3 ps margin (constraints/wleq_update.func.sdc says how)
 [[timing.port]]
 name = "err_*"
 modes = ["func"]
-input_ns = [0.0, 0.615]
+input_ns = [0.018, 0.610]
 
 # Partition channels: 60% of the period outside the partition, in both modes
 [[timing.port]]
