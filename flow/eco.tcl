@@ -64,6 +64,31 @@ foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_pa
 }
 puts "ECO: $hold_buffers hold buffers on load pins"
 if {$setup < 0} {
+  # Repair leaves the clock gates alone (they are on the don't-use list), and
+  # a late enable meets the gate's own setup time, about 23 ps shorter at SS
+  # in the SLVT flavor of the same footprint. Each gate whose enable is
+  # within the repair's setup margin of a miss takes its SLVT twin, then
+  # repair does the rest.
+  set swapped 0
+  foreach end [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLACK_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    set cell [get_property $pin instance]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(ICGx\d+_ASAP7_75t)_(R|L)$} $master -> base]} {
+      continue
+    }
+    if {[get_lib_cells -quiet */${base}_SL] eq ""} {
+      continue
+    }
+    puts "ECO: clock gate [get_full_name $cell] $master to ${base}_SL, enable slack [format %.1f [get_property $end slack]] ps"
+    # The clock gates are kept from the repair's hands; this swap keeps the
+    # function, the footprint and the pins
+    unset_dont_touch $cell
+    replace_cell $cell ${base}_SL
+    set_dont_touch $cell
+    incr swapped
+  }
+  puts "ECO: $swapped clock gates to SLVT"
   repair_timing -setup -setup_margin 0 -verbose
 }
 detailed_placement
