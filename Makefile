@@ -29,6 +29,8 @@ stamp = $(BUILD)/$(1)/stamps/$(2)
 # threaded hash it beside their input files
 THREADS_KEY := NUM_CORES=$(NUM_CORES)
 
+VIEW_CORNERS := slow typical fast
+
 # Each stage's scripts, the hooks that the flow's steps source and every file
 # that those read are found by flow/stage_inputs.py from the stage's command,
 # so the rules below list only results of other stages, the netlists and

@@ -26,9 +26,9 @@ while IFS= read -r input; do
 done <<< "$derived"
 inputs+=("$here/stage_inputs.py")
 
-# Hash the inputs' contents, with their names so that a swap counts too. An
-# input written NAME=VALUE is a setting (such as the thread count), hashed as
-# it stands.
+# Hash the inputs' contents, with their names so that a swap counts too, and
+# the command. An input written NAME=VALUE is a setting (such as the thread
+# count), hashed as it stands.
 for input in "${inputs[@]}"; do
   case "$input" in
     *=*) continue ;;
@@ -38,13 +38,17 @@ for input in "${inputs[@]}"; do
     exit 1
   fi
 done
-hash=$(for input in "${inputs[@]}"; do
-  echo "$input"
-  case "$input" in
-    *=*) ;;
-    *) cat "$input" ;;
-  esac
-done | sha256sum | cut -d' ' -f1)
+hash=$({
+  for input in "${inputs[@]}"; do
+    echo "$input"
+    case "$input" in
+      *=*) ;;
+      *) cat "$input" ;;
+    esac
+  done
+  # The command itself, so that a changed recipe redoes the stage too
+  printf '%s\n' "$@"
+} | sha256sum | cut -d' ' -f1)
 
 # Run only on a new hash. The stamp holds the hash of the last good run and
 # is itself an input of the next stage, so a change ripples down the flow.
