@@ -21,10 +21,14 @@ export MONITOR_OPENING = 6 6 15 15
 export SPARE_TIE = TIELOx1_ASAP7_75t_R L
 export SPARE_TIE_LOADS = 16
 export SPARE_GROUPS = u_dispatch u_pair_bus u_merge u_axi_regs
-export SPARE_CELLS_u_dispatch = SDFHx1_ASAP7_75t_R:8 NAND2x1_ASAP7_75t_R:14 NOR2x1_ASAP7_75t_R:14 \
-  INVx1_ASAP7_75t_R:12 XOR2x1_ASAP7_75t_R:8 NOR3x1_ASAP7_75t_R:8 NAND3x1_ASAP7_75t_R:4 \
-  AOI21x1_ASAP7_75t_R:4 OAI21x1_ASAP7_75t_R:4 AOI22x1_ASAP7_75t_R:2 OAI22x1_ASAP7_75t_R:2 \
-  XNOR2x1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:4
+# The dispatcher's group, which revision B draws on, is SLVT: at 0.769 ns the
+# change's path ran through three RVT spares (226 ps of its 996 ps) and its
+# changed registers missed by 23 ps (run record 031). A spare's kind is its
+# function and drive; its threshold flavor is revision A's choice.
+export SPARE_CELLS_u_dispatch = SDFHx1_ASAP7_75t_SL:8 NAND2x1_ASAP7_75t_SL:14 NOR2x1_ASAP7_75t_SL:14 \
+  INVx1_ASAP7_75t_SL:12 XOR2x1_ASAP7_75t_SL:8 NOR3x1_ASAP7_75t_SL:8 NAND3x1_ASAP7_75t_SL:4 \
+  AOI21x1_ASAP7_75t_SL:4 OAI21x1_ASAP7_75t_SL:4 AOI22x1_ASAP7_75t_SL:2 OAI22x1_ASAP7_75t_SL:2 \
+  XNOR2x1_ASAP7_75t_SL:2 BUFx2_ASAP7_75t_SL:4
 SPARE_GROUP_CELLS = SDFHx1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:4 NOR2x1_ASAP7_75t_R:4 INVx1_ASAP7_75t_R:4 \
   XOR2x1_ASAP7_75t_R:2 NOR3x1_ASAP7_75t_R:2 NAND3x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:2 \
   OAI21x1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:1
