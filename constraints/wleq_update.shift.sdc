@@ -34,9 +34,18 @@ source /opt/signoff/sdc.tcl
 set shift_edge [at_mean_arrival scan_clk]
 
 # Scan chains and partition channels, at 60% of the shift period as in the functional mode
-set channel_inputs [get_ports {scan_in* reset pair_* upd_grant cfg_* err_*}]
+set channel_inputs [get_ports {scan_in* reset pair_* upd_grant cfg_*}]
 set channel_outputs [get_ports {scan_out* grad_* upd_req_* stat_*}]
 set_input_delay {*}$shift_edge -max 6000 $channel_inputs
 set_input_delay {*}$shift_edge -min 0 $channel_inputs
 set_output_delay {*}$shift_edge -max 6000 $channel_outputs
 set_output_delay {*}$shift_edge -min 0 $channel_outputs
+
+# Error bins
+# They reach this partition from the die's pins through the same port buffers, wire and clock tree of the top
+# in both modes, and the die's least delay is 0 ps in both, so the functional mode's least delay holds here
+# too (err_input_min in wleq_update.func.sdc, which make flat-timing derives and checks, and which it checks
+# this file against). The longest stays the channel's.
+set err_input_min 18
+set_input_delay {*}$shift_edge -max 6000 [get_ports err_*]
+set_input_delay {*}$shift_edge -min $err_input_min [get_ports err_*]

@@ -76,11 +76,10 @@ def err_budget(frames, results, ends, own):
     The partition times its err_ inputs from its own registers' mean clock
     arrival with the budget of its constraints (err_input_max, err_input_min),
     flat timing from the die's 520 ps and 0 ps at the top's mean clock arrival.
-    At each error-bin register the difference of the two slacks is what the
-    budget misstates: setup at SS, hold at FF. The budget that makes the
-    partition's own timing of every such register no better than flat timing,
-    less a margin, is the constraints' value plus the largest setup difference
-    (at most) and plus the smallest hold difference (at least). The frame of
+    Over the error-bin registers, the difference of the two worst slacks is
+    what the budget misstates: setup at SS, hold at FF. The constraints must
+    keep the partition's own worst no better than flat timing's, and a new
+    setting keeps a margin beyond that. The frame of
     the arrivals (the latest at SS and the earliest at FF behind the err_ pins,
     against the partition's mean clock arrival) is printed for the record."""
     sdc = levels.ROOT / "constraints/wleq_update.func.sdc"
@@ -89,6 +88,12 @@ def err_budget(frames, results, ends, own):
     if set(settings) != {"max", "min"}:
         print(f"  err_budget: {sdc} sets no err_input_max and err_input_min")
         return False
+    shift_sdc = levels.ROOT / "constraints/wleq_update.shift.sdc"
+    shift = {side: float(value) for side, value in ERR_SETTING.findall(shift_sdc.read_text())}
+    if shift != {"min": settings["min"]}:
+        print(f"  err_budget: {shift_sdc} sets err_input_min {shift.get('min')}, not the functional mode's "
+              f"{settings['min']:.0f} ps")
+        ok = False
     for corner, key in (("slow", "latest"), ("fast", "earliest")):
         frame = frames.get(corner)
         if frame is None:
@@ -109,11 +114,15 @@ def err_budget(frames, results, ends, own):
                   f"partition, {len(common)} in both")
             ok = False
             continue
-        # Own slack less flat slack, in ps. A larger maximum takes as much from every own setup slack, a
-        # larger minimum adds as much to every own hold slack, so the register with the largest difference
-        # bounds either.
-        gaps = sorted((mine[name][index] - flat[name][index], name) for name in common)
-        gap, name = gaps[-1]
+        # The class's worst own slack less its worst flat slack, in ps. A larger maximum takes as much from
+        # every own setup slack, and a larger minimum adds as much to every own hold slack. Register by
+        # register the difference spreads over about 20 ps (the partition's clock reaches each register
+        # through the top's tree in flat timing and from an ideal pin in its own) and moves with the top's
+        # tree from one layout to the next, so the class's worst slacks are compared.
+        own_worst = min((mine[name][index], name) for name in common)
+        flat_worst = min((flat[name][index], name) for name in common)
+        gap = own_worst[0] - flat_worst[0]
+        name = f"{own_worst[1]} ({own_worst[0]:+.1f} ps), flat {flat_worst[1]} ({flat_worst[0]:+.1f} ps)"
         # The bound at which the partition's own timing equals flat timing's at that register: the
         # constraints must lie beyond it. A new setting takes the margin beyond it as well.
         if side == "max":
@@ -125,8 +134,8 @@ def err_budget(frames, results, ends, own):
             spare = bound - settings["min"]
             setting = bound - ERR_MARGIN_PS
         check = "setup" if side == "max" else "hold"
-        print(f"  err_budget: {corner} {check} at {len(common)} error-bin registers: the partition's own slack is "
-              f"{gap:+.1f} ps from flat timing's at {name}, so its own timing equals flat timing's there at a "
+        print(f"  err_budget: {corner} {check} of the {len(common)} error-bin registers: the partition's own worst "
+              f"is {gap:+.1f} ps from flat timing's worst (own {name}), so its own worst equals flat timing's at a "
               f"{side} of {bound:.1f} ps; the constraints hold {settings[side]:.1f} ps, {spare:+.1f} ps to spare "
               f"(a new setting with the {ERR_MARGIN_PS:.0f} ps margin: {setting:.1f} ps)")
         if spare < 0:

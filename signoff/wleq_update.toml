@@ -13,6 +13,13 @@ name = "err_*"
 modes = ["func"]
 input_ns = [0.018, 0.610]
 
+# In the shift mode the error bins keep the functional mode's least delay, since they come through the
+# same top buffers, wire and tree (constraints/wleq_update.shift.sdc)
+[[timing.port]]
+name = "err_*"
+modes = ["shift"]
+input_ns = [0.018, 6.0]
+
 # Partition channels: 60% of the period outside the partition, in both modes
 [[timing.port]]
 name = "*"
