@@ -8,13 +8,14 @@
 # clock term with the class's own term below, rounded up to 0.1 ps. The own
 # terms, in ps, are the largest that the clock term left uncovered on the 0.833 ns
 # measurement layout (run record 028), over both revisions, both modes and
-# three corners. The die derates an output delay, and so its margin, by 0.95
+# three corners; that of the err_ setup was raised on the 0.769 ns layout
+# (run record 032). The die derates an output delay, and so its margin, by 0.95
 # early and 1.05 late. Setup and hold margins are added to the checks, early
 # ones taken off the output delays in the sdf_cond groups and late ones
 # added to the others.
 set model_margins {
   bin_*        {setup 0.00 hold 3.14}
-  err_*        {setup 0.15 hold 0.29}
+  err_*        {setup 0.30 hold 0.29}
   scan_in*     {setup 0.00 hold 0.66}
   *rst_n       {setup 0.00}
   s_axi_*      {setup 0.00 hold 0.85 early 0.00 late 0.00}
@@ -32,7 +33,11 @@ set derate_late 1.05
 #   edge on the wire (bin_b_data[41] 3.14 ps, scan_in[15] 0.66 ps,
 #   s_axi_wdata[10] 0.85 ps, slow)
 # - setup of err_: the update partition's model holds the top wire in front
-#   of its pin as a lumped pin (err_a_data[26] 0.15 ps, slow)
+#   of its pin as a lumped pin (err_a_data[26] 0.15 ps, slow, at 0.833 ns).
+#   On the 0.769 ns layout the top's wire and buffers in front of the pins
+#   grew, and the models read up to 0.05 ps optimistic with 0.15 ps
+#   (err_a_data[42], typical); 0.30 ps adds those 0.05 ps and the 0.1 ps
+#   rounding step, so that the rounded margin grows by at least 0.05 ps
 # - early of scan_out: the lane model's clock-to-output arc of a chain end
 #   drives the lane's and the top's wire as a lumped load (scan_out[4]
 #   1.30 ps, slow)
