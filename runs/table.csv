@@ -148,3 +148,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 030_speed_grade_measurement,wleq_update,signoff,4.9,n/a,-15.1,0,0,3082.5
 030_speed_grade_measurement,wleq_cluster,signoff,21.1,n/a,6.8,0,0,2479.1
 030_speed_grade_measurement,wleq_cluster-eco,signoff,21.9,n/a,7.0,0,0,2479.1
+031_speed_grade_closure,wleq_lane,place,-1.8,-3.0,-9.5,not kept,n/a,2789.6
+031_speed_grade_closure,wleq_lane,cts,-13.7,-53.5,5.4,not kept,n/a,3010.8
+031_speed_grade_closure,wleq_lane,grt,-8.6,-25.1,12.1,0,n/a,3048.6
+031_speed_grade_closure,wleq_lane,final,8.8,0.0,9.5,0,0,3048.6
+031_speed_grade_closure,wleq_update,place,6.8,0.0,-5.6,not kept,n/a,2869.0
+031_speed_grade_closure,wleq_update,cts,5.0,0.0,0.0,not kept,n/a,3022.8
+031_speed_grade_closure,wleq_update,grt,3.7,0.0,0.9,0,n/a,3055.2
+031_speed_grade_closure,wleq_update,final,0.1,0.0,2.0,0,0,3078.1
+031_speed_grade_closure,wleq_cluster,place,-4.8,-23.6,-1.3,not kept,n/a,2024.0
+031_speed_grade_closure,wleq_cluster,cts,-55.2,-238.0,8.7,not kept,n/a,2115.1
+031_speed_grade_closure,wleq_cluster,grt,-3.1,-5.9,8.3,0,n/a,2510.3
+031_speed_grade_closure,wleq_cluster,final,3.6,0.0,8.9,0,0,2510.3
