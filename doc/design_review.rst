@@ -13,7 +13,9 @@ to 31 from the review of release 1.1. Rows 32 to 34 hold the checks of release 1
 Rows 35 and 36 are the findings of the review of release 1.2, rows 37 to 39 the faults that the review of
 the 1.12 GHz plan found, and rows 40 to 43 the checks of release 2.0's new grade. Rows 44 to 48 are the
 findings of the review of release 2.0, rows 49 to 54 the faults that the review of the 1.2 GHz plan found,
-and rows 55 to 57 the checks of the 1.2 GHz grade.
+and rows 55 to 57 the checks of the 1.2 GHz grade. Rows 58 to 60 are the findings of the review of
+release 3.0, rows 61 to 68 the faults that the review of the 1.3 GHz plan found, and rows 69 and 70 the
+checks of the 1.3 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -605,4 +607,125 @@ or the layout. Each now has a check or a run that was seen to fail on a faulty c
      - minor
      - The model step writes the period file into its copy in place of the line that sources it.
      - ``make model-timing`` and ``make model-stops`` on the 0.833 ns views (run record 027).
+     - exists
+   * - 58
+     - In release 3.0's record run, ``make model-timing`` read cluster models written before the measured
+       clock term was added, and failed (+0.92 ps optimistic): a stage was not redone when a script that
+       it reads changed, since each stage's input list was kept by hand.
+     - serious
+     - ``flow/stage_inputs.py`` derives what a stage reads from its command: the scripts that it names,
+       the hook scripts that the flow's steps source through the level's configuration, and every file
+       that those source or name. ``flow/run_stage.sh`` hashes them and lists them beside the stamp; the
+       hand lists are gone, and synthesis hashes the files behind its script and constraints the same way.
+     - Run record 031: a comment added to ``flow/clock_drive.tcl`` redoes the cluster model stage, and
+       taking it out redoes it again; the stage's input list names the clock-drive, margin and
+       forwarded-clock steps.
+     - exists
+   * - 59
+     - The update partition's error-bin allocation was two fixed numbers (615 ps, 0 ps). At 0.769 ns the
+       0 ps minimum needed about 42 ps of hold delay at FF in front of registers whose clock reaches them
+       26 ps after the partition's mean, on its tightest setup path: 101 hold misses (-15.1 ps).
+     - serious
+     - The budget follows from the top's measured arrival: flat timing and the partition's own timing both
+       time every error-bin register, and the budget keeps the own timing no better than flat timing, with
+       a stated 3 ps margin (610 ps and 18 ps, in both modes). The comparison carries the offset between
+       the levels' clock references, the derates and the shared clock paths, in place of the 30 ps skew
+       allowance. The configuration's ``err_*`` entries hold the same numbers, and the cluster's 520 ps and
+       0 ps stay.
+     - ``make flat-timing`` on every build compares the class's worst own and flat slacks and fails when
+       the budget lets the own worst read better; it failed on constraints without the two settings (run
+       record 030). The update partition's sign-off (+0.2 ps setup, +2.0 ps hold). Run records 030 to 032,
+       with the hold buffers on these paths (306 in release 3.0, 98 in release 4.0).
+     - exists
+   * - 60
+     - The partitions' supply feed points came from the top's straps by a script run by hand, so a change
+       of the top's grid could leave a partition's IR check fed where the top no longer feeds it.
+     - minor
+     - ``make checks`` (feed-points) compares each partition's [power] sources with the points where the
+       top's M7 straps cross its M6 pins in the top's final DEF, and fails on any difference.
+     - The feed-points check on every build; it failed on a lane configuration with one point moved by
+       1 nm (run record 031). The top's grid did not change in this release.
+     - exists
+   * - 61
+     - Revision B's ECO step stopped (FLW-1005) on a negative slack of the changed registers before it
+       wrote its database, DEF, GDS and counts, so a miss could be neither measured nor carried.
+     - serious
+     - ``ECO_REPORT=1`` states the miss (FLW-1011) and writes every output; the release build leaves it
+       unset and keeps the stop.
+     - Revision B's slack and masks in run records 030 and 031 (+2.1 ps, four masks), made with the report
+       mode.
+     - exists
+   * - 62
+     - The 150-cell fallback of revision B changed only the frozen items and the 150-cell goal, while the
+       ECO step stops (FLW-1008) on any added, moved or resized cell and the removed and resized goals
+       stay at 0.
+     - serious
+     - A fallback step that allows added, moved and resized cells within the specification's limits, with
+       its own frozen exceptions and goals.
+     - Not exercised: revision B met metal-only at 0.769 ns (run record 031), so no fallback step was
+       built.
+     - not exercised
+   * - 63
+     - With one period for both revisions, a revision B miss that survived its fallback would leave no
+       state that can be signed off at any period.
+     - serious
+     - Such a miss is a miss of the period, which then moves for both revisions.
+     - Not exercised: both revisions met 0.769 ns (run record 031).
+     - not exercised
+   * - 64
+     - Useful skew was bounded by the tree builder's ``-max_skew 25``, a target, while the flow stops on
+       35 ps of spread in the partitions and 30 ps at the top, ``axi_clk_out`` within 30 ps of the
+       AXI4-Lite registers' mean, and sign-off's port-register bar is 38.45 ps at 0.769 ns.
+     - minor
+     - The bounds are stated; a stop changes only with a written reason. The closure used no useful skew.
+     - Run record 032: tree spread and port-register offsets of every level.
+     - exists
+   * - 65
+     - The error-bin split derived from measured arrivals must carry the offset between the two levels'
+       clock references, change the update configuration's ``err_*`` entry with it, and is the project's
+       own allocation, not a specification budget.
+     - minor
+     - As row 59.
+     - As row 59.
+     - exists
+   * - 66
+     - The class prediction left out the lane's and update partition's other paths, the AXI4-Lite
+       outputs and the register files' input pins, which no register endpoint holds.
+     - minor
+     - Every path in a class; register-file inputs and clock-gate enables in classes of their own.
+     - Flat timing's class table in run record 030; flat timing fails on an endpoint outside every class,
+       and did with the catch-all register class taken out (run record 031).
+     - exists
+   * - 67
+     - The partitions' routed utilization was already 55.8% (lane) and 55.7% (update) against the
+       floorplan check's 60%.
+     - minor
+     - An area budget per partition before sizing, threshold-flavor swaps before upsizing, and routed
+       utilization in every record.
+     - Run records 030 and 031: the closure swapped four clock gates' flavor and sized nothing up; the
+       starting and routed utilization of each partition.
+     - exists
+   * - 68
+     - A redesign of the top's grid for the IR share would leave the partitions' feed points stale.
+     - minor
+     - Regenerate them from the new grid before any partition sign-off.
+     - Row 60's check. The top's IR drop stayed inside its share at 0.769 ns, and its grid did not change.
+     - exists
+   * - 69
+     - Nothing held the configurations to the 1.3 GHz grade, since the locked limits' period is a
+       longest bound.
+     - minor
+     - Each of the four configurations has a goal of ``period_clk_ns`` at most 0.769 ns.
+     - Sign-off's goals check. Release 3.0, rebuilt unchanged from its commit, failed it on all four
+       (run record 030).
+     - exists
+   * - 70
+     - The lane's tap-update row gates take their enables from ``lane_id``, which the partition's budget
+       times as a channel input (461.4 ps) although the top ties it. Their clock pins sit near the tree's
+       root and the RVT gate's enable setup is about 60 ps at SS, so the enables missed by 2.2 ps, and the
+       routed repair may not touch clock gates.
+     - minor
+     - The routed repair gives a clock gate whose enable is within its setup margin the SLVT gate of the
+       same footprint.
+     - The lane's routed repair log and its sign-off (run record 031).
      - exists

@@ -4,20 +4,20 @@ WLEQ cluster integration
 The WLEQ cluster is delivered as a hard block in ASAP7, 300.672 x 184.68 um, that routes on M1 to M7 and
 leaves M8 and M9 to the chip. It contains four copies of the lane partition and one update partition,
 placed inside the top level, and 23 register files. You place it 64 times. It is built for a core clock
-of 0.833 ns (1.2 GHz), the grade of release 3.0, and the constraints below are those of that period.
-Release 2.0 was built for 0.892 ns (1.12 GHz), and release 1.2 and the releases before it for 1.06 GHz.
+of 0.769 ns (1.3 GHz), the grade of release 4.0, and the constraints below are those of that period.
+Release 3.0 was built for 0.833 ns (1.2 GHz), release 2.0 for 0.892 ns (1.12 GHz), and release 1.2 and
+the releases before it for 1.06 GHz.
 
 The outline and the pins are those of release 2.0 and are fixed. The partitions keep their core widths
 and their height of 84.24 um, so a netlist synthesized against a shorter period changes only the
-utilization that a partition starts from, never the outline or the die. Synthesized against 0.833 ns, the netlists
-grew by about 1%, and the lane now starts at 52.7% and the update partition at 52.6% of its core, against
-the 52% that sized the outline (run record 028). The figures below that were measured on a layout are
-release 3.0's (commit 307536a), from its ``--record`` sign-off runs and the project's checks in the same
-``make signoff`` run, which the clean-clone release run repeated on byte-identical layouts with the same
-figures (run record 029). Those measured on the models come
-from ``make model-timing`` on both revisions' models of the same layout (run record 027). A figure that
-comes from an earlier release says so.
-
+utilization that a partition starts from, never the outline or the die. Synthesized against 0.769 ns, the
+netlists grew by 2 to 3%, and the lane now starts at 53.2% and the update partition at 53.0% of its core,
+against the 52% that sized the outline (run records 030 and 031). The figures below that were measured on a
+layout are release 4.0's, from its ``--record`` sign-off runs and the project's checks in the same ``make
+signoff`` run (run record 032), where the text says so. The tables of the models' AXI4-Lite timing, of
+their margins and of their distance to flat timing are release 3.0's (commit 307536a, run records 027 and
+029), as their captions say: release 4.0's models passed ``make model-timing`` on both revisions, but
+those tables were not written again for it. A figure that comes from an earlier release says so.
 
 Choosing a revision
 -------------------
@@ -44,7 +44,7 @@ Revision B rewires spare cells of revision A's top on metal and via layers only.
 tap of revision A stays in its place, so the two revisions share their base layers, and wafers of one base
 can be finished as either revision as late as the metal masks. Revision A already holds every net that the
 change cuts, taps or lifts on M2 and M3, the layers that the change routes on, so the change draws and
-takes away wires on M1 to M3 only. In release 3.0 it rewires 49 signal nets and changes 4 masks (V1, M2,
+takes away wires on M1 to M3 only. In release 4.0 it rewires 48 signal nets and changes 4 masks (V1, M2,
 V2 and M3), and the M1 mask and every layer above M3 stay as they were. Its partitions are revision A's,
 so the partitions' LEF, Liberty, netlists, SPEF and port budget SDC are copied from the same partition
 builds into both folders. The views that differ are the cluster's GDS, netlist, SPEF, Liberty models
@@ -135,8 +135,9 @@ The SDC files are written from the loaded layout, so the port budgets count from
 clock arrival of the routed tree, as at sign-off. They name register clock pins inside the level
 (``-reference_pin``), so you read them with that level's netlist. The views build compares every port
 delay in them with the sign-off configuration's budgets and stops on a difference. In ``func`` a
-partition's budget is 60% of the period as external delay on every port (499.8 ps at 0.833 ns), except
-on the update partition's ``err_`` inputs, which keep a fixed 615 ps. In ``shift`` it is 6 ns. The
+partition's budget is 60% of the period as external delay on every port (461.4 ps at 0.769 ns), except
+on the update partition's ``err_`` inputs, which take 610 ps at most and 18 ps at least, the die's 520 ps
+and 0 ps as the top delivers them. In ``shift`` it is 6 ns, with the same 18 ps at least on ``err_``. The
 specification's Budgets section derives them.
 
 AXI4-Lite timing on the models
@@ -308,8 +309,10 @@ both modes and the three corners of release 3.0's layout (run record 027). It is
      - 0.85 ps
      - the port wire (``s_axi_wdata[10]``, slow)
    * - setup of ``err_`` inputs
-     - 0.15 ps
-     - the update partition's lumped pin (``err_a_data[26]``, slow)
+     - 0.15 ps (0.30 ps from release 4.0)
+     - the update partition's lumped pin (``err_a_data[26]``, slow). On release 4.0's layout the top's
+       buffers and wire in front of the pins grew, and the term rose by the 0.05 ps that the models then
+       read optimistic (``err_a_data[42]``, typical) and a 0.1 ps rounding step
    * - early delay of ``scan_out``
      - 1.30 ps
      - the lane model's chain-end arc into a lumped load (``scan_out[4]``, slow)
@@ -518,12 +521,12 @@ The cluster takes one clock and forwards a divided copy of it to your AXI4-Lite 
      - Source and use
    * - ``clk``
      - ``clk``
-     - 1.2 GHz (0.833 ns)
+     - 1.3 GHz (0.769 ns)
      - your core clock. The cluster builds its own tree from this pin, within 100 ps of skew over all its
-       levels (51.6 ps measured flat at the slow corner in release 3.0).
+       levels (42.3 ps measured flat at the slow corner in release 4.0).
    * - ``axi_clk_out``
      - ``axi_clk``
-     - 600.2 MHz (1.666 ns)
+     - 650.2 MHz (1.538 ns)
      - made inside by dividing ``clk`` by 2, and synchronous to it. Clock your AXI4-Lite master's
        interface from this pin. The AXI4-Lite ports are timed against it with 945 ps each way.
    * - ``clk``
@@ -531,13 +534,13 @@ The cluster takes one clock and forwards a divided copy of it to your AXI4-Lite 
      - 100 MHz
      - your tester's shift clock, with ``scan_mode`` and ``scan_en`` at 1
 
-In release 3.0's flat timing at the slow corner, the clock reaches the clock pins of the cluster's
-registers and register files 238 to 342 ps after a rising edge at ``clk``, early and late with the
-cluster's derates, and 249 to 358 ps after a falling one. For a rising edge the earliest is the AXI
-clock divider and the latest a park register file. The core skew of 51.6 ps is the spread of the
-registers' mean clock arrival, from 254 ps at the divider to 306 ps at a bin input register. Sign-off
-of each level puts the mean arrival at its port registers at 296 ps in the top, and at 180 ps in the
-lane and 177 ps in the update partition from their own ``clk`` pins. The split of the range between the
+In release 4.0's flat timing at the slow corner, the clock reaches the clock pins of the cluster's
+registers and register files 246 to 338 ps after a rising edge at ``clk``, early and late with the
+cluster's derates, and 243 to 345 ps after a falling one. For a rising edge the earliest is a lane's
+filter register and the latest a park register file. The core skew of 42.3 ps is the spread of the
+registers' mean clock arrival, from 268 ps at that filter register to 310 ps at a lane's pair register.
+Sign-off of each level puts the mean arrival at its port registers at 298 ps in the top, and at 180 ps in
+the lane and 189 ps in the update partition from their own ``clk`` pins. The split of the range between the
 top and the partitions was measured on release 2.0's layout only. There the top's own registers saw the
 clock at 283 to 348 ps, and the partitions' registers at 122 to 143 ps on their ``clk`` pins plus 144 to
 212 ps in their own trees. Your clock tree must allow for that insertion delay.
@@ -604,31 +607,31 @@ of your own grid above M7 comes on top of both.
      - Static IR drop (limit 1.5%)
    * - lane partition
      - 4
-     - 27.6 mW
-     - 110.4 mW (66.5%)
+     - 29.0 mW
+     - 115.9 mW (66.5%)
      - 10 mW
-     - 0.67%
+     - 0.69%
    * - update partition
      - 1
-     - 27.5 mW
-     - 27.5 mW (16.5%)
+     - 28.3 mW
+     - 28.3 mW (16.2%)
      - 15 mW
-     - 0.56%
+     - 0.47%
    * - top level, own cells
      - 1
-     - 28.2 mW
-     - 28.2 mW (17.0%)
+     - 30.1 mW
+     - 30.1 mW (17.3%)
      - 6 mW
-     - 1.29%
+     - 1.36%
    * - cluster
      -
      -
-     - 166.1 mW
+     - 174.3 mW
      - 61 mW
-     - at most 1.96% (lane and top)
+     - at most 2.05% (lane and top)
 
-The figures are release 3.0's at 1.2 GHz, from its sign-off runs (run record 029), with the power at TT on
-the sustained workload. Revision B's top draws 0.15 mW more.
+The figures are release 4.0's at 1.3 GHz, from its sign-off runs (run record 032), with the power at TT on
+the sustained workload. Revision B's top draws 0.16 mW more.
 The top's sign-off counts each partition copy with the power of its own run, and the top's own share is
 the cluster's 166.1 mW less those. A register file's power is the kit view's pin energies at the
 workload's activity plus the fixed figure in the table, and neither is a measurement. The view charges
@@ -645,9 +648,9 @@ cluster's coordinates, 10 um east of the die's center line in the south half. It
 cluster and no wires on M1 to M5, and the LEF abstract leaves it open on those layers and the implant
 layers. In release 2.0 the cluster routed 123 signal nets over it on M6 and M7, among them the pair
 buses to ``u_lane1`` and ``u_lane3`` and the grant bus to ``u_lane1``, and its supply straps cross it on
-both layers. In release 3.0 the routed floorplan check found no cell of the cluster inside it, no wire,
+both layers. In release 4.0 the routed floorplan check found no cell of the cluster inside it, no wire,
 via, supply or port shape on M1 to M5, and none on M6 and M7 in the opening. That check does not count
-the nets that cross above, so their number is not given for release 3.0.
+the nets that cross above, so their number is not given for release 4.0.
 
 Inside the keep-out, an opening from (166.336, 46) to (175.336, 55) is free on M6 and M7 for the
 monitor's own signals and supply, so that they can reach your routing and grid above M7. The abstract
@@ -728,5 +731,5 @@ Every flop except the reset synchronizers is a scan flop, and every clock gate's
 chains, so the 15 partition chains continue 15 of the top's chains and the top's own flops head every
 chain and make up the 16th. In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) the AXI clock domain
 shifts on ``clk`` too, at 100 MHz. The chains are stitched in layout, so the RTL ties ``scan_out`` to 0,
-and the final netlists hold the stitched chains. In release 3.0, as in release 2.0, chains 0 to 14 are
+and the final netlists hold the stitched chains. In release 4.0, as in releases 2.0 and 3.0, chains 0 to 14 are
 1,180 flops long and chain 15 is 1,176, so a full load takes 1,180 shift cycles (11.8 us at 100 MHz).

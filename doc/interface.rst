@@ -31,7 +31,7 @@ mode.
      - 1
      -
      -
-     - core clock, 1.2 GHz (0.833 ns), and the scan shift clock (100 MHz) in shift mode
+     - core clock, 1.3 GHz (0.769 ns), and the scan shift clock (100 MHz) in shift mode
    * - ``rst_n``
      - in
      - 1
@@ -49,7 +49,7 @@ mode.
      - 1
      - ``axi_clk``
      -
-     - forwarded AXI clock, 600.2 MHz (1.666 ns)
+     - forwarded AXI clock, 650.2 MHz (1.538 ns)
    * - ``bin_a_valid``
      - in
      - 1

@@ -10,6 +10,7 @@ at a fixed count. The release run record of each release gives its full figures.
 ======= ======= =================== ================ ===================
 Release Commit  Core clock          Release run      Other run records
 ======= ======= =================== ================ ===================
+4.0     319df9a 1.3 GHz (0.769 ns)  run record 032   030, 031
 3.0     307536a 1.2 GHz (0.833 ns)  run record 029   027, 028
 2.0     42d157d 1.12 GHz (0.892 ns) run record 026   025
 1.2     6859bbb 1.06 GHz (0.943 ns) run record 024   021 to 023
@@ -25,6 +26,109 @@ wait rule as an ECO on revision A's routed top (``eco/``), with the same partiti
 clock tree. From release 1.1 on it is a metal-only change that rewires spare cells of revision A and
 adds, removes, moves or resizes no cell, filler or tap, so both revisions share their base layers and
 the choice between them can be made as late as the metal masks.
+
+
+Release 4.0
+-----------
+
+Release 4.0 is commit 319df9a, the 1.3 GHz grade: a core period of 0.769 ns at SS, 0.63 V, 100 C with
+5% OCV and 30 ps setup uncertainty, with the same function, outline, pins and register files as release
+3.0. The RTL is unchanged. From a clean clone of that commit, ``make -j2 signoff NUM_CORES=4
+SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with the release bars on all four configurations, each of
+which holds a goal of a core period of at most 0.769 ns, and every check that ``make signoff`` adds
+passed (run record 032). Before it, the ``--record`` runs of the same design renewed ``runs/signoff.csv``
+and passed on all four (28, 28, 29 and 30 checks); their ``make signoff`` failed only ``make
+model-timing``, on the ``err_`` setup margin, which the commit before the release commit raised. Run
+record 030 gives the measurement at the new period and run record 031 the closure.
+
+Synthesis and repair against the shorter period again took back most of the 64 ps: flat timing of release
+3.0's design met at 0.769 ns, and no class of flat timing needed a lever. The partitions' own sign-off
+and revision B did:
+
+- The update partition's error-bin budget was two fixed numbers, 615 ps and 0 ps. Its 0 ps minimum cost
+  101 hold misses at 0.769 ns. The budget now follows from the top's measured arrival, by comparing the
+  partition's own timing of its error-bin registers with flat timing's: 610 ps at most and 18 ps at least,
+  in both modes, checked by ``make flat-timing`` on every build. The hold buffers in front of those
+  registers fell from 306 (release 3.0) to 98.
+- The lane's tap-update row gates take their enables from ``lane_id``, which the partition's channel
+  budget times as an input although the top ties it. The routed repair now gives a clock gate whose
+  enable is within its setup margin the SLVT gate of the same footprint; it swapped four.
+- Revision B's changed registers missed by 23.0 ps through three RVT spares. The dispatcher's spare
+  group, which revision B draws on, is now SLVT; the changed registers read +76.0 ps in the ECO's own
+  timing, with the same four masks.
+
+The flow and the checks changed as follows:
+
+- Each stage's inputs are derived from the files that its command and scripts read
+  (``flow/stage_inputs.py``), and the stage runner hashes the command too. The hand lists are gone.
+- Flat timing puts every endpoint in a class, register-file inputs and clock-gate enables included,
+  and fails on an endpoint outside every class.
+- ``make checks`` compares the partitions' supply feed points with the top's straps.
+- Revision B's ECO step has a report mode (``ECO_REPORT=1``) for measurement and closure runs.
+- The cluster models' ``err_`` setup margin rose from 0.15 to 0.30 ps.
+
+Release 4.0 also carries the fixes for the findings of the release 3.0 review (design review, rows 58 to
+60), for the faults that the review of the 1.3 GHz plan found (rows 61 to 68) and the checks of the new
+grade (rows 69 and 70).
+
+Revision B's ECO rewires spare cells only. It reroutes 48 signal nets on M1 to M3 with 0 cells added,
+moved, removed or resized, and changes 4 masks (V1, M2, V2 and M3).
+
+================================= ============================== ==============================
+Figure                            Release 3.0, 0.833 ns          Release 4.0, 0.769 ns
+================================= ============================== ==============================
+setup slack, lane / update / top  +21.0 / +3.5 / +15.0 ps        +14.6 / +0.2 / +15.3 ps
+                                  (revision B's top +15.0 ps)    (revision B's top +15.0 ps)
+hold slack, lane / update / top   +10.1 / +11.7 / +7.7 ps        +9.2 / +2.0 / +8.6 ps
+                                  (revision B's top +7.7 ps)     (revision B's top +8.6 ps)
+flat timing setup / hold          +19.2 / +7.4 ps                +8.7 / +7.4 ps
+flat core skew, slow corner       51.6 ps                        42.3 ps
+synthesized cells, lane / update  15,781 / 16,134 / 8,941        16,199 / 16,587 / 8,977
+/ top (die)                       (88,199)                       (90,360)
+placed cells, lane / update /     19,886 / 20,862 / 18,801       20,672 / 20,872 / 18,899
+top (die)                         (119,207)                      (122,459)
+placed cell area, lane / update   2,942 / 3,036 / 2,402 um2      3,001 / 3,022 / 2,410 um2
+/ top
+routed utilization, lane /        55.8 / 55.7%                   57.3 / 56.2% (starting at 53.2
+update                                                           and 53.0%)
+SLVT share of the routed cells    11.0% (lane 12.2%, update      11.2% (lane 11.0%, update
+                                  10.3%, top 6.3%)               14.0%, top 8.9%)
+static IR drop, lane / update /   0.67 / 0.56 / 1.29%            0.69 / 0.47 / 1.36%
+top
+power, lane / update / top's own  27.6 / 27.5 / 28.2 mW          29.0 / 28.3 / 30.1 mW
+cells
+power, cluster                    166.1 mW (revision B 166.2)    174.3 mW (revision B 174.5)
+revision B: nets rerouted, masks  49 nets, 4 masks (V1, M2, V2,  48 nets, 4 masks (V1, M2, V2,
+changed                           M3)                            M3)
+models against flat timing,       -0.01 / +3.66 ps               -0.07 / +3.41 ps
+largest optimism / pessimism
+================================= ============================== ==============================
+
+Sign-off's power at TT on the sustained workload, split by threshold flavor with ``make power-flavors``
+on this release's sign-off folders; release 3.0's split is from its history above:
+
+========================= ========== ========== ========= ======================
+Part of the cluster       3.0        4.0        change    clock rate alone
+========================= ========== ========== ========= ======================
+RVT cells                 29.27 mW   28.38 mW   -0.89 mW  +2.43 mW
+LVT cells                 22.39 mW   27.29 mW   +4.90 mW  +1.86 mW
+SLVT cells                6.37 mW    6.95 mW    +0.58 mW  +0.52 mW
+register files, pins      47.04 mW   50.69 mW   +3.65 mW  +3.67 mW
+register files, fixed     61.00 mW   61.00 mW   0         0
+cluster, revision A       166.08 mW  174.30 mW  +8.22 mW
+cluster, revision B       166.23 mW  174.47 mW  +8.24 mW
+========================= ========== ========== ========= ======================
+
+The clock rate alone raises the dynamic power of release 3.0's activity by a factor of 0.833 / 0.769 =
+1.0832, taken here on each flavor's power less its leakage at TT (0.01, 0.03 and 0.13 mW in release 4.0;
+release 3.0's leakage split was not kept). On the 58.03 mW of the logic cells that gives about +4.81 mW,
+and the logic rose 4.59 mW, so the new netlists and their threshold mix net about -0.22 mW: the LVT cells
+come out about 3.04 mW and the SLVT cells 0.06 mW above the rate, with 3,635 more LVT cells (35,558) and
+679 more SLVT cells (13,739), and the RVT cells about 3.32 mW below it, with 1,062 fewer (73,162). The
+closure's own flavor changes, four clock gates and the dispatcher's 86 spares, are in the SLVT figure;
+the spares are idle and draw leakage only. The SLVT cells' leakage at TT is 0.13 mW. The register files'
+pin power rose with the rate. Both tops meet their goal of at most 222.3 mW, and revision B draws
+0.16 mW more than revision A.
 
 
 Release 3.0

@@ -3,10 +3,10 @@ WLEQ cluster specification
 
 The WLEQ cluster equalizes 128 bin pairs of one digital subcarrier slice in an 800G coherent receiver.
 Receiver IQ imbalance and skew leak each subcarrier into its mirror image, so every frequency bin is
-equalized together with its mirror bin. The cluster is built in ASAP7 for 1.2 GHz, a core period of
-0.833 ns, at the slow corner (SS, 0.63 V, 100 C), the grade of release 3.0 (commit 307536a). Release
-2.0 was built for 1.12 GHz (0.892 ns), and the releases up to 1.2 for 1.06 GHz (0.943 ns), with the same
-function, cycle for cycle. The receiver's DSP holds 64 of these clusters.
+equalized together with its mirror bin. The cluster is built in ASAP7 for 1.3 GHz, a core period of
+0.769 ns, at the slow corner (SS, 0.63 V, 100 C), the grade of release 4.0. Release 3.0 (commit
+307536a) was built for 1.2 GHz (0.833 ns), release 2.0 for 1.12 GHz (0.892 ns), and the releases up to
+1.2 for 1.06 GHz (0.943 ns), with the same function, cycle for cycle. The receiver's DSP holds 64 of these clusters.
 
 The RTL, the reference model, the testbench and the layout are checked against this specification. You
 will find the ports and registers, and what you see at them when two requests meet, in the interface
@@ -594,15 +594,15 @@ The cluster has two functional clocks and a scan clock, and all of them come fro
      - Mode
    * - ``clk``
      - port ``clk``
-     - 0.833 ns
+     - 0.769 ns
      - func
    * - ``axi_clk``
      - ``clk`` divided by 2, defined on the buffer ``u_axi_clk_buf`` after the divider register
-     - 1.666 ns
+     - 1.538 ns
      - func
    * - ``axi_clk_out``
      - ``axi_clk`` forwarded on port ``axi_clk_out``
-     - 1.666 ns
+     - 1.538 ns
      - func
    * - ``scan_clk``
      - port ``clk``
@@ -796,27 +796,29 @@ from the update wait rule of revision B, which needs 4 flops, 7 NAND2, 7 NOR2, 6
 The other groups hold a smaller share of the same kinds. Every spare input is tied low, with one tie
 cell for at most 16 inputs so that no repair buffers the tie nets, and every output is left free. The
 spare flops are scan flops on the core clock and scan enable, so that they sit on a clock leaf and a scan
-chain like the design's own flops.
+chain like the design's own flops. A spare's kind is its function and drive, and its threshold flavor is
+revision A's: from release 4.0 the dispatcher's group is SLVT, since at 0.769 ns revision B's path through
+three RVT spares missed by 23 ps, and the other groups stay RVT.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Placed around (um)
+     - Mean place of its cells in release 4.0 (um)
      - Cells
    * - dispatcher
-     - (155.6, 67.9)
+     - (148.4, 72.6)
      - 8 SDFHx1, 14 NAND2x1, 14 NOR2x1, 12 INVx1, 8 XOR2x1, 8 NOR3x1, 4 NAND3x1, 4 AOI21x1, 4 OAI21x1,
        2 AOI22x1, 2 OAI22x1, 2 XNOR2x1, 4 BUFx2 (86)
    * - pair bus
-     - (146.1, 68.1)
+     - (143.1, 65.1)
      - 2 SDFHx1, 4 NAND2x1, 4 NOR2x1, 4 INVx1, 2 XOR2x1, 2 NOR3x1, 2 NAND3x1, 2 AOI21x1, 2 OAI21x1,
        1 BUFx2 (25)
    * - gradient merge
-     - (198.1, 61.3)
+     - (192.2, 65.6)
      - as the pair bus (25)
    * - AXI registers
-     - (151.4, 29.8)
+     - (145.5, 19.4)
      - as the pair bus (25)
 
 The field is 161 cells and 23 tie cells. Each group is centered on the module's cell nearest the mean
@@ -870,24 +872,39 @@ and the SDCs derive the shares from it. The sign-off configurations give the sam
 (``input_pct``, ``output_pct``).
 
 Every partition port is registered at both ends. Each side of a partition boundary gets 40% of the
-period, 333.2 ps at 0.833 ns, so a partition's SDC sets 60% of the period (499.8 ps) of external delay on
-every registered port. The two sides together use 666.4 ps, and the remaining 166.6 ps covers the clock
-skew between the levels (at most 100 ps) and leaves 66.6 ps for variation between the two levels' clock
+period, 307.6 ps at 0.769 ns, so a partition's SDC sets 60% of the period (461.4 ps) of external delay on
+every registered port. The two sides together use 615.2 ps, and the remaining 153.8 ps covers the clock
+skew between the levels (at most 100 ps) and leaves 53.8 ps for variation between the two levels' clock
 paths.
 
 The error inputs are the exception, because their die pins lead straight to the update partition's input
-registers. A 40% budget there would leave the top 833 - 520 - 333 = -20 ps for its port buffer and wire.
-The update partition's budget on ``err_`` is therefore derived from the die's: 520 ps outside, plus 50 ps
-for the top's port buffer (BUFx4 at the slow corner), 15 ps for the wire to the partition edge and a skew
-allowance of 30 ps, gives 615 ps of external delay. It is built from fixed delays, so it stays 615 ps at
-any period, and leaves the partition 218 ps for its pin-to-register path at 0.833 ns. Flat timing of the
-error paths checks both allowances.
+registers. A 40% budget there would leave the top 769 - 520 - 308 = -59 ps for its port buffer and wire.
+The update partition's budget on ``err_`` is therefore the project's own split of the die's 520 ps (and 0
+ps at least), not a specification port budget, and flat timing judges the die's budget. It follows from
+the top's measured arrival at the partition's pins: flat timing and the partition's own timing both time
+every error-bin register, at SS for setup and at FF for hold, and the budget keeps the partition's own
+timing no better than flat timing. The comparison carries the offset between the two levels' clock
+references (the top counts from its registers' mean clock arrival, the partition from its own, with the
+top's insertion delay to the partition's clock pin between them), the derates on both and the clock paths
+that flat timing shares. The numbers were set register by register on the closure layouts, with a 3 ps
+margin for the change of the top's wire, buffers and tree between layouts: the partition's own setup read
+at least 5.8 ps and its own hold at least 13.3 ps below flat timing's, which gives 610 ps at most and 18 ps
+at least (run records 030 and 031). Register by register the difference spreads over about 20 ps and moved
+with each new top tree, so ``make flat-timing`` compares the worst own slack of the class with its worst
+flat slack on every build, and fails when the budget lets the partition's worst read better. On the
+release layout the partition's worst own slack reads 21.8 ps (setup) and 5.4 ps (hold) below flat
+timing's worst (run record 032). There the arrivals behind the pins read 599.7 ps (SS, latest) and 4.5 ps
+(FF, earliest) after the partition's mean clock arrival: the die's 520 ps and 0 ps, +17.1 ps and -11.7 ps
+between the clock references, and 62.6 ps and 16.3 ps of port buffer and wire. In the shift mode the
+error bins keep the same 18 ps at least, since they come through the same top buffers, wire and tree.
+Releases up to 3.0 used a fixed split, 615 ps and 0 ps (520 ps plus 50 ps of port buffer, 15 ps of wire and
+30 ps of skew allowance); at 0.769 ns its 0 ps minimum cost the partition 101 hold misses.
 
 In the functional mode the top's scan chain ends are timed at the core clock, and each end gets half the
-period (416.5 ps of external delay at 0.833 ns).
+period (384.5 ps of external delay at 0.769 ns).
 
 The wire from ``rst_n`` and ``axi_rst_n`` to the set pins of their synchronizers' first two flops is
-bounded at one core period (833 ps) in both modes. The shift mode reads that bound from the same period
+bounded at one core period (769 ps) in both modes. The shift mode reads that bound from the same period
 file, although its own clock runs at 10 ns.
 
 .. list-table::
@@ -897,16 +914,16 @@ file, although its own clock runs at 10 ns.
      - Budget
      - Derivation or measure
    * - partition ports
-     - 333.2 ps each side, 499.8 ps external delay
+     - 307.6 ps each side, 461.4 ps external delay
      - 40% of the period inside, 60% outside
    * - update partition ``err_`` inputs
-     - 615 ps external delay
-     - 520 + 50 + 15 + 30 ps, fixed
+     - 610 ps external delay at most, 18 ps at least
+     - the die's 520 ps and 0 ps as the top delivers them, from flat timing with a 3 ps margin
    * - top scan ends, functional mode
-     - 416.5 ps external delay
+     - 384.5 ps external delay
      - 50% of the period
    * - reset pins to their synchronizers
-     - 833 ps, both modes
+     - 769 ps, both modes
      - one core period
    * - core skew
      - 100 ps over all levels, flat
@@ -939,7 +956,7 @@ file, although its own clock runs at 10 ns.
      - at most 150 cells added or moved, partitions untouched, clock tree frozen
      - sign-off of revision B
 
-At 1.2 GHz a cycle holds about 10 to 13 simple gate levels at the slow corner, so a 16 x 13-bit
+At 1.3 GHz a cycle holds about 9 to 12 simple gate levels at the slow corner, so a 16 x 13-bit
 multiplier takes two pipeline stages and a four-input adder tree one.
 
 
@@ -947,9 +964,9 @@ Results
 -------
 
 The first synthesis and the reference model gave the first figures. The figures below come from the
-``--record`` sign-off runs of release 3.0 at 0.833 ns (commit 307536a) and the project's checks in the
-same ``make signoff`` run. The release run from a clean checkout repeated them on byte-identical layouts
-(run record 029).
+``--record`` sign-off runs of release 4.0 at 0.769 ns and the project's checks in the same ``make
+signoff`` run, and the release run from a clean checkout of the release commit repeated them (run record
+032). Release 3.0's figures at 0.833 ns are in the release history.
 
 .. list-table::
    :header-rows: 1
@@ -964,25 +981,26 @@ same ``make signoff`` run. The release run from a clean checkout repeated them o
    * - uncontended latency
      - 18 cycles
      - 18 (``test=latency``)
-   * - setup and hold, all modes and corners, 0.833 ns
+   * - setup and hold, all modes and corners, 0.769 ns
      - met
-     - setup slack +21.0 ps (lane), +3.5 ps (update), +15.0 ps (top, and in revision B); hold slack
-       +10.1, +11.7 and +7.7 ps; flat over all levels +19.2 ps setup and +7.4 ps hold
+     - setup slack +14.6 ps (lane), +0.2 ps (update), +15.3 ps (top; +15.0 ps in revision B); hold
+       slack +9.2, +2.0 and +8.6 ps (+8.6 ps in revision B); flat over all levels +8.7 ps setup and +7.4 ps
+       hold
    * - core skew, flat
      - 100 ps
-     - 51.6 ps
+     - 42.3 ps
    * - static IR drop, top and partition
      - 1.5% each
-     - top 1.29%, lane 0.67%, update 0.56%
+     - top 1.36%, lane 0.69%, update 0.47%
    * - SLVT share
      - 32%
-     - 11.0% of the routed cells
+     - 11.2% of the routed cells
    * - cells (cluster)
      - 111,000 planned
-     - 88,199 after synthesis and 119,207 placed, spares included
-   * - power, sustained workload at TT, 1.2 GHz
+     - 90,360 after synthesis and 122,459 placed, spares included
+   * - power, sustained workload at TT, 1.3 GHz
      - 222.3 mW (release target)
-     - 166.1 mW in revision A and 166.2 mW in revision B
+     - 174.3 mW in revision A and 174.5 mW in revision B
    * - park overwrite margin
      - at least 2 cycles
      - 7 cycles in revision A and 4 in revision B in the reference model's schedule run; at least 4

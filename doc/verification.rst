@@ -198,6 +198,13 @@ update       ``wleq_capture.sv:137``        time-out event held in reset        
 update       ``wleq_update_req.sv:158``     phase check dropped from the        none. A grant only answers a raised
                                             capture-done event                  request, so the phase is REQUESTED
                                                                                 whenever a grant comes.
+update       ``wleq_update_req.sv:148``     the release of the capture not      none, reasoned and not simulated. In the
+                                            cleared in reset (release 4.0's     first cycle of a reset it takes its next
+                                            update draw; its synthesis names    value from the state before the reset, and
+                                            the reset net after a multiplier)   from then on the reset state keeps it at 0;
+                                                                                its reader, the capture, is held in reset
+                                                                                in that cycle, and a core reset lasts at
+                                                                                least two cycles.
 update       ``wleq_capture.sv:122``        capture full on the pair count      none in legal traffic, reasoned and not
                                             alone                               proved. The last two pairs of a block
                                                                                 complete together and are granted in
@@ -274,8 +281,15 @@ Target          Figure                    Check
                                           (the lanes' tap sum and filter, the update partition's
                                           products, power and error-bin inputs, revision B's
                                           changed registers, the dispatcher, the AXI4-Lite inputs
-                                          and outputs and the ``eq_`` outputs). Before routing it
-                                          uses estimated parasitics and ideal clocks, and fails.
+                                          and outputs, the ``eq_`` outputs, each level's
+                                          register-file inputs and clock-gate enables and the rest
+                                          of each level), and fails on an endpoint in no class. It
+                                          times the update partition's error-bin registers again
+                                          as the partition's own constraints do (SS setup, FF
+                                          hold) and fails when their worst own slack reads better
+                                          than their worst flat slack, or when the shift mode's
+                                          least ``err_`` delay differs. Before routing it uses
+                                          estimated parasitics and ideal clocks, and fails.
 ``slvt-share``  ``slvt_share_pct``        SLVT cells over all standard cells except taps, fillers and
                                           decaps, each lane counted four times, at most 32%.
 routed-         pass or fail of each      every level's final DEF: no cell, wire, via or supply shape
@@ -286,6 +300,9 @@ floorplan       level                     on M1 to M5 or V1 to V5 inside the kee
                 level                     level's pin plan (``flow/LEVEL/pins.txt``): the same layer,
                                           centre and size, FIXED and north, no planned pin missing
                                           and no pin outside the plan. Supply pins are not compared.
+``feed-points`` pass or fail of each      each partition's [power] sources in its sign-off
+                partition                 configuration against the points where the top's M7
+                                          straps cross its M6 pins in the top's final DEF
 =============== ========================= ==========================================================
 
 The simulations use the kit's cell models without timing. Each check was seen to fail on a netlist
@@ -296,7 +313,7 @@ spare-cell script now clocks.
 The pin check compares in database units, so a pin must sit exactly where its plan puts it. It cannot
 run, and fails, on a missing DEF or plan, on any line of the DEF's PINS section or of the plan that it
 cannot read, on a pin count that differs from the PINS line, and on an empty PINS section or plan. In
-release 3.0's ``make signoff`` run all three levels passed (374, 413 and 455 pins), and so did revision
+release 4.0's ``make signoff`` run all three levels passed (374, 413 and 455 pins), and so did revision
 B's top.
 ``make pin-plans-fault`` copies the lane's final DEF to the checks folder, moves ``clk`` one M4 track
 south there (``tests/cases/pin_moved_clk.patch``), and passes only if the check fails on that copy
@@ -326,21 +343,27 @@ the worst optimism and pessimism of each port group for each mode and corner, an
 Each margin of the models is set from the cause of its class's gap to flat timing, as the integration
 notes give. The model step measures the shift model's AXI4-Lite input checks again in place of the model
 writer's tables, and it measures the clock term, the die's later clock on the lumped ``clk`` pin, on
-each layout. The own term of each class is a fixed number from release 3.0's layout (run record 027).
-With release 3.0's models the target ended on revision A, and then on revision B
-(``MODEL_TIMING_REVISION=revision_b``), with:
+each layout. The own term of each class is a fixed number from release 3.0's layout (run record 027),
+except that of the ``err_`` setup, which release 4.0's layout raised. With release 4.0's models the
+target ended on revision A, and then on revision B (``MODEL_TIMING_REVISION=revision_b``), with:
 
 .. code-block:: text
 
-  PASS model_timing: worst_slack_ps 10.0 checks 10080 ports 843 largest_optimism_ps -0.01 largest_pessimism_ps +3.66 (rounding 0.01, pessimism bound 4.0; 29 s)
-  PASS model_timing: worst_slack_ps 10.0 checks 10080 ports 843 largest_optimism_ps -0.01 largest_pessimism_ps +3.66 (rounding 0.01, pessimism bound 4.0; 33 s)
+  PASS model_timing: worst_slack_ps 11.6 checks 10080 ports 843 largest_optimism_ps -0.07 largest_pessimism_ps +3.41 (rounding 0.01, pessimism bound 4.0; 69 s)
+  PASS model_timing: worst_slack_ps 11.6 checks 10080 ports 843 largest_optimism_ps -0.07 largest_pessimism_ps +3.40 (rounding 0.01, pessimism bound 4.0; 68 s)
 
-The worst slack is the shift model's ``axi_clk_out`` at the fast corner, 10.0 ps on the model against
-10.2 ps flat. The closest checks come within 0.01 ps, the early delays of ``eq_`` and of the shift
-model's ``s_axi_`` outputs at the typical corner. The largest pessimism is the setup of
-``bin_b_data[41]`` at the slow corner, where the die's later data reads 3.66 ps worse than flat timing.
-Only the clock term follows the layout, so a later layout that moves a class's own gap fails the target
-on that class.
+The worst slack is the shift model's ``axi_clk_out`` at the fast corner, 11.6 ps on the model against
+11.7 ps flat. Only the clock term follows the layout, so a later layout that moves a class's own gap
+fails the target on that class. Release 4.0's layout did so first, with the ``err_`` setup term of
+0.15 ps (run record 032):
+
+.. code-block:: text
+
+  func typical: err_a_data[42] setup rise +0.05 ps on the model, optimistic beyond the rounding of 0.01
+  FAIL model_timing: worst_slack_ps 11.6 checks 10080 ports 843 largest_optimism_ps +0.05 largest_pessimism_ps +3.41 (rounding 0.01, pessimism bound 4.0; 53 s)
+
+The term is now 0.30 ps. On release 3.0's layout the target passed with largest optimism -0.01 ps and
+pessimism 3.66 ps (run record 029).
 
 The same ``make signoff`` run timed models written before the model step measured the clock term, and
 the target failed on both revisions, as it should:
@@ -468,8 +491,9 @@ CI) elaborates each level and its bench from its lists alone in the four-state s
 test there. The models' margins are checked with the constraints' BUFx4 driver on every input only,
 and the clock term that the model step measures assumes that driver on ``clk``. Only the clock term is
 measured on each layout. The own term of each class is a fixed number from the worst port of the class
-on release 3.0's layout, without spare, so a layout that lengthens a port wire or moves a partition pin
-fails ``make model-timing`` on that class. Why the model writer's AXI4-Lite input tables exceed its own
+on release 3.0's layout, without spare (the ``err_`` setup term on release 4.0's layout, with a rounding
+step), so a layout that lengthens a port wire or moves a partition pin fails ``make model-timing`` on
+that class. Why the model writer's AXI4-Lite input tables exceed its own
 session's checks was not followed. The gaps of ``err_`` and ``scan_out`` were traced to the partition's
 pin and its wire, not into the partition models, and the own terms of the hold of ``err_`` and of the
 late delays of ``eq_`` and ``scan_out`` (0.29, 0.18 and 0.11 ps) were not traced at all, since the late
@@ -482,7 +506,16 @@ survive. ``make bench-gates`` checks every port clock against its enable in the 
 instead, on the RTL only. The surviving mutant that holds ``u_power.u_ram``'s write enable high during
 reset is the one of release 1.1 (then at line 250), which sign-off now names by the new gate's enable.
 The lanes' initial tap writes have no check like the power sweep's, so the identity write prepared
-during reset (``wleq_lane_ctrl.sv:52``) is still caught by nothing.
+during reset (``wleq_lane_ctrl.sv:52``) is still caught by nothing. The update partition's error-bin
+budget is checked on the class's worst slacks: register by register, its own hold reads up to 5.5 ps
+better than flat timing's at some error-bin registers, which flat timing itself covers. The new survivor
+of the update partition's mutant draw (``wleq_update_req.sv:148``) is reasoned, not simulated, and has
+no test of its own. The stage-input derivation was shown to redo the cluster model stage on a change of
+the clock-drive step (run record 031), and not on other stages; it reads the project's files by their
+names and by the configuration's variables, so a script that built a file name at run time would escape
+it. The measurement layout's hold buffers on the error-bin paths were not counted. The comment over
+the two error-bin settings in ``constraints/wleq_update.func.sdc`` gives the register-by-register
+derivation that set them, not the class comparison that checks them now.
 
 Idle outputs and the request spacing
 ------------------------------------

@@ -160,3 +160,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 031_speed_grade_closure,wleq_cluster,cts,-55.2,-238.0,8.7,not kept,n/a,2115.1
 031_speed_grade_closure,wleq_cluster,grt,-3.1,-5.9,8.3,0,n/a,2510.3
 031_speed_grade_closure,wleq_cluster,final,3.6,0.0,8.9,0,0,2510.3
+032_release_4_0,wleq_lane,signoff,14.6,n/a,9.2,0,0,3001.1
+032_release_4_0,wleq_update,signoff,0.2,n/a,2.0,0,0,3021.7
+032_release_4_0,wleq_cluster,signoff,15.3,n/a,8.6,0,0,2410.4
+032_release_4_0,wleq_cluster-eco,signoff,15.0,n/a,8.6,0,0,2410.4
