@@ -64,34 +64,34 @@ Flat timing by class
 register files' address, data and enable pins and for the clock gates' enables of each level, and fails when
 the design's worst setup or hold is no class's worst (it was each class's worst here at every corner).
 
-======================================= ========= ========= ===== ===================================================
-Class (worst setup at SS, hold at FF)   predicted measured  hold  cause of the worst path
-======================================= ========= ========= ===== ===================================================
-lane, filter products                   -42.5     +9.2      +11.9 logic depth: ``y_q`` to ``high_q``, the half
-                                                                  product and its carry chain
-lane, tap sum                           +2.9      +36.0     +12.1 register-file clock-to-output (``rdata_out``) and
-                                                                  the adder
-lane, register-file inputs              n/a       +254.0    +16.0 address from ``u_ctrl``; hold: the write enable
-lane, clock-gate enables                n/a       +190.5    +62.6 the filter's row stage to its column gates
-lane, other                             n/a       +150.0    +13.8 the dispatcher's slot to ``op_slot``
-update, complex products                -44.8     +17.5     +13.8 logic depth, ``y_q`` to ``high_q``
-update, power                           -38.8     +16.3     +16.2 logic depth, ``cross_1`` to ``square_2``
-update, error-bin inputs                -36.0     +26.6     +9.0  port budget and the top's buffer and wire; hold:
-                                                                  the partition's hold buffers
-update, register-file inputs            n/a       +188.6    +21.0 the power sweep's write address
-update, clock-gate enables              n/a       +173.1    +69.4 the power sweep's count to the write gate
-update, other                           n/a       +63.3     +14.1 the AXI reset to ``nominal_power_q``
-dispatcher and grants                   -13.3     +17.0     +11.1 logic depth, ``write_pointer_q`` to
-                                                                  ``grant_address_a_q``
-revision A's changed registers          n/a       +571.4    +22.3 ``pair_mask_q`` (scan input); revision B below
-top, register-file inputs               n/a       +115.8    +22.5 the bin input's position to the park's read
-                                                                  enable
-top, clock-gate enables                 n/a       +169.6    +123.0 the gradient's lane to the top's gates
-AXI4-Lite inputs                        -19.3     +106.2    +53.7 port budget against the forwarded clock
-AXI4-Lite outputs                       +290.3    +284.3    +53.9 port budget and port buffer
-``eq_`` outputs                         +13.2     +65.0     +33.1 port budget (380 ps), wire and port buffer
-top, other                              +21.6     +60.9     +8.0  hold: ``bin_a_data`` to its register
-======================================= ========= ========= ===== ===================================================
+======================================= ========= ========= ====== ===================================================
+Class (worst setup at SS, hold at FF)   predicted measured  hold   cause of the worst path
+======================================= ========= ========= ====== ===================================================
+lane, filter products                   -42.5     +9.2      +11.9  logic depth: ``y_q`` to ``high_q``, the half
+                                                                   product and its carry chain
+lane, tap sum                           +2.9      +36.0     +12.1  register-file clock-to-output (``rdata_out``) and
+                                                                   the adder
+lane, register-file inputs              n/a       +254.0    +16.0  address from ``u_ctrl``; hold: the write enable
+lane, clock-gate enables                n/a       +190.5    +62.6  the filter's row stage to its column gates
+lane, other                             n/a       +150.0    +13.8  the dispatcher's slot to ``op_slot``
+update, complex products                -44.8     +17.5     +13.8  logic depth, ``y_q`` to ``high_q``
+update, power                           -38.8     +16.3     +16.2  logic depth, ``cross_1`` to ``square_2``
+update, error-bin inputs                -36.0     +26.6     +9.0   port budget and the top's buffer and wire; hold:
+                                                                   the partition's hold buffers
+update, register-file inputs            n/a       +188.6    +21.0  the power sweep's write address
+update, clock-gate enables              n/a       +173.1    +69.4  the power sweep's count to the write gate
+update, other                           n/a       +63.3     +14.1  the AXI reset to ``nominal_power_q``
+dispatcher and grants                   -13.3     +17.0     +11.1  logic depth, ``write_pointer_q`` to
+                                                                   ``grant_address_a_q``
+revision A's changed registers          n/a       +571.4    +22.3  ``pair_mask_q`` (scan input); revision B below
+top, register-file inputs               n/a       +115.8    +22.5  the bin input's position to the park's read
+                                                                   enable
+top, clock-gate enables                 n/a       +169.6    +123.0  the gradient's lane to the top's gates
+AXI4-Lite inputs                        -19.3     +106.2    +53.7  port budget against the forwarded clock
+AXI4-Lite outputs                       +290.3    +284.3    +53.9  port budget and port buffer
+``eq_`` outputs                         +13.2     +65.0     +33.1  port budget (380 ps), wire and port buffer
+top, other                              +21.6     +60.9     +8.0   hold: ``bin_a_data`` to its register
+======================================= ========= ========= ====== ===================================================
 
 Every class meets in flat timing, and each core class did 38 to 61 ps better than the prediction: as at 0.833
 ns, synthesis against the shorter period took most of the loss back. Synthesized cells: lane 16,203 (15,781
@@ -106,14 +106,14 @@ Error-bin arrival frame
 Flat timing now measures the arrival behind the update partition's ``err_`` pins, counted from the mean clock
 arrival of the partition's 3,367 registers through the top's tree and its own:
 
-====== ================ ========================= ================= =================== ==============
-Corner arrival at pin   partition's mean clock    input delay       die's pins          buffer and wire
-====== ================ ========================= ================= =================== ==============
-SS     884.0 ps latest  277.3 ps                  606.7 ps          823.1 ps: 520 ps    60.9 ps
-                                                                    + 25.8 ps offset
-FF     169.1 ps earliest 155.7 ps                 13.4 ps           151.1 ps: 0 ps      17.9 ps
-                                                                    - 4.5 ps offset
-====== ================ ========================= ================= =================== ==============
+====== ================== ====================== ============ ========================== ===============
+Corner arrival at pin     partition's mean clock input delay  die's pins                 buffer and wire
+====== ================== ====================== ============ ========================== ===============
+SS     884.0 ps, latest   277.3 ps               606.7 ps     823.1 ps: 520 ps, +25.8 ps 60.9 ps
+                                                              offset
+FF     169.1 ps, earliest 155.7 ps               13.4 ps      151.1 ps: 0 ps, -4.5 ps    17.9 ps
+                                                              offset
+====== ================== ====================== ============ ========================== ===============
 
 The offset is the top's reference (its mean clock arrival) against the partition's. Release 3.0's split
 budgeted 50 ps of port buffer, 15 ps of wire and 30 ps of skew (615 ps), and 0 ps at least. The 0 ps minimum
