@@ -32,8 +32,9 @@ one for each build.
      - Content
      - Views folder
    * - A
-     - the design at netlist freeze, in which a pending tap update can wait up to 128 cycles for its
-       lane
+     - the design at netlist freeze, in which a pending tap update can wait for its lane until the
+       backlog of a second half has drained, up to 128 cycles in the schedule run at 15 valid cycles in 16
+       and longer at sparser framing
      - ``build/views/revision_a``
    * - B
      - revision A with the update wait rule, made as a metal-only ECO on the routed top. Once a tap
@@ -633,7 +634,7 @@ of your own grid above M7 comes on top of both.
 The figures are release 4.0's at 1.3 GHz, from its sign-off runs (run record 032), with the power at TT on
 the sustained workload. Revision B's top draws 0.16 mW more.
 The top's sign-off counts each partition copy with the power of its own run, and the top's own share is
-the cluster's 166.1 mW less those. A register file's power is the kit view's pin energies at the
+the cluster's 174.3 mW less those. A register file's power is the kit view's pin energies at the
 workload's activity plus the fixed figure in the table, and neither is a measurement. The view charges
 its clock pins on every edge, so the clock gates in front of the register files' ports (see the
 specification's memories section) saved 93 mW at 1.06 GHz in release 1.2. A real register file draws less on a

@@ -314,24 +314,36 @@ For every output block, the error bins hold desired minus equalized at each of i
 like the bins on ``err_a_data`` (even positions) and ``err_b_data`` (odd positions). A valid error cycle
 has both ``err_a_valid`` and ``err_b_valid`` high. An error block starts on a valid error cycle with
 ``err_block_start`` high, carries on ``err_block_tag`` the ``eq_block_tag`` of the block it belongs to,
-and has 128 valid cycles. The update partition registers the error ports one cycle after the pins, and it
-sees a block start on its pair input 12 cycles before that block's ``eq_block_start`` is on the output
-pins.
+and has 128 valid cycles. Valid error cycles may come in every cycle. The update partition registers the
+error ports one cycle after the pins, and it sees a block start on its pair input 12 cycles before that
+block's ``eq_block_start`` is on the output pins.
 
 The cluster takes one error block at a time, that of the block it has captured. A capture starts at a
 block start on the update partition's pair input while CONTROL.adapt_enable is 1, unless a complete
 capture is still waiting for its errors or working through its updates. After a core reset no capture
-starts before the 16th block start that the update partition sees, which is the block with tag 15. By the
-limit on the error source below, every error block of a block output before the reset has then started,
-so none can be taken, whatever its tag. Once a capture's error block is complete, every later error block
-is ignored until the next capture starts, so an error block with the same tag from a later output block
-never replaces the stored errors while the 128 updates are sent. A capture that is still filling
-is abandoned without a count by the next block start, which then starts a new one. From the start of a
-capture until its error block is complete, an error block that starts with the capture's tag is taken,
-and its 128 valid cycles are stored. An error block with another tag that starts while the capture waits
-for its errors is dropped and counts once in ERR_DROPPED. Error blocks that start while no capture waits
-for errors are ignored without a count. That is the common case, because one capture with its 128
-updates takes at least 128 x 35 cycles, about 33 blocks, so ERR_DROPPED counts only faults.
+starts before the 16th block start that the update partition sees, which is the block with tag 15, or a
+later one when blocks were cut before their first completion. By the limit on the error source below,
+every error block of a block output before the reset has then started, so none can be taken, whatever its
+tag. Once a capture's error block is complete, every later error block is ignored until the next capture
+starts, so an error block with the same tag from a later output block never replaces the stored errors
+while the 128 updates are sent. A capture that is still filling is abandoned without a count by the next
+block start, which then starts a new one.
+
+A capture waits for its errors from its start until its error block is complete. An error block that
+starts in that time with the capture's tag is taken, and its 128 valid cycles are stored. One with another
+tag is dropped and counts once in ERR_DROPPED. While a capture waits, the error blocks of the blocks
+output before it are dropped and counted in this way, about one for each block of loop delay, at every
+capture and without a fault. Error blocks that start while no capture waits for errors are ignored
+without a count. That is the common case, because one capture with its 128 updates takes at least 128 x
+35 cycles, about 33 blocks.
+
+An error block that starts on the ``err_`` pins 13 cycles or more before the ``eq_block_start`` of the
+pair that starts a capture is judged by the state before that capture. If no capture was open, it is
+ignored without a count, also when it carries the new capture's tag. One with the new capture's tag is
+taken only from 12 cycles before that ``eq_block_start`` on. When the same pair abandons a filling
+capture, an error block that starts 13 cycles before is judged by the abandoned capture. With that
+capture's tag it is taken for one cycle and then dropped and counted, and with any other tag, the new
+capture's included, it is dropped and counted.
 
 A taken error block is also dropped and counted when another ``err_block_start`` cuts it short before its
 128th valid cycle, or when its capture is abandoned or times out before the block is complete. The start
@@ -452,22 +464,28 @@ read 0 and ignore writes, and a write to a read-only register is ignored. Every 
      - PARK_OVERRUNS
      - 0x00000000
      - RO
-     - [15:0] cycles in which a write replaced a bin that was still held in the park buffer
+     - [15:0] cycles in which a write hit an entry that had been written and not read or released by a cut
+       since
    * - 0x09C
      - CAPTURES_DONE
      - 0x00000000
      - RO
      - [15:0] captures whose 128 tap updates were all granted
 
-Every counter saturates at 0xFFFF. STATUS.frame_error is set whenever FRAME_ERRORS counts, and
-STATUS.park_overrun whenever PARK_OVERRUNS counts. A core event reaches its counter or status bit within
-8 core cycles. A write of 1 to STATUS bit 0 or 1 clears that bit in the first core cycle after the
-write's handshake, and an event that counts in that cycle or later leaves the bit at 1.
+Every counter saturates at 0xFFFF. STATUS.frame_error is set by every event of FRAME_ERRORS, and
+STATUS.park_overrun by every event of PARK_OVERRUNS, also while the counter is saturated. A core event
+reaches its counter or status bit within 8 core cycles. A write of 1 to STATUS bit 0 or 1 clears that bit
+in the first core cycle after the write's handshake, and an event that counts in that cycle or later
+leaves the bit at 1.
 
 The registers from 0x000 to 0x07F are the configuration, which the AXI reset alone resets. The registers
 from 0x080 up hold core status, which the core reset alone resets. The core takes configuration as
-static. A write takes effect in the core a few cycles after it is accepted, and which pair or update
-first uses the new value is free. NOMINAL_POWER is used only by the initialization after a core reset.
+static. Count core cycles from the first core cycle after a write's handshake cycle (cycle 1), as for
+the STATUS clear. The write acts in the core from cycle 2, and a write of MU_SHIFT or UPDATE_SPACING,
+which the update partition registers once more, from cycle 3. At the update partition's ports,
+adapt_enable then decides on block starts that reach ``pair_`` from cycle 1 and on requests raised from
+cycle 3, MU_SHIFT on gradient beats on ``grad_`` from cycle 5, and UPDATE_SPACING on requests raised from
+cycle 4. NOMINAL_POWER is used only by the initialization after a core reset.
 When adapt_enable is cleared, a request already raised is still granted, and a capture in progress goes
 on capturing and pairing its errors but raises no request until the bit is set again.
 
@@ -536,7 +554,8 @@ normally, and its response waits for the master's READY as usual. A read of 0x08
 when its ARREADY cycle begins at the third rising edge of ``clk`` after ``rst_n`` falls or earlier. It
 returns the value that the register held in the first core cycle of the ARREADY cycle, so a read whose
 ARREADY cycle begins at the third edge returns the reset value, and an earlier one the value from before
-the reset. Any later read of 0x080 or above is held off until initialization has ended. A configuration
+the reset. A write to 0x080 or above is accepted when its AWREADY cycle begins at that third edge or
+earlier. Any later transfer to 0x080 or above is held off until initialization has ended. A configuration
 transfer that the master presents in the first ``axi_clk`` cycle after the core leaves reset is accepted
 at once.
 
@@ -619,7 +638,8 @@ Where requests meet
        start on the pins 14 or more cycles before that ``eq_block_start`` holds the time-out off. One 13
        cycles before is taken for a cycle and then dropped and counted, and the capture times out.
    * - a configuration write while the core uses the value
-     - Which pair or update first uses the new value is free.
+     - The write acts from the cycle that the AXI4-Lite section gives. MU_SHIFT is taken for each gradient
+       row, so the rows of one tap update can use the old and the new value.
 
 
 Malformed input
@@ -689,11 +709,9 @@ Error block faults
    * - error block being taken when its capture is abandoned or times out
      - Dropped and counted in ERR_DROPPED. Its remaining valid cycles are ignored.
    * - error blocks in flight at a core reset
-     - No capture is in progress until the first pair of block 0 after the reset reaches the update
-       partition. With a block start in cycle 160 and 64 valid cycles in a row, that is cycle 230. An
-       older error block that starts on the pins before cycle 230 is ignored without a count. One that starts
-       later with tag 0 would be taken as block 0's errors, so the error source must not return blocks
-       from before the reset after that point.
+     - Ignored, whatever their tag, because no capture starts before the 16th block start that the update
+       partition sees after the reset. The error source keeps the limit of the error input section for
+       them.
 
 
 Partition ports

@@ -297,9 +297,10 @@ is eligible 32 cycles after the grant of the one before, and the sweep runs in b
      - 0
 
 Revision A grants only about one tap update per block at the highest request rate. Filtering has
-priority, and the backlog keeps every lane busy from the start of each second half until it has
-drained, so a pending update can wait up to 128 cycles. Revision B grants about three per block. The
-figure of about 8 updates per block in the plan is the spare lane capacity, not a grant rate. The
+priority, so in revision A a pending update can wait until the backlog of a second half has drained,
+which took up to 128 cycles in the schedule run at 15 valid cycles in 16 and takes longer at sparser
+framing. Revision B grants about three per block. The figure of about 8 updates per block in the plan is
+the spare lane capacity, not a grant rate. The
 revision B rate is below 15 pairs in 16 cycles only because one more pair is queued at the end of the
 counting window than at its start, and the backlog stays bounded over 300 blocks in both revisions.
 
@@ -333,13 +334,15 @@ of 2 is the least that works. The schedule run gives a least margin of 7 cycles 
 in revision B at the highest update rate, over every framing phase (the table above has the figures for
 first and second bins).
 
-An entry is held from the write of its bin until the read of its pair, the cycle after the grant. A
-write to a held entry, including a write in the cycle of the read, is an overrun. The write takes place,
-and in the next cycle PARK_OVERRUNS counts once and the sticky STATUS.park_overrun bit is set, whether
-the held bin was in one macro or in both. When the write falls in the cycle of the read, the read of that
-macro is skipped to avoid reading an entry in the cycle it is written, and the pair goes out with
-undefined data. When a block is cut short, the first bins of its pairs that can no longer complete are
-released in the cycle of the cutting block start, so a later write over them is not an overrun.
+An entry is held from a write until the next read of that entry, normally the read of its pair in the
+cycle after the grant. A write to a held entry, including a write in the cycle of the read, is an
+overrun. The write takes place, and in the next cycle PARK_OVERRUNS counts once and the sticky
+STATUS.park_overrun bit is set, whether the held bin was in one macro or in both. After an overrun the
+older pair's read ends the hold, so a later write over the newer bin is not counted. When the write falls
+in the cycle of the read, the read of that macro is skipped to avoid reading an entry in the cycle it is
+written, and the pair goes out with undefined data. When a block is cut short, the first bins of its
+pairs that can no longer complete are released in the cycle of the cutting block start, so a later write
+over them is not an overrun.
 
 
 Lane timing and tap layout
@@ -489,8 +492,11 @@ G+14, and its request is raised in cycle
 
 Between the updates of one capture the spacing term decides, because UPDATE_SPACING is at least 32. The
 first request of a capture follows the same rule, with B the last beat of pair 0 and G the grant of the
-previous capture's last update. After the grant of pair 127 the capture counts as done (one pulse on
-``stat_capture_done`` in cycle G+2), and the partition re-arms.
+previous capture's last update. Pair 0's beats are on ``grad_`` in cycles C+18 to C+21 or E+12 to
+E+15, whichever is later, where C is the cycle in which the pair that completes the capture is on
+``pair_`` and E the error block's 128th valid cycle on ``err_``. After the grant of pair 127 the capture
+counts as done (one pulse on ``stat_capture_done`` in cycle G+2), and the partition re-arms, so that a
+block start on ``pair_`` in cycle G+1 or later starts the next capture.
 
 While CONTROL.adapt_enable is 0, no capture starts, no gradient is started and no request is raised. A
 request already raised is still granted, beats already under way still go out, and a capture in progress

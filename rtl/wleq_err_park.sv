@@ -60,8 +60,8 @@ module wleq_err_park (
   assign match = capture_open && !done_now && err_block_tag == capture_tag;
 
   // Classify drops
-  // Only error blocks that a waiting capture refuses count, so the counter shows faults and not the
-  // blocks that pass while gradients are sent.
+  // Only error blocks that a waiting capture refuses count, and not the blocks that pass while
+  // gradients are sent.
   assign cut = block_start && keep_now;
 
   assign lost = capture_changed && keep;
