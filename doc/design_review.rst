@@ -15,7 +15,7 @@ the 1.12 GHz plan found, and rows 40 to 43 the checks of release 2.0's new grade
 findings of the review of release 2.0, rows 49 to 54 the faults that the review of the 1.2 GHz plan found,
 and rows 55 to 57 the checks of the 1.2 GHz grade. Rows 58 to 60 are the findings of the review of
 release 3.0, rows 61 to 68 the faults that the review of the 1.3 GHz plan found, and rows 69 and 70 the
-checks of the 1.3 GHz grade.
+checks of the 1.3 GHz grade. Row 71 is a fault of the AXI4-Lite slave found after release 4.0.
 
 .. list-table::
    :header-rows: 1
@@ -728,4 +728,15 @@ or the layout. Each now has a check or a run that was seen to fail on a faulty c
      - The routed repair gives a clock gate whose enable is within its setup margin the SLVT gate of the
        same footprint.
      - The lane's routed repair log and its sign-off (run record 031).
+     - exists
+   * - 71
+     - The AXI4-Lite slave wrote in its write-accept cycle without looking at AWVALID and WVALID. A master
+       reset by ``axi_rst_n`` drops its VALIDs inside that READY cycle, two or three AXI cycles before the
+       slave's reset edge, so a STATUS clear without a handshake still acted (STATUS 0x4, not 0x6) and a
+       response followed. A read whose ARVALID fell there got a response as well.
+     - minor
+     - A write- or read-accept cycle that ends with a VALID low returns to idle, writes nothing and gives
+       no response.
+     - ``make axi-regs-handshake`` (in CI), with the pin falling in either half of the READY cycle.
+       Revision A's top laid out again and both revisions signed off (run record 033).
      - exists

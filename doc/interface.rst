@@ -528,6 +528,8 @@ slave works on as usual. A transfer in flight at the reset edge ends as the tabl
      - Outcome
    * - write or read whose handshake falls on the reset edge
      - Abandoned. No register is written, and no response follows.
+   * - write or read whose VALID falls before its handshake, as a master reset by ``axi_rst_n`` drops it
+     - Not taken. No register is written, and no response follows.
    * - write accepted before the reset edge, response not taken by that edge
      - The register was written at the end of the handshake cycle. A configuration register holds the
        written value up to the reset edge and its reset value from then on. A STATUS clear has acted and

@@ -116,6 +116,8 @@ STATUS clear issued when the write response is taken        ``axi_reset_in_fligh
 (``wleq_axi_regs``)                                                                 response the reset dropped
 STATUS clear registers without the AXI reset                ``axi_reset_in_flight`` STATUS reads 0x4 after a clear whose
 (``wleq_axi_regs``)                                                                 handshake fell on the reset edge
+write not gated by AWVALID and WVALID                       ``axi-regs-handshake``  STATUS reads 0x4 after a clear whose VALIDs
+(``wleq_axi_regs``)                                                                 fell in its READY cycle
 core status read data taken live from the core sample       ``core_reset_read``     the held read of BLOCKS returns 0, not 2,
 (``wleq_axi_regs``)                                                                 through the core reset
 core status hold-off without the core reset term            ``core_reset_read``     a read accepted with the pin 4 core cycles
@@ -533,6 +535,17 @@ the request was raised, so a write in the request cycle no longer fails it. ``ma
 (in CI) runs a unit testbench of ``wleq_update_req`` that writes the register in a request cycle: the
 earlier live compare fails there, the current one passes, and a unit that raises its requests a cycle
 early fails the current one.
+
+``make axi-regs-handshake`` (in CI) runs a unit testbench of the top's AXI corner (``wleq_clocks``, both
+reset synchronizers and ``wleq_axi_regs``) with a master that ``axi_rst_n`` resets. The master drops its
+VALIDs at the fall of the pin and holds address, data and strobes. The pin falls in the READY cycle of a
+STATUS clear, of a MU_SHIFT write and of a STATUS read, once in each half of that AXI cycle. The bench
+checks that no response follows, that STATUS still reads 0x6 and MU_SHIFT its reset value after the AXI
+reset, and that ``cfg_mu_shift`` never shows the dropped value. Transfers whose VALIDs stay high keep
+their READY and response cycles. The register block from before the write and read were gated by their
+VALIDs, made in the build folder from the current one, fails the STATUS clear in both halves (STATUS
+reads 0x4), the MU_SHIFT write and the read, and the target passes only then. Responses held waiting on
+BREADY or RREADY are not exercised there, since the master's BREADY and RREADY stay high.
 
 Register file clocks and the power sweep
 ----------------------------------------

@@ -109,8 +109,16 @@ module wleq_axi_regs
             state_q <= READ_ACCEPT;
           end
         end
+        // A transfer is taken only with VALID and READY high at one edge. A
+        // master in reset drops its VALIDs without a handshake, and then
+        // nothing is written and no response follows.
         WRITE_ACCEPT: begin
-          state_q <= WRITE_RESPONSE;
+          if (s_axi_awvalid && s_axi_wvalid) begin
+            state_q <= WRITE_RESPONSE;
+          end
+          else begin
+            state_q <= IDLE;
+          end
         end
         WRITE_RESPONSE: begin
           if (s_axi_bready) begin
@@ -118,7 +126,12 @@ module wleq_axi_regs
           end
         end
         READ_ACCEPT: begin
-          state_q <= READ_RESPONSE;
+          if (s_axi_arvalid) begin
+            state_q <= READ_RESPONSE;
+          end
+          else begin
+            state_q <= IDLE;
+          end
         end
         READ_RESPONSE: begin
           if (s_axi_rready) begin
@@ -144,8 +157,8 @@ module wleq_axi_regs
   assign s_axi_rresp = 2'b00;
   assign s_axi_rdata = rdata_q;
 
-  // Expand the byte strobes
-  assign write_now = state_q == WRITE_ACCEPT;
+  // Write at the handshake, and expand the byte strobes
+  assign write_now = state_q == WRITE_ACCEPT && s_axi_awvalid && s_axi_wvalid;
   assign write_mask = {{8{s_axi_wstrb[1]}}, {8{s_axi_wstrb[0]}}};
   assign spacing_written = (update_spacing_q & ~write_mask) | (s_axi_wdata[15:0] & write_mask);
 

@@ -7,3 +7,8 @@ BUILD ?= build
 .PHONY: update-req-spacing
 update-req-spacing:
 	bash tests/update_req/check_spacing.sh --build $(BUILD)/update_req
+
+# Handshake check of wleq_axi_regs with its master reset in the READY cycle
+.PHONY: axi-regs-handshake
+axi-regs-handshake:
+	bash tests/axi_regs/check_handshake.sh --build $(BUILD)/axi_regs
