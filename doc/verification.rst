@@ -540,12 +540,13 @@ early fails the current one.
 reset synchronizers and ``wleq_axi_regs``) with a master that ``axi_rst_n`` resets. The master drops its
 VALIDs at the fall of the pin and holds address, data and strobes. The pin falls in the READY cycle of a
 STATUS clear, of a MU_SHIFT write and of a STATUS read, once in each half of that AXI cycle. The bench
-checks that no response follows, that STATUS still reads 0x6 and MU_SHIFT its reset value after the AXI
-reset, and that ``cfg_mu_shift`` never shows the dropped value. Transfers whose VALIDs stay high keep
-their READY and response cycles. The register block from before the write and read were gated by their
-VALIDs, made in the build folder from the current one, fails the STATUS clear in both halves (STATUS
-reads 0x4), the MU_SHIFT write and the read, and the target passes only then. Responses held waiting on
-BREADY or RREADY are not exercised there, since the master's BREADY and RREADY stay high.
+checks that no write response follows, that STATUS still reads 0x6 and MU_SHIFT its reset value after
+the AXI reset, and that ``cfg_mu_shift`` never shows the dropped value. The dropped read must be answered
+once with STATUS before the reset edge, as the interface document gives. Transfers whose VALIDs stay high
+keep their READY and response cycles. The register block from before the write was gated by its VALIDs,
+made in the build folder from the current one, fails the STATUS clear in both halves (STATUS reads 0x4)
+and the MU_SHIFT write, and the target passes only then. Responses held waiting on BREADY or RREADY are
+not exercised there, since the master's BREADY and RREADY stay high.
 
 Register file clocks and the power sweep
 ----------------------------------------

@@ -109,7 +109,7 @@ module wleq_axi_regs
             state_q <= READ_ACCEPT;
           end
         end
-        // A transfer is taken only with VALID and READY high at one edge. A
+        // A write is taken only with VALID and READY high at one edge. A
         // master in reset drops its VALIDs without a handshake, and then
         // nothing is written and no response follows.
         WRITE_ACCEPT: begin
@@ -125,13 +125,10 @@ module wleq_axi_regs
             state_q <= IDLE;
           end
         end
+        // A read has no side effect and is answered once its address was
+        // taken in the idle cycle, also when ARVALID falls in this cycle.
         READ_ACCEPT: begin
-          if (s_axi_arvalid) begin
-            state_q <= READ_RESPONSE;
-          end
-          else begin
-            state_q <= IDLE;
-          end
+          state_q <= READ_RESPONSE;
         end
         READ_RESPONSE: begin
           if (s_axi_rready) begin

@@ -303,13 +303,21 @@ module axi_regs_tb;
   endtask
 
   // Check one AXI cycle after the drop
-  // The slave takes no transfer while the master is in reset, so no response and, from the slave's reset
-  // edge on, no READY may follow.
-  task automatic quiet_cycle(input bit slave_in_reset, inout int responses);
+  // The slave takes no write while the master is in reset, so no write response and, from the slave's
+  // reset edge on, no READY may follow. A read whose address was taken in the idle cycle is answered up
+  // to the reset edge, with the register's value.
+  task automatic quiet_cycle(input bit slave_in_reset, input logic [31:0] read_value, inout int responses);
     @(posedge axi_clk_out);
-    if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+    if (s_axi_bvalid !== 1'b0) begin
       responses++;
-      fail($sformatf("BVALID %b and RVALID %b after the VALIDs fell", s_axi_bvalid, s_axi_rvalid));
+      fail($sformatf("BVALID %b after the VALIDs fell", s_axi_bvalid));
+    end
+    if (s_axi_rvalid !== 1'b0) begin
+      responses++;
+      if (slave_in_reset || s_axi_rvalid !== 1'b1 || s_axi_rdata !== read_value) begin
+        fail($sformatf("RVALID %b with 0x%08x after the ARVALID fell, 0x%08x expected before the reset edge",
+                       s_axi_rvalid, s_axi_rdata, read_value));
+      end
     end
     if (slave_in_reset && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
       fail($sformatf("AWREADY %b, WREADY %b and ARREADY %b in reset", s_axi_awready, s_axi_wready, s_axi_arready));
@@ -317,7 +325,8 @@ module axi_regs_tb;
   endtask
 
   // Reset the master in the READY cycle and release it
-  task automatic reset_master(input bit write, input bit second_half, output int reset_edges, output int responses);
+  task automatic reset_master(input bit write, input bit second_half, input logic [31:0] read_value,
+                              output int reset_edges, output int responses);
     int expected_edges;
 
     #(second_half ? SECOND_HALF_DELAY : FIRST_HALF_DELAY);
@@ -344,7 +353,7 @@ module axi_regs_tb;
     reset_edges = 0;
     responses = 0;
     while (reset_edges < TIMEOUT_CYCLES && axi_reset !== 1'b1) begin
-      quiet_cycle(1'b0, responses);
+      quiet_cycle(1'b0, read_value, responses);
       reset_edges++;
     end
     expected_edges = second_half ? SECOND_HALF_EDGES : FIRST_HALF_EDGES;
@@ -353,12 +362,12 @@ module axi_regs_tb;
     end
 
     // Hold the reset, then release it away from an edge
-    repeat (HOLD_CYCLES) quiet_cycle(1'b1, responses);
+    repeat (HOLD_CYCLES) quiet_cycle(1'b1, read_value, responses);
     #FIRST_HALF_DELAY;
     axi_rst_n = 1'b1;
 
     // Wait until the AXI domain is out of reset
-    repeat (RELEASE_CYCLES) quiet_cycle(1'b0, responses);
+    repeat (RELEASE_CYCLES) quiet_cycle(1'b0, read_value, responses);
     if (axi_reset !== 1'b0) begin
       fail("the AXI domain is still in reset");
     end
@@ -385,7 +394,7 @@ module axi_regs_tb;
     scenario_errors = 0;
     set_frame_error();
     present(1'b1, ADDR_STATUS, 32'h2, 4'h1);
-    reset_master(1'b1, second_half, reset_edges, responses);
+    reset_master(1'b1, second_half, 'x, reset_edges, responses);
     check_register("STATUS", ADDR_STATUS, STATUS_SET, status);
     $display("axi_regs_tb: %s: STATUS clear dropped in its READY cycle, reset edge at AXI edge %0d, cycles with a response: %0d, STATUS 0x%08x, %s",
              scenario, reset_edges, responses, status, outcome());
@@ -402,7 +411,7 @@ module axi_regs_tb;
     check_register("MU_SHIFT", ADDR_MU_SHIFT, 32'(RESET_MU_SHIFT), mu_shift);
     mu_shift_cycles = 0;
     present(1'b1, ADDR_MU_SHIFT, 32'(WRITTEN_MU_SHIFT), 4'h1);
-    reset_master(1'b1, second_half, reset_edges, responses);
+    reset_master(1'b1, second_half, 'x, reset_edges, responses);
     if (mu_shift_cycles != 0) begin
       fail($sformatf("cfg_mu_shift shows %0d in core cycles: %0d", WRITTEN_MU_SHIFT, mu_shift_cycles));
     end
@@ -411,7 +420,7 @@ module axi_regs_tb;
              scenario, reset_edges, responses, WRITTEN_MU_SHIFT, mu_shift_cycles, mu_shift, outcome());
   endtask
 
-  // STATUS read whose ARVALID falls in the ARREADY cycle
+  // STATUS read whose ARVALID falls in the ARREADY cycle, answered once as a read without side effect
   task automatic status_read_dropped(input bit second_half);
     logic [31:0] status;
     int reset_edges;
@@ -421,7 +430,10 @@ module axi_regs_tb;
     scenario_errors = 0;
     set_frame_error();
     present(1'b0, ADDR_STATUS, '0, '0);
-    reset_master(1'b0, second_half, reset_edges, responses);
+    reset_master(1'b0, second_half, STATUS_SET, reset_edges, responses);
+    if (responses != 1) begin
+      fail($sformatf("%0d cycles with RVALID after the ARVALID fell, 1 expected", responses));
+    end
     check_register("STATUS", ADDR_STATUS, STATUS_SET, status);
     $display("axi_regs_tb: %s: STATUS read dropped in its ARREADY cycle, reset edge at AXI edge %0d, cycles with a response: %0d, STATUS 0x%08x, %s",
              scenario, reset_edges, responses, status, outcome());

@@ -97,14 +97,14 @@ run_unit() {
 
 run_unit current "$unit" pass
 
-# Make the unit as it was before the VALID gate, which wrote and answered from the accept states alone
+# Make the unit as it was before the VALID gate, which wrote and answered from the write-accept state alone
 old_unit="$build/old/wleq_axi_regs.sv"
 cp "$unit" "$old_unit"
 
 write_old='        WRITE_ACCEPT: begin
           state_q <= WRITE_RESPONSE;
         end'
-write_new='        // A transfer is taken only with VALID and READY high at one edge. A
+write_new='        // A write is taken only with VALID and READY high at one edge. A
         // master in reset drops its VALIDs without a handshake, and then
         // nothing is written and no response follows.
         WRITE_ACCEPT: begin
@@ -118,27 +118,13 @@ write_new='        // A transfer is taken only with VALID and READY high at one 
 take_back "$old_unit" "$write_new" "$write_old" \
   || { echo "check_handshake: FAIL, no gated write-accept state in $unit to take back"; exit 1; }
 
-read_old='        READ_ACCEPT: begin
-          state_q <= READ_RESPONSE;
-        end'
-read_new='        READ_ACCEPT: begin
-          if (s_axi_arvalid) begin
-            state_q <= READ_RESPONSE;
-          end
-          else begin
-            state_q <= IDLE;
-          end
-        end'
-take_back "$old_unit" "$read_new" "$read_old" \
-  || { echo "check_handshake: FAIL, no gated read-accept state in $unit to take back"; exit 1; }
-
 strobe_old='  // Expand the byte strobes
   assign write_now = state_q == WRITE_ACCEPT;'
 strobe_new='  // Write at the handshake, and expand the byte strobes
   assign write_now = state_q == WRITE_ACCEPT && s_axi_awvalid && s_axi_wvalid;'
 take_back "$old_unit" "$strobe_new" "$strobe_old" \
   || { echo "check_handshake: FAIL, no gated write in $unit to take back"; exit 1; }
-echo "check_handshake: old unit made with the accept states and the write ungated"
+echo "check_handshake: old unit made with the write-accept state and the write ungated"
 
 run_unit old "$old_unit" fail
 
@@ -146,4 +132,4 @@ if [ "$failed" -ne 0 ]; then
   echo "check_handshake: FAIL, $failed of 2 expectations unmet"
   exit 1
 fi
-echo "check_handshake: PASS, the current unit ignores a transfer whose VALIDs fall in its READY cycle and the old one takes it"
+echo "check_handshake: PASS, the current unit ignores a write whose VALIDs fall in its READY cycle and the old one takes it"
