@@ -79,7 +79,7 @@ proc distance {net} {
 }
 
 # Nearest copy of a signal of the wanted polarity, among the nets that
-# buffers and inverters drive from its root net
+# buffers and inverters drive from its root net, or none
 proc nearest_copy {root invert} {
   set queue [list [list $root 0]]
   set best {}
@@ -99,10 +99,21 @@ proc nearest_copy {root invert} {
       }
     }
   }
-  if {$best == {}} {
-    utl::error FLW 1003 "ECO: no copy of [$root getName] of that polarity."
-  }
   return $best
+}
+
+# Input of the change from the nearest copy of a flop's QN net. Synthesis may
+# leave no copy of the wanted polarity, and then a spare inverter of the
+# change makes it from the QN net.
+proc take_signal {name root invert} {
+  set net [nearest_copy $root $invert]
+  if {$net != {}} {
+    dict set ::signals $name $net
+    return
+  }
+  dict set ::signals ${name}_inverse $root
+  set ::gates [concat [list INVx1 [list A ${name}_inverse] $name] $::gates]
+  puts "ECO: no copy of [$root getName] for $name, a spare inverter makes it"
 }
 
 
@@ -112,7 +123,7 @@ proc nearest_copy {root invert} {
 # is 11. Grant arrives late, so it passes at most three gates to a D pin.
 # Each gate is the unused spare of its cell nearest the changed registers.
 #  cell     inputs                           output
-set ::gates {
+set ::change_gates {
   NOR2x1   {A wait_n1  B wait_n0}             low_ones
   INVx1    {A wait_n2}                        wait2
   NOR2x1   {A wait_n3  B wait2}               high_bits
@@ -149,6 +160,7 @@ proc eco_select {} {
   global spares used reset_sync pending_q grant_q mask_q wait_q anchor_x anchor_y signals gates gate_spares
   global eco_nets
   set block [ord::get_db_block]
+  set gates $::change_gates
 
   # Spares of the dispatcher's group, by master
   set spares {}
@@ -177,11 +189,11 @@ proc eco_select {} {
   # Inputs of the new logic. A flop drives only QN (the inverted state), and
   # the grant input is the upd_grant_q D pin, which is ~reset & grant_update.
   set signals [dict create \
-    reset_n [nearest_copy [pin_net $reset_sync QN] 0] \
-    pending [nearest_copy [pin_net $pending_q QN] 1] \
     grant [pin_net $grant_q D] \
     pair_n0 [pin_net [find_register {u_dispatch.update_pair_q[0]}] QN] \
     pair_n1 [pin_net [find_register {u_dispatch.update_pair_q[1]}] QN]]
+  take_signal reset_n [pin_net $reset_sync QN] 0
+  take_signal pending [pin_net $pending_q QN] 1
   foreach bit {0 1 2 3} {
     dict set signals wait_n$bit [pin_net [lindex $wait_q $bit] QN]
   }
