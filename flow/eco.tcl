@@ -20,13 +20,19 @@ proc slacks {} {
 }
 
 extract_routed 5_4_eco_before
+
+# Level's own constraints for the routed repair
+if {[info exists ::env(ECO_CONSTRAINTS_TCL)]} {
+  source $::env(ECO_CONSTRAINTS_TCL)
+}
 lassign [slacks] setup hold
 puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 
 # Repair only where the routed slack misses the margins that the stages
 # before aimed at
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
-if {$setup >= 0 && $hold >= $hold_target} {
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0}]
+if {$setup >= $setup_target && $hold >= $hold_target} {
   puts "ECO: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -44,8 +50,14 @@ global_route -start_incremental
 if {[info exists ::env(HOLD_NETS_TCL)]} {
   source $::env(HOLD_NETS_TCL)
 }
+# Hold repair works on global routes, so a level may ask it to keep more
+# setup slack in hand than the wires will leave
+set hold_options {}
+if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)]} {
+  set hold_options [list -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)]
+}
 if {$hold < $hold_target} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_options -verbose
 }
 
 # Buffer the load pin of each hold endpoint that repair left under the
@@ -63,7 +75,14 @@ foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_pa
   puts "ECO: hold buffer on [get_full_name $pin], slack [format %.1f [get_property $end slack]] ps"
 }
 puts "ECO: $hold_buffers hold buffers on load pins"
-if {$setup < 0} {
+
+# A level with a setup target repairs setup also where hold repair took
+# the slack under it
+if {[info exists ::env(ECO_SETUP_TARGET)]} {
+  set setup [sta::worst_slack -max]
+  puts [format "ECO: after hold repair, setup %.1f ps" $setup]
+}
+if {$setup < $setup_target} {
   # Repair leaves the clock gates alone (they are on the don't-use list), and
   # a late enable meets the gate's own setup time, about 23 ps shorter at SS
   # in the SLVT flavor of the same footprint. Each gate whose enable is
@@ -89,7 +108,7 @@ if {$setup < 0} {
     incr swapped
   }
   puts "ECO: $swapped clock gates to SLVT"
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin $setup_target -verbose
 }
 detailed_placement
 

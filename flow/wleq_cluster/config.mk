@@ -62,6 +62,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/wleq_cluster/pre_final.tcl
 # Clock tree of the top, balanced against the partitions' insertion delay
 export PRE_CTS_TCL = $(FLOW_DIR)/wleq_cluster/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/wleq_cluster/post_cts.tcl
+export ECO_CONSTRAINTS_TCL = $(FLOW_DIR)/wleq_cluster/eco_constraints.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -max_skew 25
 export CLOCK_SKEW_LIMIT = 30
@@ -69,6 +70,13 @@ export CLOCK_SKEW_LIMIT = 30
 # Hold margin of the top's own paths, which flat timing reads as the flow does
 export HOLD_SLACK_MARGIN = 8
 export ECO_HOLD_TARGET = 4
+# The routed repair reads the port budgets from the mean clock arrival at
+# the slow and fast corners, where sign-off also counts the typical one: on
+# the err_ inputs its arrivals came 2.9 ps later than the repair's
+export ECO_SETUP_TARGET = 5
+# Hold repair slowed err_a_data[20]'s port buffer with 5.6 ps of setup left on
+# global routes, which the routed wires took down to -2.0 ps
+export ECO_HOLD_SETUP_MARGIN = 15
 
 # Clock of the AXI divider, in ps before the latest core register (slow
 # corner), and the delay of its own buffer
