@@ -9,7 +9,8 @@
 # terms, in ps, are the largest that the clock term left uncovered on the 0.833 ns
 # measurement layout (run record 028), over both revisions, both modes and
 # three corners; that of the err_ setup was raised on the 0.769 ns layout
-# (run record 032). The die derates an output delay, and so its margin, by 0.95
+# (run record 032), and that of the scan_out early delay on the layout of
+# run record 033. The die derates an output delay, and so its margin, by 0.95
 # early and 1.05 late. Setup and hold margins are added to the checks, early
 # ones taken off the output delays in the sdf_cond groups and late ones
 # added to the others.
@@ -20,7 +21,7 @@ set model_margins {
   *rst_n       {setup 0.00}
   s_axi_*      {setup 0.00 hold 0.85 early 0.00 late 0.00}
   eq_*         {early 0.00 late 0.18}
-  scan_out*    {early 1.30 late 0.11}
+  scan_out*    {early 1.61 late 0.11}
   axi_clk_out  {early 0.00 late 0.00}
 }
 set derate_early 0.95
@@ -40,7 +41,10 @@ set derate_late 1.05
 #   rounding step, so that the rounded margin grows by at least 0.05 ps
 # - early of scan_out: the lane model's clock-to-output arc of a chain end
 #   drives the lane's and the top's wire as a lumped load (scan_out[4]
-#   1.30 ps, slow)
+#   1.30 ps, slow). On the layout of run record 033 the top's chain-end
+#   wires changed, and the models read scan_out[10]'s hold 0.21 ps
+#   optimistic with 1.30 ps (slow, both modes); 1.61 ps adds those 0.21 ps
+#   and the 0.1 ps rounding step
 # - hold of err_ and late of eq_ and scan_out: not traced, and covered by
 #   the clock term on this layout (0.29, 0.18 and 0.11 ps)
 
