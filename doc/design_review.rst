@@ -739,5 +739,6 @@ or the layout. Each now has a check or a run that was seen to fail on a faulty c
        response. A read is still answered, since it has no side effect and the cluster testbench drops
        ARVALID in the ARREADY cycle of its held-response run.
      - ``make axi-regs-handshake`` (in CI), with the pin falling in either half of the READY cycle.
-       Revision A's top laid out again and both revisions signed off (run record 033).
+       Revision A's top laid out again and both revisions through sign-off, whose bench and coverage
+       rows of the tops stay open for its simulator (run record 033).
      - exists

@@ -14,7 +14,9 @@ utilization that a partition starts from, never the outline or the die. Synthesi
 netlists grew by 2 to 3%, and the lane now starts at 53.2% and the update partition at 53.0% of its core,
 against the 52% that sized the outline (run records 030 and 031). The figures below that were measured on a
 layout are release 4.0's, from its ``--record`` sign-off runs and the project's checks in the same ``make
-signoff`` run (run record 032), where the text says so. The tables of the models' AXI4-Lite timing, of
+signoff`` run (run record 032), where the text says so. The current design's top, whose AXI4-Lite slave
+takes a write only at its handshake, was laid out again with the same partitions, and run record 033
+gives its figures. The tables of the models' AXI4-Lite timing, of
 their margins and of their distance to flat timing are release 3.0's (commit 307536a, run records 027 and
 029), as their captions say: release 4.0's models passed ``make model-timing`` on both revisions, but
 those tables were not written again for it. A figure that comes from an earlier release says so.
@@ -45,8 +47,8 @@ Revision B rewires spare cells of revision A's top on metal and via layers only.
 tap of revision A stays in its place, so the two revisions share their base layers, and wafers of one base
 can be finished as either revision as late as the metal masks. Revision A already holds every net that the
 change cuts, taps or lifts on M2 and M3, the layers that the change routes on, so the change draws and
-takes away wires on M1 to M3 only. In release 4.0 it rewires 48 signal nets and changes 4 masks (V1, M2,
-V2 and M3), and the M1 mask and every layer above M3 stay as they were. Its partitions are revision A's,
+takes away wires on M1 to M3 only. In release 4.0 it rewires 48 signal nets, on the current top 50, and
+changes 4 masks (V1, M2, V2 and M3), and the M1 mask and every layer above M3 stay as they were. Its partitions are revision A's,
 so the partitions' LEF, Liberty, netlists, SPEF and port budget SDC are copied from the same partition
 builds into both folders. The views that differ are the cluster's GDS, netlist, SPEF, Liberty models
 and SDC. Because the pins do not move, you can swap one revision for the other without touching the

@@ -21,11 +21,35 @@ Release Commit  Core clock          Release run      Other run records
 Two revisions are delivered in every release. Revision A is the design at RTL freeze (commit 685adc9).
 Two later changes to simulation assertions only, 270d625 (from release 1.0) and dbdede4 (from release
 1.1), left every netlist as it was. Release 1.2 made one change after the freeze (bf127c1): the register
-file wrappers gate each port's clock with the port's enable. Revision B adds the specification's update
+file wrappers gate each port's clock with the port's enable. The commits after release 4.0 make a second
+(d89d644 and 67f7c3e): the AXI4-Lite slave takes a write only at its handshake. Revision B adds the specification's update
 wait rule as an ECO on revision A's routed top (``eco/``), with the same partitions, pins, outline and
 clock tree. From release 1.1 on it is a metal-only change that rewires spare cells of revision A and
 adds, removes, moves or resizes no cell, filler or tap, so both revisions share their base layers and
 the choice between them can be made as late as the metal masks.
+
+
+After release 4.0
+-----------------
+
+The commits after release 4.0 change revision A's top RTL once more. The AXI4-Lite slave takes a write
+only when AWVALID and WVALID are high at the edge that ends its READY cycle, so a write whose VALIDs a
+master reset by ``axi_rst_n`` drops in that cycle writes nothing and gets no response (design review, row
+71). A read is answered as before. The partitions' RTL is unchanged, and their final DEFs are
+byte-identical to release 4.0's. The top was laid out again. Revision B's ECO, made again on it, rewires
+50 signal nets with 0 cells added, moved, removed or resized, and changes the same 4 masks.
+
+The flow changed at the top only:
+
+- Revision B's selection makes an input polarity that synthesis left no copy of from a spare inverter.
+- The routed repair reads the top's port budgets again on the extracted wires, keeps 5 ps of setup in
+  hand for sign-off's reading of the clock's mean arrival, and lets hold repair keep 15 ps of setup on
+  global routes.
+- The cluster models' ``scan_out`` early margin is 1.61 ps.
+
+This is not a release. Sign-off's bench and coverage checks of both tops fail on one run in sign-off's
+simulator, for the reason that ``signoff/pending`` gives, so the tops are SIGNOFF OPEN and the release
+bars cannot pass. The partitions are SIGNOFF PASS, and every other check passed (run record 033).
 
 
 Release 4.0

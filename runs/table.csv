@@ -164,3 +164,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 032_release_4_0,wleq_update,signoff,0.2,n/a,2.0,0,0,3021.7
 032_release_4_0,wleq_cluster,signoff,15.3,n/a,8.6,0,0,2410.4
 032_release_4_0,wleq_cluster-eco,signoff,15.0,n/a,8.6,0,0,2410.4
+033_axi_write_handshake,wleq_cluster,place,-5.5,-34.3,-3.6,not kept,n/a,2030.8
+033_axi_write_handshake,wleq_cluster,cts,-28.8,-62.4,7.2,not kept,n/a,2112.5
+033_axi_write_handshake,wleq_cluster,grt,-5.5,-6.2,7.7,0,n/a,2497.0
+033_axi_write_handshake,wleq_cluster,final,2.8,0.0,8.0,0,0,2506.5
+033_axi_write_handshake,wleq_lane,signoff,14.6,n/a,9.2,0,0,3001.1
+033_axi_write_handshake,wleq_update,signoff,0.2,n/a,2.0,0,0,3021.7
+033_axi_write_handshake,wleq_cluster,signoff,14.4,n/a,7.9,0,0,2406.6
+033_axi_write_handshake,wleq_cluster-eco,signoff,14.4,n/a,7.9,0,0,2406.6
