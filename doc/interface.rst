@@ -532,7 +532,7 @@ slave works on as usual. A transfer in flight at the reset edge ends as the tabl
      - Not taken. No register is written, and no response follows.
    * - read whose ARVALID falls in its ARREADY cycle, as a master reset by ``axi_rst_n`` drops it
      - Answered all the same, because the slave registers a read's address in the cycle before ARREADY.
-       RVALID is high with the read data up to the reset edge, and no register changes.
+       RVALID rises in the next cycle with the read data, as the rows below give, and no register changes.
    * - write accepted before the reset edge, response not taken by that edge
      - The register was written at the end of the handshake cycle. A configuration register holds the
        written value up to the reset edge and its reset value from then on. A STATUS clear has acted and
