@@ -218,7 +218,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_ROUNDS := wleq_lane,wleq_update wleq_cluster,wleq_cluster-eco
 .PHONY: signoff checks-eco
 signoff: views eco-views
-	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; opened=""; \
 	for round in $(SIGNOFF_ROUNDS); do \
 	  pids=""; \
 	  for config in $${round//,/ }; do \
@@ -229,6 +229,7 @@ signoff: views eco-views
 	  for entry in $$pids; do \
 	    wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
 	    grep -E '^(FAIL|ERROR|SIGNOFF|figures:)' $(SIGNOFF_LOGS)/$${entry#*:}.log || true; \
+	    ! grep -q '^SIGNOFF OPEN' $(SIGNOFF_LOGS)/$${entry#*:}.log || opened="$$opened $${entry#*:}"; \
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
@@ -241,7 +242,8 @@ signoff: views eco-views
 	$(MAKE) --no-print-directory pin-plans-fault || failed="$$failed pin-plans-fault"; \
 	$(MAKE) --no-print-directory power-revisions || failed="$$failed power-revisions"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "make signoff: every level of both revisions and every check passed"
+	if [ -n "$$opened" ]; then echo "make signoff: every check passed, sign-off open on:$$opened (signoff/pending)"; \
+	else echo "make signoff: every level of both revisions and every check passed"; fi
 
 # The project's checks on revision B, whose top is the ECO's final netlist
 checks-eco: eco-views

@@ -130,6 +130,25 @@ The partitions' figures are release 4.0's. The top's worst setup path in sign-of
 the update partition's pin. The error-bin registers' hold spare against flat timing fell from 5.4 to
 3.1 ps, because flat timing's worst hold of the class moved with the top's wires.
 
+Clean build
+-----------
+
+On a clean clone of 16bfe05 beside the lock, with ``build/`` empty, ``make -j2 signoff NUM_CORES=4`` ran for
+73 minutes::
+
+  SIGNOFF PASS wleq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS wleq_update: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN wleq_cluster (not signed off): 28 passed; open: bench, coverage; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF OPEN wleq_cluster-eco (not signed off): 29 passed; open: bench, coverage; not applicable: antenna, rebuilt, faults
+  PASS model_timing: worst_slack_ps 7.8 checks 10080 ports 843 largest_optimism_ps -0.02 largest_pessimism_ps +3.38 (rounding 0.01, pessimism bound 4.0; 46 s)
+  PASS model_timing: worst_slack_ps 7.9 checks 10080 ports 843 largest_optimism_ps -0.03 largest_pessimism_ps +3.38 (rounding 0.01, pessimism bound 4.0; 45 s)
+
+The record check compared every figure with ``runs/signoff.csv`` and passed on all four. Every check that
+``make signoff`` adds passed, and the final DEFs of all three levels and of revision B's top are
+byte-identical to those of the record build. That make call ended with "every level of both revisions and
+every check passed", which said nothing of the open rows; ``make signoff`` now names the configurations
+whose sign-off is open.
+
 Not checked
 -----------
 
