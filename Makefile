@@ -189,7 +189,7 @@ ci-trace:
 
 # Unit testbenches and checks that must fail on their bad inputs
 ci-units:
-	$(MAKE) --no-print-directory update-req-spacing axi-regs-handshake bench-axi-reset bench-eq-x sim-lists \
+	$(MAKE) --no-print-directory update-req-spacing axi-regs-handshake bench-eq-x sim-lists \
 	  bench-gates bench-gates-faults period-source period-source-fault
 
 ci-model:

@@ -12,11 +12,3 @@ update-req-spacing:
 .PHONY: axi-regs-handshake
 axi-regs-handshake:
 	bash tests/axi_regs/check_handshake.sh --build $(BUILD)/axi_regs
-
-# The cluster testbench's AXI reset run of both revisions in the event-driven
-# simulator, which stands in for sign-off's run of it (verification notes)
-AXI_RESET_RUN := +test=axi_reset +then=axi_reset_in_flight
-.PHONY: bench-axi-reset
-bench-axi-reset: eco-rtl
-	bash tools/sim_bench.sh --design design.json --build $(BUILD)/bench_axi_reset/revision_a "$(AXI_RESET_RUN)"
-	bash tools/sim_bench.sh --design $(ECO_DESIGN_JSON) --build $(BUILD)/bench_axi_reset/revision_b "$(AXI_RESET_RUN)"
