@@ -736,9 +736,9 @@ or the layout. Each now has a check or a run that was seen to fail on a faulty c
        response followed.
      - minor
      - A write-accept cycle that ends with either VALID low returns to idle, writes nothing and gives no
-       response. A read is still answered, since it has no side effect and the cluster testbench drops
-       ARVALID in the ARREADY cycle of its held-response run.
+       response. A read is answered as the interface document gives: it has no side effect, and a
+       master in reset does not see the response.
      - ``make axi-regs-handshake`` (in CI), with the pin falling in either half of the READY cycle.
-       Revision A's top laid out again and both revisions through sign-off, whose bench and coverage
-       rows of the tops stay open for its simulator (run record 033).
+       Revision A's top laid out again (run record 033), and both revisions signed off as release 4.1
+       (run record 034).
      - exists

@@ -4,7 +4,7 @@ WLEQ cluster integration
 The WLEQ cluster is delivered as a hard block in ASAP7, 300.672 x 184.68 um, that routes on M1 to M7 and
 leaves M8 and M9 to the chip. It contains four copies of the lane partition and one update partition,
 placed inside the top level, and 23 register files. You place it 64 times. It is built for a core clock
-of 0.769 ns (1.3 GHz), the grade of release 4.0, and the constraints below are those of that period.
+of 0.769 ns (1.3 GHz), the grade of releases 4.0 and 4.1, and the constraints below are those of that period.
 Release 3.0 was built for 0.833 ns (1.2 GHz), release 2.0 for 0.892 ns (1.12 GHz), and release 1.2 and
 the releases before it for 1.06 GHz.
 
@@ -14,9 +14,9 @@ utilization that a partition starts from, never the outline or the die. Synthesi
 netlists grew by 2 to 3%, and the lane now starts at 53.2% and the update partition at 53.0% of its core,
 against the 52% that sized the outline (run records 030 and 031). The figures below that were measured on a
 layout are release 4.0's, from its ``--record`` sign-off runs and the project's checks in the same ``make
-signoff`` run (run record 032), where the text says so. The current design's top, whose AXI4-Lite slave
-takes a write only at its handshake, was laid out again with the same partitions, and run record 033
-gives its figures. The tables of the models' AXI4-Lite timing, of
+signoff`` run (run record 032), where the text says so. Release 4.1's top, whose AXI4-Lite slave
+takes a write only at its handshake, was laid out again with the same partitions, and run records 033
+and 034 give its figures. The tables of the models' AXI4-Lite timing, of
 their margins and of their distance to flat timing are release 3.0's (commit 307536a, run records 027 and
 029), as their captions say: release 4.0's models passed ``make model-timing`` on both revisions, but
 those tables were not written again for it. A figure that comes from an earlier release says so.
@@ -47,7 +47,7 @@ Revision B rewires spare cells of revision A's top on metal and via layers only.
 tap of revision A stays in its place, so the two revisions share their base layers, and wafers of one base
 can be finished as either revision as late as the metal masks. Revision A already holds every net that the
 change cuts, taps or lifts on M2 and M3, the layers that the change routes on, so the change draws and
-takes away wires on M1 to M3 only. In release 4.0 it rewires 48 signal nets, on the current top 50, and
+takes away wires on M1 to M3 only. In release 4.1 it rewires 50 signal nets (48 in release 4.0), and
 changes 4 masks (V1, M2, V2 and M3), and the M1 mask and every layer above M3 stay as they were. Its partitions are revision A's,
 so the partitions' LEF, Liberty, netlists, SPEF and port budget SDC are copied from the same partition
 builds into both folders. The views that differ are the cluster's GDS, netlist, SPEF, Liberty models
@@ -317,8 +317,10 @@ both modes and the three corners of release 3.0's layout (run record 027). It is
        buffers and wire in front of the pins grew, and the term rose by the 0.05 ps that the models then
        read optimistic (``err_a_data[42]``, typical) and a 0.1 ps rounding step
    * - early delay of ``scan_out``
-     - 1.30 ps
-     - the lane model's chain-end arc into a lumped load (``scan_out[4]``, slow)
+     - 1.30 ps (1.61 ps from release 4.1)
+     - the lane model's chain-end arc into a lumped load (``scan_out[4]``, slow). On release 4.1's layout
+       the top's chain-end wires changed, and the term rose by the 0.21 ps that the models then read
+       optimistic (``scan_out[10]`` hold, slow) and a 0.1 ps rounding step
    * - hold of ``err_``, late delays of ``eq_`` and ``scan_out``
      - 0.29, 0.18 and 0.11 ps
      - not traced, and covered by the late clock term on this layout

@@ -10,6 +10,7 @@ at a fixed count. The release run record of each release gives its full figures.
 ======= ======= =================== ================ ===================
 Release Commit  Core clock          Release run      Other run records
 ======= ======= =================== ================ ===================
+4.1     8579fe3 1.3 GHz (0.769 ns)  run record 034   033
 4.0     319df9a 1.3 GHz (0.769 ns)  run record 032   030, 031
 3.0     307536a 1.2 GHz (0.833 ns)  run record 029   027, 028
 2.0     42d157d 1.12 GHz (0.892 ns) run record 026   025
@@ -21,36 +22,65 @@ Release Commit  Core clock          Release run      Other run records
 Two revisions are delivered in every release. Revision A is the design at RTL freeze (commit 685adc9).
 Two later changes to simulation assertions only, 270d625 (from release 1.0) and dbdede4 (from release
 1.1), left every netlist as it was. Release 1.2 made one change after the freeze (bf127c1): the register
-file wrappers gate each port's clock with the port's enable. The commits after release 4.0 make a second
-(d89d644 and 67f7c3e): the AXI4-Lite slave takes a write only at its handshake. Revision B adds the specification's update
+file wrappers gate each port's clock with the port's enable. Release 4.1 makes a second (d89d644 and
+67f7c3e): the AXI4-Lite slave takes a write only at its handshake. Revision B adds the specification's update
 wait rule as an ECO on revision A's routed top (``eco/``), with the same partitions, pins, outline and
 clock tree. From release 1.1 on it is a metal-only change that rewires spare cells of revision A and
 adds, removes, moves or resizes no cell, filler or tap, so both revisions share their base layers and
 the choice between them can be made as late as the metal masks.
 
 
-After release 4.0
------------------
+Release 4.1
+-----------
 
-The commits after release 4.0 change revision A's top RTL once more. The AXI4-Lite slave takes a write
-only when AWVALID and WVALID are high at the edge that ends its READY cycle, so a write whose VALIDs a
-master reset by ``axi_rst_n`` drops in that cycle writes nothing and gets no response (design review, row
-71). A read is answered as before. The partitions' RTL is unchanged, and their final DEFs are
-byte-identical to release 4.0's. The top was laid out again. Revision B's ECO, made again on it, rewires
-50 signal nets with 0 cells added, moved, removed or resized, and changes the same 4 masks.
+Release 4.1 is commit 8579fe3: release 4.0's 1.3 GHz grade (0.769 ns) with one change to revision A's top
+RTL. The AXI4-Lite slave takes a write only when AWVALID and WVALID are high at the edge that ends its
+READY cycle, so a write whose VALIDs a master reset by ``axi_rst_n`` drops in that cycle writes nothing and
+gets no response (design review, row 71). A read is answered as the interface document gives. From a clean
+clone of that commit, ``make -j2 signoff NUM_CORES=4 SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with the
+release bars on all four configurations, and every check that ``make signoff`` adds passed (run record
+034). Run record 033 gives the fix and the top's layout.
 
-The flow changed at the top only:
+The partitions' RTL is unchanged, and their final DEFs are byte-identical to release 4.0's (run record
+033). The top was laid out again. Revision B's ECO, made again on it, rewires 50 signal nets on M1 to M3 with 0 cells added,
+moved, removed or resized, and changes the same 4 masks (V1, M2, V2 and M3).
+
+The flow and the checks changed at the top only:
 
 - Revision B's selection makes an input polarity that synthesis left no copy of from a spare inverter.
 - The routed repair reads the top's port budgets again on the extracted wires, keeps 5 ps of setup in
   hand for sign-off's reading of the clock's mean arrival, and lets hold repair keep 15 ps of setup on
   global routes.
 - The cluster models' ``scan_out`` early margin is 1.61 ps.
+- ``make axi-regs-handshake`` (in CI) tests the AXI corner of the top with a master that ``axi_rst_n``
+  resets.
+- The cluster testbench drops a VALID 5 ps after its handshake edge, not on it.
 
-This is not a release. Sign-off's bench and coverage checks of both tops fail on one run in sign-off's
-simulator, for the reason that ``signoff/pending`` gives, so the tops are SIGNOFF OPEN and the release
-bars cannot pass. The partitions are SIGNOFF PASS, and every other check passed (run record 033).
+================================= ============================== ==============================
+Figure                            Release 4.0                    Release 4.1
+================================= ============================== ==============================
+setup slack, lane / update / top  +14.6 / +0.2 / +15.3 ps        +14.6 / +0.2 / +14.4 ps
+                                  (revision B's top +15.0 ps)    (revision B's top +14.4 ps)
+hold slack, lane / update / top   +9.2 / +2.0 / +8.6 ps          +9.2 / +2.0 / +7.9 ps
+                                  (revision B's top +8.6 ps)     (revision B's top +7.9 ps)
+flat timing setup / hold          +8.7 / +7.4 ps                 +8.8 / +5.7 ps (revision B +8.8
+                                                                 / +6.2 ps)
+flat core skew, slow corner       42.3 ps                        46.5 ps
+synthesized cells, top (die)      8,977 (90,360)                 9,060 (90,443)
+placed cells (die)                122,459                        122,483
+SLVT share of the routed cells    11.2% (top 8.9%)               11.3% (top 9.6%)
+static IR drop, top               1.36%                          1.36%
+power, cluster                    174.30 mW (revision B 174.47)  174.31 mW (revision B 174.47)
+revision B: nets rerouted, masks  48 nets, 4 masks (V1, M2, V2,  50 nets, 4 masks (V1, M2, V2,
+changed                           M3)                            M3)
+coverage, lines / branches        99.8% / 99.8%                  99.6% / 99.5%
+models against flat timing,       -0.07 / +3.41 ps               -0.02 / +3.38 ps
+largest optimism / pessimism
+================================= ============================== ==============================
 
+The top's worst setup path in sign-off is an ``err_`` input to the update partition's pin. Coverage
+counts the write-accept state's new lines; its return to idle with a VALID low is the one new point that
+the cluster testbench does not reach (verification notes).
 
 Release 4.0
 -----------

@@ -227,12 +227,18 @@ Coverage
 --------
 
 ``signoff run signoff/wleq_cluster.toml --only coverage`` merges the line and branch coverage of all
-twelve runs. On release 4.0's design they reach 99.8% of the counted lines (1,122 of 1,124) and 99.8% of the counted branches
-(424 of 425), with no exclusion. The command leaves out three points that it finds in constant functions
-or in code that parameters switch off. Only the default item of the AXI transfer state in
-``wleq_axi_regs`` is not reached, and it cannot be: the state is reset to IDLE and only ever loaded with
-one of its five named states. The arm in ``wleq_tap_update`` that saturates a tap sum at -32,768 is
-reached by ``tap_limits``.
+twelve runs. On release 4.1's design they reach 99.6% of the counted lines (1,123 of 1,127) and 99.5% of
+the counted branches (425 of 427) with no exclusion, and revision B's bench the same (1,130 of 1,134 and 428
+of 430; run record 034). The command leaves out three points that it finds in constant functions or in
+code that parameters switch off. Two places in ``wleq_axi_regs`` are not reached:
+
+- the default item of the AXI transfer state, which cannot be reached: the state is reset to IDLE and
+  only ever loaded with one of its five named states;
+- the write-accept state's return to idle when AWVALID or WVALID is low at the edge that ends the READY
+  cycle. The cluster testbench keeps every VALID high up to its handshake. ``make axi-regs-handshake``
+  (below) takes this branch, and it fails on the block from before the write was gated.
+
+The arm in ``wleq_tap_update`` that saturates a tap sum at -32,768 is reached by ``tap_limits``.
 
 These cases of the runs exist to reach code that the other cases leave out:
 
@@ -518,23 +524,6 @@ names and by the configuration's variables, so a script that built a file name a
 it. The measurement layout's hold buffers on the error-bin paths were not counted. The comment over
 the two error-bin settings in ``constraints/wleq_update.func.sdc`` gives the register-by-register
 derivation that set them, not the class comparison that checks them now.
-
-The AXI reset run in sign-off's simulator
------------------------------------------
-
-Sign-off's bench and coverage checks build the bench in Verilator 5.046 with ``--timing``. There, a value
-that the bench assigns at ``@(posedge axi_clk_out)`` already reaches the design's ``axi_clk`` registers
-on that same edge, where the standard's scheduling gives them the old value. A two-flop case outside the
-design shows the same in Verilator and the old value in the event-driven simulator. ``axi_reset_in_flight``
-drops AWVALID and WVALID that way at the handshake edge of its write in the first AXI cycle after the
-release. In sign-off's simulator the slave, which takes a write only with both VALIDs high at the edge,
-therefore sees no handshake and gives no response, and the run fails twice (cycle 7830, "no OKAY response
-to the write in the first AXI cycle after the release").
-
-The run passes in the event-driven simulator, and ``make bench-axi-reset`` (in CI) runs it there on both
-revisions. It stands in for sign-off's run, and it fails on a copy whose write-accept state never goes on
-to the response. Sign-off's bench and coverage rows of both tops stay open in ``signoff/pending`` with a
-reason that starts with "tool:", so the coverage figures above were not measured again.
 
 Idle outputs and the request spacing
 ------------------------------------

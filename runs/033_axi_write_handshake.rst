@@ -45,7 +45,9 @@ gate-level runs and the mutants' run without a mutant, which sign-off builds fro
 RTL as Yosys writes it, pass it.
 
 ``signoff/pending`` holds the bench and coverage rows of ``wleq_cluster`` and ``wleq_cluster-eco`` with
-reasons that start with "tool:". No coverage figure was measured for this design.
+reasons that start with "tool:". No coverage figure was measured for this design. The race was the cluster
+testbench's, which dropped those VALIDs on the handshake edge itself. The testbench of release 4.1 drops
+them 5 ps after that edge, and run record 034 gives its runs.
 
 Layout
 ------

@@ -172,3 +172,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 033_axi_write_handshake,wleq_update,signoff,0.2,n/a,2.0,0,0,3021.7
 033_axi_write_handshake,wleq_cluster,signoff,14.4,n/a,7.9,0,0,2406.6
 033_axi_write_handshake,wleq_cluster-eco,signoff,14.4,n/a,7.9,0,0,2406.6
+034_release_4_1,wleq_lane,signoff,14.6,n/a,9.2,0,0,3001.1
+034_release_4_1,wleq_update,signoff,0.2,n/a,2.0,0,0,3021.7
+034_release_4_1,wleq_cluster,signoff,14.4,n/a,7.9,0,0,2406.6
+034_release_4_1,wleq_cluster-eco,signoff,14.4,n/a,7.9,0,0,2406.6
